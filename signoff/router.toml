@@ -1,0 +1,33 @@
+include = "signoff/router.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/synth/router.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The LEF copy adds antenna gate area to every input pin, so that the flow repairs the nets into the SRAMs.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/synth/macro/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow, after synthesis"
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, which no cell of the kit drives; the SDC's design-wide limit holds them instead"
