@@ -1,0 +1,11 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# PLACE AND ROUTE
+PLACE_ROUTE = laypnr
+
+# SIMULATION
+SIMULATE = poppy
+
+# EQUIVALENCE
+EQUIVALENCE = tools/eqcheck.sh
