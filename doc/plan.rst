@@ -1,0 +1,665 @@
+Broadway-RTR specification
+==========================
+
+Broadway-RTR is the router in the node chip of a 256-node signal-processing
+machine whose nodes form a binary hypercube. It has eight link ports, one
+per dimension, and a local port to the node. Packets are routed minimally
+and adaptively. A packet on its h-th hop travels in hop class h, so the
+channel dependency graph is acyclic without an escape channel, and any
+dimension in which a packet still differs from its destination is a legal
+next hop.
+
+The block runs at 105 MHz in sky130hd and is built flat, as one level. It
+holds nine 512x32 SRAM macros (``sky130_sram_2kbyte_1rw1r_32x512_8``), one
+per input, and about 75,000 standard cells, a figure to be measured at the
+first synthesis. What is seen at the pins and registers is specified in the
+interface document. This document covers how the block is built and why it
+meets its targets.
+
+
+Data flow
+---------
+
+A flit is captured by the input register at its pins and written into the
+SRAM of its input. Each input has 16 queues (eight hop classes by two
+virtual channels) of 32 slots, one per SRAM region. The head of a packet is
+held in a head entry in the center, where the routing and allocation state
+lives. An allocated flit is read from the SRAM once, or taken from its head
+entry, passes the 9x9 crossbar and leaves from the output register at the
+pins of its output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 58
+
+   * - Unit
+     - Copies
+     - Place
+     - Contents
+   * - ``input_unit``
+     - 9
+     - beside its SRAM
+     - input register, write pointers and free counts, SRAM write port,
+       read register, credit return
+   * - ``queue_ram``
+     - 9
+     - macro
+     - wrapper of the SRAM, port 0 writes, port 1 reads
+   * - ``queue_control``
+     - 9
+     - center
+     - per queue a read pointer, occupancy, two head entries and
+       registered eligibility
+   * - ``vc_allocator``
+     - 1
+     - center
+     - separable, split by output hop class
+   * - ``credit_matrix``
+     - 1
+     - center
+     - one counter per downstream queue, 9 x 16 counters of 0 to
+       ``QUEUE_DEPTH``
+   * - ``switch_allocator``
+     - 1
+     - center
+     - separable, 16:1 round-robin per input, then 9:1 round-robin per
+       output
+   * - ``crossbar``
+     - 1
+     - center
+     - 9x9, 37 bits (flit, tag, valid)
+   * - ``output_unit``
+     - 9
+     - edge strip at its pins
+     - output register, credit receive register
+   * - ``axi_slave``
+     - 1
+     - south
+     - AXI4-Lite handshakes on ``s_axi_aclk``
+   * - ``register_file``
+     - 1
+     - south
+     - configuration and counters on ``clk``
+   * - ``reset_delay``
+     - 1
+     - south
+     - registered ``rst_n`` for the core
+   * - ``clock_gate``
+     - many
+     - with its registers
+     - wrapper of ``sky130_fd_sc_hd__sdlclkp_1``, test enable from
+       ``scan_en``
+
+Queue q of an input occupies SRAM words ``q * QUEUE_DEPTH`` onward. Every
+flit is written to the SRAM, also a head that is captured into an entry at
+once. The SRAM never sees one address on both ports in one cycle. A slot is
+read only after it was written, rewritten only after its credit has been
+returned, and a flit without credit is never written. The testbench asserts
+this at the macro wrapper.
+
+Routing is done per queue from the head in its entry. The profitable
+dimension mask is ``(destination ^ node_id) & dimension_enable``, and a
+zero difference means ejection. The rules for drops, classes and the
+``ROUTE_ENABLE`` bit are those of the interface document.
+
+
+Head entries
+------------
+
+Each queue has exactly two head entries, never shared with another queue.
+One entry per input would deadlock a ring of routers, because a head that
+waits for a busy output then blocks the heads of every other queue of that
+input, and those can be the packets that would free the output. One entry
+per queue can be overwritten while its head still waits. Two per queue hold
+the front packet and the next one.
+
+* An entry holds the whole 32-bit head flit, its SRAM slot and its routing
+  state.
+* A head is captured from the input register into a free entry when every
+  older packet of its queue already has an entry. Otherwise it is read from
+  the SRAM once into an entry as soon as one frees, with the read port
+  granted like a body read.
+* A head is always sent from its entry, and its SRAM slot is passed without
+  a read. Body flits are read from the SRAM at their grant, exactly once.
+* An entry frees when the tail of its packet is granted.
+
+The storage is large next to the rest of the queue state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 16 22 16
+
+   * - Item
+     - Cells
+     - Cell used
+     - Area (mm²)
+   * - head data, 9 x 16 x 2 entries of 32 bits
+     - 9,216
+     - ``sdfxtp_1``, 26.28 um²
+     - 0.242
+   * - entry state, 13 bits each (slot 5, output 4, VC 1, valid, routed,
+       drop)
+     - 3,744
+     - ``sdfxtp_1``
+     - 0.098
+   * - one clock gate per entry
+     - 288
+     - ``sdlclkp_1``, 18.77 um²
+     - 0.005
+   * - source select, input register or read data, per input
+     - 288
+     - ``mux2_1``, 11.26 um²
+     - 0.003
+   * - read-out of 32 entries, 32 bits per input
+     - 3,168
+     - ``mux4_1``, ``mux2_1``
+     - 0.079
+   * - total
+     - about 16,700
+     -
+     - 0.43
+
+The estimate of about 75,000 cells does not itemize the head data. The
+outline is therefore derived below both with and without this 0.43 mm².
+
+A backed-up queue of one- and two-flit packets cannot stream one flit per
+cycle. Refilling an entry from the SRAM takes about four cycles (read
+request, SRAM read, entry load, route), and with two entries a queue of
+such short packets runs out of routed heads before the refill completes.
+Packets of three or more flits stream at one flit per cycle, because the
+body reads of the front packet cover the refill of the next head. This is
+a known limit of the design and stays open. The testbench run
+``back_to_back`` measures it.
+
+
+Allocation
+----------
+
+The VC allocator is split by output hop class. The paper "Crossbar Analysis
+for Optimal Deadlock Recovery Router Architecture" (section 3.2, Decoupled
+Designs) splits a router crossbar into sub-crossbars by virtual network,
+because packets that keep to one virtual network never need the others. Hop
+classes give us that split for free. A packet in class c can only ask for
+class c + 1 on a link, so each output class has its own small allocator.
+
+* Output class k (1 to 7) is asked for only by the link queues of class
+  k - 1, which are 8 x ``VCS_PER_CLASS`` queues for 8 x ``VCS_PER_CLASS``
+  link VCs, a 16 by 16 allocator.
+* Output class 0 is asked for only by the 16 local queues, again 16 by 16.
+* An ejection VC keeps the queue's tag, so ejection tag t is asked for only
+  by queue t of the nine inputs, sixteen 9:1 arbiters.
+
+A unified allocator would arbitrate 144 queues against 144 output VCs. We
+keep one unified 9x9 crossbar.
+
+The switch allocator closes one loop per cycle, so that a queue streams one
+flit per cycle. A queue requests when it owns an output VC, holds a flit
+and that VC has a credit. Each queue owns at most one output VC and each VC
+has at most one owner, so a queue's next eligibility depends only on its
+own grant. We register eligibility with one grant of lookahead (eligible if
+granted, eligible if not). The loop is then the 16:1 input arbiter, the 9:1
+output arbiter and a final select of the next pointer, occupancy, credit
+count and eligibility. The input stage's choice drives the SRAM read
+address directly, and the output stage's grant only qualifies the read
+data.
+
+The tail grant releases the output VC. When the next packet of the same
+queue is routed to allow that output and no other queue waits for the VC,
+the VC passes to it at the tail grant without VC allocation. Without this
+hand-over every ejection stream, and every stream with one VC per class,
+would lose a cycle per packet.
+
+
+Pipeline
+--------
+
+Cycles are counted from the cycle in which a head is valid on the receive
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - flit on the receive pins, captured by the input register
+   * - 1
+     - route computation, SRAM write, head captured into its entry
+   * - 2
+     - VC allocation
+   * - 3
+     - switch allocation, whose input stage drives the SRAM read address
+   * - 4
+     - SRAM read, data after the falling edge into the read register (a
+       head moves from its entry into a head stage register instead)
+   * - 5
+     - crossbar, captured by the output register
+   * - 6
+     - flit on the transmit pins
+
+The limit is seven cycles and we use six, keeping one in reserve. If placed
+timing cannot meet the read address path, a register beside each macro
+takes the reserve cycle and the head latency becomes seven.
+
+One virtual channel streams at full rate while the credit round trip (our
+output register, the neighbour's input register and credit logic, our
+credit receive register) stays under 32 cycles. The peak throughput is
+9 x 32 bit x 105 MHz = 30.24 Gb/s, so the workload may lose at most one
+cycle in 126 on each port to reach 30 Gb/s.
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 9.523 ns
+     - data path, allocators, register file, counters
+   * - ``s_axi_aclk``
+     - 19.046 ns
+     - AXI slave only, ``clk`` divided by two outside the block, rising
+       with every other ``clk`` edge
+
+The two clocks come from one source and are timed together, so the paths
+between the AXI slave and the register file have no synchronizer. Each
+clock is defined on its own port with its own waveform, so the AXI ports are
+timed against the clock they arrive with.
+
+* Functional mode (``func``) has both clocks at their periods above.
+* Shift mode (``shift``) has both clocks at 40 ns, 25 MHz.
+
+``rst_n`` is machine-wide and passes ``RESET_DELAY`` flops in
+``reset_delay`` before it resets the core synchronously. The core reset net
+reaches every core flop, so it is buffered as a tree and timed as a normal
+data path from the last stage. The AXI slave drops its readies from the
+first ``s_axi_aclk`` edge that sees ``rst_n`` low and raises them when the
+core has left reset, which keeps every AXI transfer out of a register file
+in reset. ``s_axi_aresetn`` resets only the AXI slave. The cycle-exact
+behaviour is in the interface document.
+
+Gating the AXI readies from the ``rst_n`` pin directly would leave 9.523 -
+3.8 - 8.6 - 0.3 = -3.18 ns of slack. This is why the pin is registered and
+the core reset delayed.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with width 1.3 times height, at 58% utilization
+of cells and macros over the core. Padding is not counted as cell area. The
+core sits 10 um inside the die on every side.
+
+* Macro area is 9 x 683.1 um x 416.54 um = 2.561 mm², from the macro's LEF.
+* Cell area is estimated at 0.80 mm² for about 75,000 cells (10.7 um² on
+  average, flop-heavy).
+* Core area is (0.80 + 2.561) / 0.58 = 5.795 mm².
+* With the 20 um of margin in each direction, the die is about 2,768 um by
+  2,129 um, 5.89 mm².
+* If the head data comes on top of the estimate, cells are 1.23 mm², the
+  core 6.54 mm² and the die about 2,938 um by 2,260 um, 6.64 mm².
+* The 7 mm² cap (3,017 um by 2,321 um) allows up to 1.44 mm² of cells.
+
+These figures are estimates. The outline is fixed at RTL freeze from the
+cell area that synthesis measures.
+
+Placement
+~~~~~~~~~
+
+.. code-block:: text
+
+                 north: no pins, reserved met4 tracks run north-south
+   +-----+---------------+--------------------+---------------+-----+
+   |  W  | in3  R0       |                    | in7  MY       |  E  |
+   |strip|   channel     |  queue_control x9  |   channel     |strip|
+   |     | in2  R0       |  vc_allocator      | in6  MY       |     |
+   |link |   channel     |  switch_allocator  |   channel     |link |
+   |0..3 | in1  R0       |  credit_matrix     | in5  MY       |4..7 |
+   |     |   channel     |  crossbar          |   channel     |     |
+   |     | in0  R0       | local SRAM R0  AXI | in4  MY       |     |
+   +-----+---------------+--------------------+---------------+-----+
+           south: local port, AXI4-Lite, clk, rst_n, scan
+
+* The SRAMs stand in a column on each side and are never rotated by 90
+  degrees. West ones are R0 and east ones MY, so the write port (``din0``
+  at the bottom, control on the outer side) faces the link pins and the
+  read port (``dout1`` at the top, ``addr1`` on the inner side) faces the
+  center.
+* The local SRAM is R0 at the south center, with its write port toward the
+  south pins.
+* An edge strip of about 60 um between each column and its die edge holds
+  the input and output registers next to their pins.
+* A column holds 4 x 416.54 = 1,666 um of macros in a core height of 2,109
+  um. The remaining 443 um are split into five equal gaps of about 88 um,
+  below, between and above the macros. Each channel carries the read data
+  of the SRAM below it and the write data of the SRAM above it.
+* The center is about 1,256 um wide between the columns. All allocation
+  state and the head entries sit there, so the switch allocator loop stays
+  short. Only the data path stays beside the SRAMs.
+* Dimension 0 and 4 are southmost on their edges, so every link's pins sit
+  beside its own SRAM.
+* The flow finds macros, pins and registers by query and places them from
+  this plan. The pin order is a file of its own.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 14 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length per pin
+   * - west
+     - links 0 to 3, 106 pins each
+     - 424
+     - 5.0 um
+   * - east
+     - links 4 to 7
+     - 424
+     - 5.0 um
+   * - south
+     - local port (106), AXI4-Lite (108), ``clk``, ``rst_n``,
+       ``scan_en``, 24 scan inputs and 24 outputs
+     - 265
+     - 10.4 um
+   * - north
+     - none
+     - 0
+     -
+
+Side pins are on met3 and south pins on met2. The two clock pins are on
+met4, off the reserved tracks.
+
+Crossings
+~~~~~~~~~
+
+Every east-west wire between a strip and the center passes the gaps of its
+SRAM column, because the macros block met1 to met4. The horizontal layers
+there are met1 (0.34 um pitch) and met3 (0.68 um pitch). In the 443 um of
+gaps that is 1,302 met1 and 651 met3 tracks. We count met1 at half, since
+cell rails and pins in the channels take the rest, which leaves 1,302
+usable tracks per column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Wires per link
+     - Count
+   * - input register to the center (flit, tag, valid) for head capture
+       and routing
+     - 37
+   * - read data to the crossbar
+     - 32
+   * - SRAM read address and enable
+     - 10
+   * - freed slots to the credit return, one per queue
+     - 16
+   * - credit receive to the credit matrix
+     - 16
+   * - crossbar output to the output register
+     - 37
+   * - total
+     - 148
+
+Four links make 592 wires. With clocks, reset, scan enable and chain links,
+about 610 cross each column, 47% of the usable tracks. The limit at the
+first placement is 70%. Write pointers and free counts stay beside each
+macro to keep it there. If the first placement shows more, the top macro
+of each column moves inward to the north side of the center.
+
+Reserved tracks and macro offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The met4 pitch is 0.92 um with its first track at 0.46 um, so every fourth
+track lies at x = 0.46 + 3.68 k um from the die origin, about 752 tracks
+across the die. Each is a routing obstruction over the full die height, cut
+at the SRAM footprints.
+
+The macro has 75 met4 signal pins that we use (``din0``, ``dout1`` and
+control), 0.38 um wide, 40 on the bottom edge and 35 on the top. The 32
+``dout0`` pins stay unconnected. A 0.3 um access wire needs its center 0.6
+um from a reserved track center. Shifting the wire within its pin, we
+counted the pins that no straight met4 drop can reach, for every macro x
+offset modulo 3.68 um in 0.01 um steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Orientation
+     - Offset (x mod 3.68)
+     - Pins without a straight drop
+   * - R0
+     - 2.87 um
+     - 15 (13 only at the single points 2.83 and 2.91)
+   * - MY
+     - 3.11 um
+     - 15 (13 only at 3.07 and 3.15)
+
+We take the middle of each plateau, which keeps 0.03 um of tolerance either
+way, instead of the two exact minima. The worst offsets block 28 pins. The
+remaining pins get their access shown by detailed routing before RTL
+freeze, and the project's rule check confirms that no wire uses a reserved
+track.
+
+
+Technology rules
+----------------
+
+One rule script, sourced by the flow, applies the three rules to the
+installed kit at build time. They only tighten it.
+
+* One site (0.46 um) of placement padding on each side of every flop and
+  of every cell with five or more signal pins, chosen by query from the
+  Liberty. Padding costs 2 x 0.46 x 2.72 = 2.50 um² per padded cell, which
+  is not counted in the utilization.
+* Non-leaf clock nets, from the clock pins through the trunk buffers, are
+  routed on met4 and met5 only. Leaf nets are free.
+* The reserved met4 tracks above, outside the SRAMs. Pins and met4 power
+  straps stay off them.
+
+Signals use met1 to met4 less the reserved tracks. A separate project
+script checks the routed database for the three rules and the layer use.
+
+
+Power
+-----
+
+* Rails on met1 along the cell rows.
+* Vertical straps on met4 between reserved tracks. A strap can be at most
+  3.68 - 0.3 - 2 x 0.3 = 2.78 um wide to keep spacing to the reserved wires
+  on both sides.
+* Horizontal straps on met5 over everything, the SRAMs included, which
+  connect through their met4 power pins.
+
+Static IR drop is at most 3% per rail, 48 mV at 1.60 V, with 10 mW per SRAM
+(6.3 mA each). The cells' share comes from the workload's activity.
+
+
+Timing budgets
+--------------
+
+Every budget is at the slow corner (ss, 1.60 V, 100 C), with 0.3 ns setup
+uncertainty and 5% OCV. A register-to-register path in one ``clk`` period
+then has (9.523 - 0.3) x 0.95 = 8.76 ns for clock-to-output, logic, wire and
+setup. A ``dfxtp_1`` takes 0.68 ns from clock to output at mid slew and load
+and about 0.3 ns of setup at this corner.
+
+SRAM view at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM comes with a typical Liberty view only (TT, 1.8 V, 25 C). We scale
+its access and setup times by the slow-to-typical delay ratio of the kit's
+own cells. The ratio is the mean of the rise and fall delays in
+``sky130_fd_sc_hd__ss_100C_1v60`` over ``sky130_fd_sc_hd__tt_025C_1v80``,
+interpolated at 0.122 ns input slew and 9.5 fF load, the middle point of
+the typical tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Cell
+     - Typical (ns)
+     - Slow (ns)
+     - Ratio
+   * - ``inv_1``
+     - 0.104
+     - 0.147
+     - 1.41
+   * - ``nand2_1``
+     - 0.120
+     - 0.194
+     - 1.62
+   * - ``dfxtp_1``
+     - 0.360
+     - 0.684
+     - 1.90
+
+The single slowest arc is the rising output of ``dfxtp_1`` at 1.93. The
+macro's read is a clocked path like a flop's, so we apply 1.93 to the
+macro. That is far above the 10% that sign-off asks of a typical-only view.
+Every figure below that rests on the scaled view is an estimate.
+
+* Read access from the falling edge of ``clk1`` is 0.529 ns typical at the
+  table's largest slew and load and 1.02 ns scaled.
+* Address, data and control setup is 0.103 ns typical and 0.20 ns scaled.
+* The minimum clock pulse width is 0.978 ns typical and 1.89 ns scaled,
+  well inside the 4.76 ns half period.
+
+The view also limits the transition on its address and mask inputs to 0.04
+ns. At the slow corner a ``buf_8`` into one 6.9 fF address pin gives about
+0.045 ns, so these pins are driven by a buffer right at the pin and the
+slew check at the macro is expected to report them.
+
+Path budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Path
+     - Budget
+     - Estimate
+   * - switch allocator loop
+     - 8.76 ns
+     - about 18 gate levels (16:1 arbiter 7, fan-out 2, 9:1 arbiter 6,
+       select 3) at 0.34 to 0.42 ns, 6.1 to 7.6 ns, plus 0.68 clock to
+       output and 0.3 setup, 7.1 to 8.6 ns. This is the critical path.
+   * - SRAM read to read register
+     - 4.76 - 0.3 = 4.46 ns
+     - 1.02 ns access, about 0.1 ns of wire, 0.3 ns setup, leaving about 3
+       ns
+   * - input stage choice to the farthest SRAM address pins
+     - 8.76 ns
+     - 0.68 ns clock to output, 16:1 arbiter about 2.7 ns, 1.6 mm of wire
+       about 0.8 ns and 0.2 ns scaled setup, about 4.4 ns in all
+   * - read register through the crossbar to the output register
+     - 8.76 ns
+     - up to about 4.1 mm of wire (in3 read register to the link 4 output
+       register), about 5.2 ns
+   * - link pin to input register, output register to link pin
+     - 9.523 - 4.8 - 0.3 = 4.42 ns
+     - under 60 um of wire in the strip
+   * - local pin to register and back
+     - 9.523 - 3.8 - 0.3 = 5.42 ns
+     -
+   * - AXI pin to register and back, against ``s_axi_aclk``
+     - 19.046 - 8.6 - 0.3 = 10.15 ns
+     -
+   * - other functional pins (``rst_n``, ``scan_en``)
+     - 9.523 - 3.8 - 0.3 = 5.42 ns
+     -
+   * - every pin in shift mode
+     - 40 - 10 - 0.3 = 29.7 ns
+     -
+
+The nand2_1 at the slow corner takes 0.385 ns at 0.3 ns slew and 20 fF,
+which is where the 0.34 to 0.42 ns per level comes from. Without the
+lookahead the loop had about 23 levels, 9.5 to 11.4 ns. Placed timing at the
+slow corner, with scan flops, clock gates, OCV and uncertainty, must come
+within 5% of the period before the trial netlist is accepted.
+
+The input delays have a minimum of 0, so every input register needs hold
+delay equal to its clock insertion delay at the fast corner. The clock
+tree keeps port registers on short branches, and the hold repair of the
+flow adds the rest.
+
+
+Scan
+----
+
+Full scan with clock gating. Chains are separate per clock, about 1,000
+flops long, stitched by placement. ``scan_en`` is buffered as a tree and
+drives the test enable of every clock gate.
+
+We expect about 23,000 flops on ``clk`` (13,000 of them in head entries,
+the rest in pointers, credit counters, VC ownership, port registers and
+counters) and about 150 on ``s_axi_aclk``. That is 23 chains on ``clk`` and
+one on ``s_axi_aclk``, 24 in all. The count is set again from the
+synthesized flop count. A chain of 1,000 flops shifts in 40 us.
+
+
+Verification
+------------
+
+The interface document and a reference model come before the RTL. The
+hardest unit, the switch allocator with ``queue_control``, is written
+first. The self-checking testbench is written from the interface document
+by someone other than the RTL's author.
+
+* Its workload streams nine inputs to nine distinct outputs, each stream
+  held in one queue and one of them ejecting, and prints
+  ``FIGURE throughput_gbps``. The goal is at least 30 Gb/s.
+* A directed uncontended run prints ``FIGURE head_latency_cycles``, the
+  largest head latency seen. The goal is at most 7.
+* The same testbench also runs with ``VCS_PER_CLASS`` at 1.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The credit protocol and the allocator pipeline are checked in two Murphi
+models before their RTL is written. ``make model`` compiles and runs both
+with Rumur, outside CI. Each runs at the smallest size at which requests
+collide, and every counterexample becomes a directed test of the
+testbench.
+
+* The credit model has two routers joined by one link in each direction,
+  two queues per input, a queue depth of two and packets of one and two
+  flits. Flits and credits are messages, and a message that a state does
+  not expect is an error. It checks that every output VC has at most one
+  owner and changes owner only after a tail (ownership), that credits,
+  queued flits and flits in flight always add up to the queue depth
+  (data), that a packet's flits stay in order and together on their tag
+  (order), and that traffic always drains (deadlock).
+* The pipeline model follows one input and two outputs cycle by cycle,
+  with the head entries, the registered eligibility, both allocators and
+  the VC hand-over, and only the stalls and bypasses that this document
+  states. It checks that the registered eligibility always equals the
+  eligibility computed afresh, that no flit is sent without credit, that
+  every flit takes the read port once and no head entry is overwritten
+  while it waits, and that no state is stuck.
+
+The models leave out payload values, adaptivity over more than two
+outputs, the AXI side and the configuration registers.
+
+Model results
+~~~~~~~~~~~~~
+
+``make model`` prints the number of states explored and the run time of
+each model. A model that runs past five minutes is cut down, and what it
+then leaves out is added to the list above.
