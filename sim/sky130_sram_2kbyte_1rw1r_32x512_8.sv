@@ -1,0 +1,56 @@
+// Behavioural model of the 512x32 two-port SRAM macro for simulation.
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+
+  logic [31:0] memory [512];
+
+  logic       read0;
+  logic [8:0] read0_addr;
+  logic       read1;
+  logic [8:0] read1_addr;
+
+  // PORT 0
+  // A write lands in the array at the rising edge. A read is registered
+  // there and its data appears after the following falling edge.
+  always_ff @(posedge clk0) begin
+    read0 <= ~csb0 & web0;
+    read0_addr <= addr0;
+    if (!csb0 && !web0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (wmask0[lane]) begin
+          memory[addr0][8*lane +: 8] <= din0[8*lane +: 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(negedge clk0) begin
+    if (read0) begin
+      dout0 <= memory[read0_addr];
+    end
+  end
+
+  // PORT 1
+  always_ff @(posedge clk1) begin
+    read1 <= ~csb1;
+    read1_addr <= addr1;
+  end
+
+  always_ff @(negedge clk1) begin
+    if (read1) begin
+      dout1 <= memory[read1_addr];
+    end
+  end
+
+endmodule
