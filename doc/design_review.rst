@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it and recomputing its
+budgets. A second round worked through the interface decisions that
+followed. Each row below is a fault shown by a failing case. The plan was
+changed as the fix column says, and no requirement was eased. Testbench
+runs are named by their ``+test=`` plusarg, and layout runs by their record
+in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Link 0 streams 4-flit packets to the local port on one tag. The
+       ejection VC is freed by each tail and allocated again, so the output
+       idles one cycle per packet. This hits every ejection stream, and
+       every stream with one VC per class, and nine streams fall below
+       30 Gb/s.
+     - serious
+     - At the tail grant the VC passes straight to the same queue's next
+       packet when it may use that output and no other queue waits for
+       it.
+     - ``workload``, ``back_to_back``, both also with one VC per class
+   * - R2
+     - An output is held by another input while 4-flit packets keep
+       arriving. The third head is not captured, so it is read once for
+       its route and again to be sent, five reads for four flits. The
+       queue never drains and the port stays at 80%.
+     - serious
+     - Every flit takes the read port once. A head that cannot be
+       captured is read once into a head entry and sent from there.
+     - ``blocked_output``
+   * - R3
+     - ``rst_n`` falls just after a ``clk`` edge. The AXI readies were set
+       while it was high, so a write completes into a register file
+       already in reset and is lost under an OKAY response. Gating the
+       readies from the pin leaves -3.18 ns.
+     - serious
+     - The pin is registered and the core reset comes four cycles later.
+       The slave drops its readies at the first ``s_axi_aclk`` edge that
+       sees the pin low and raises them after the core leaves reset.
+     - ``core_reset`` with the pin falling on each ``clk`` phase during
+       writes, and an access in the first cycle after release
+   * - R4
+     - ``rst_n`` pulses at one router alone while an upstream credit
+       counter is at 0. The cleared queue returns no credit, so that VC
+       is dead, a resumed body flit is taken as a head, and our restarted
+       counters overflow the neighbour.
+     - serious
+     - ``rst_n`` is machine-wide, at every router and local interface in
+       the same cycle, because the links carry no reset handshake.
+     - ``core_reset`` in mid-traffic, with the link models reset by
+       ``rst_n`` and every credit count checked full on both sides
+   * - R5
+     - The switch allocator loop has about 23 gate levels plus clock to
+       output, setup and 1 mm of wire, 9.5 to 11.4 ns at the slow corner
+       against about 8.75 ns.
+     - serious
+     - Eligibility is registered with one grant of lookahead, leaving two
+       arbiters and a select in the loop. The input stage's choice drives
+       the SRAM address. A register beside each macro, at a head latency
+       of seven, is the fallback.
+     - slow-corner timing of the trial placement, with the loop's worst
+       path in the first placement run, and ``latency``
+   * - R6
+     - The macros block met1 to met4, so every strip-to-center wire passes
+       about 444 um of gaps per column, 652 met3 tracks. Four links need
+       about 480 wires before clock, scan and reset.
+     - serious
+     - Crossings are counted against the met1 and met3 tracks of the gaps
+       and kept under 70% at the first placement. Write pointers and free
+       counts stay beside each macro. Above 70%, the top macro of each
+       column moves inward.
+     - crossing count and overflow map of the first placement run
+   * - R7
+     - A flit sent without credit to a full queue puts one address on both
+       SRAM ports in one cycle. The read races the write, the occupancy
+       reads 33 and framing is lost.
+     - minor
+     - A free count per queue on the write side. A flit at a full queue,
+       or on an illegal tag, is not written and is counted as an error.
+     - ``protocol_errors``, with the testbench's assertion that no
+       address is on both ports
+   * - R8
+     - Node 0x34 injects a packet for 0x35 on local tag 14 (class 7). One
+       rule sends it on class 0 and another drops it as a class 7 arrival.
+     - minor
+     - The class 7 drop applies only to packets that arrived on a link.
+     - ``local_tags`` on tags 14 and 15
+   * - R9
+     - The crossbar path from the in3 read register to the link 4 output
+       register is at least 3.6 mm, about 4.1 mm routed, not the 2.5 mm
+       budgeted. It still closes at about 5.2 ns.
+     - minor
+     - The budget is 4.1 mm and 5.2 ns.
+     - slow-corner timing of the first placement run
+   * - R10
+     - The macro's met4 pins are 0.38 um wide and an access wire needs 0.6
+       um from a reserved track. At any x offset at least 13 pins per
+       macro cannot be reached by a straight met4 drop.
+     - minor
+     - Each macro is placed at the x offset modulo 3.68 um with the fewest
+       blocked pins, and access to the rest is shown by routing before
+       RTL freeze.
+     - detailed routing of the first full run with no violation at the
+       macro pins, and the project's rule check of the routed database
+   * - C1
+     - A backed-up queue of one- and two-flit packets cannot send one flit
+       per cycle, because refilling a head entry from the SRAM takes about
+       four cycles.
+     - minor
+     - None, stated as a limit and left open. Packets of three or more
+       flits stream at full rate, and a third entry per queue would add
+       about 0.2 mm² of cells without reaching full rate for one-flit
+       packets.
+     - ``back_to_back`` measures the rate
+   * - C2
+     - The number of head registers was open. One per input deadlocks a
+       ring of routers, and one per queue can be overwritten by the next
+       head while the first still waits.
+     - serious
+     - Two head entries per queue, each holding one route, never shared
+       between queues.
+     - ``blocked_output``, ``random`` with seeds 1 and 2, and the pipeline
+       model
+   * - C3
+     - The SRAM has a typical view only. A 10% derate does not cover the
+       slow corner, where the kit's cells are up to 1.93 times slower.
+     - serious
+     - The macro's access and setup times at the slow corner are scaled
+       by the slow-to-typical ratio measured on the kit's cells, 1.93.
+     - slow-corner timing of the first placement run
+   * - C4
+     - The local interface ignores the reset delay. A flit in the first
+       cycle after release is lost, and a short pulse leaves credit counts
+       above the queue depth.
+     - serious
+     - Every neighbour and the local interface apply the same reset delay
+       as the router, as the interface document states.
+     - ``core_reset`` with a two-cycle pulse
+   * - C5
+     - After reset every node's ID is 0, so routers that software has not
+       configured yet misroute the first packets.
+     - serious
+     - ``CONTROL.ROUTE_ENABLE``, cleared by reset. No packet is routed
+       until software sets it after writing the node ID and dimension
+       enables.
+     - ``local_tags`` and ``config_change``
