@@ -339,9 +339,11 @@ Placement
 * An edge strip of about 60 um between each column and its die edge holds
   the input and output registers next to their pins.
 * A column holds 4 x 416.54 = 1,666 um of macros in a core height of 2,109
-  um. The remaining 443 um are split into five equal gaps of about 88 um,
-  below, between and above the macros. Each channel carries the read data
-  of the SRAM below it and the write data of the SRAM above it.
+  um. The remaining 443 um are split into gaps below, between and above the
+  macros, about 88 um each if equal, with channels of at least 60 um. Each
+  channel carries the read data of the SRAM below it and the write data of
+  the SRAM above it. The bottom macro keeps a gap below it, because its
+  write port faces south and needs room for about 40 wires.
 * The center is about 1,256 um wide between the columns. All allocation
   state and the head entries sit there, so the switch allocator loop stays
   short. Only the data path stays beside the SRAMs.
@@ -355,32 +357,29 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 46 14 20
+   :widths: 20 60 20
 
    * - Edge
      - Ports
      - Pins
-     - Length per pin
    * - west
      - links 0 to 3, 106 pins each
      - 424
-     - 5.0 um
    * - east
      - links 4 to 7
      - 424
-     - 5.0 um
    * - south
      - local port (106), AXI4-Lite (108), ``clk``, ``rst_n``,
        ``scan_en``, 24 scan inputs and 24 outputs
      - 265
-     - 10.4 um
    * - north
      - none
      - 0
-     -
 
-Side pins are on met3 and south pins on met2. The two clock pins are on
-met4, off the reserved tracks.
+Each link's 106 pins stand beside its own SRAM, about 400 um of edge, so
+they are 3.8 um apart against a met3 pitch of 0.68 um. The south edge has
+10.4 um per pin. Side pins are on met3 and south pins on met2. The two
+clock pins are on met4, off the reserved tracks.
 
 Crossings
 ~~~~~~~~~
@@ -541,9 +540,10 @@ Every figure below that rests on the scaled view is an estimate.
   well inside the 4.76 ns half period.
 
 The view also limits the transition on its address and mask inputs to 0.04
-ns. At the slow corner a ``buf_8`` into one 6.9 fF address pin gives about
-0.045 ns, so these pins are driven by a buffer right at the pin and the
-slew check at the macro is expected to report them.
+ns. At the slow corner even a ``buf_8`` into one 6.9 fF address pin gives
+about 0.045 ns, so no cell of the kit meets that limit. These pins are held
+to the block's own transition limit instead, and each is driven by a buffer
+placed at the pin.
 
 Path budgets
 ~~~~~~~~~~~~
