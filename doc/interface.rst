@@ -347,13 +347,11 @@ A head sampled on a receive port at edge 0 is on the transmit port in cycle
 6 (sampled by the neighbour at edge 6) when nothing contends for it. That
 means ``ROUTE_ENABLE`` is set, its queue is empty, no other packet waits for
 the output virtual channel it takes or its output port, and that channel
-has a credit. The
-limit is 7 cycles.
+has a credit. The limit is 7 cycles.
 
 Each port moves one flit per cycle in each direction. Nine inputs streaming
 to nine distinct outputs, each stream held in one queue and one of them
-ejecting, deliver at least 30.0 Gb/s. The peak is 9 x 32 bit x 105 MHz,
-30.24 Gb/s.
+ejecting, deliver at least 30.0 Gb/s.
 
 A queue that is backed up streams packets of three or more flits at one
 flit per cycle. Packets of one or two flits in a backed-up queue do not
@@ -376,10 +374,11 @@ which ``rst_n`` is sampled low, the core is reset at edge k + 4. The core is
 the data path, the allocators, the credit counters and the register file.
 For a pulse sampled low first at edge e and last at edge f:
 
-* From edge e to edge e + 3 the core runs normally.
-* The core is reset at edges e + 4 to f + 4. In the cycles between, no
-  receive port accepts a flit, ``*_tx_valid`` and ``*_rx_credit`` are low,
-  and ``*_tx_credit`` is ignored.
+* From edge e to edge e + 3 the core runs normally. Whatever it holds at
+  edge e + 4 is lost.
+* The core is reset at edges e + 4 to f + 4. Flits sampled at these edges
+  are not accepted and credit bits sampled at them are ignored.
+  ``*_tx_valid`` and ``*_rx_credit`` are low in cycles e + 5 to f + 5.
 * Edge f + 5 is the first at which a flit can be accepted. Every queue is
   then empty, every credit counter holds ``QUEUE_DEPTH`` and every register
   has its reset value.
@@ -403,9 +402,9 @@ AXI reset
 ~~~~~~~~~
 
 ``s_axi_aresetn`` is active low and synchronous to ``s_axi_aclk``. It resets
-only the AXI slave. The slave is in reset at every ``s_axi_aclk`` edge at
-which the pin is sampled low. In the cycles between, every ready and valid
-output of the slave is low. Open transfers are abandoned without a
+only the AXI slave. The slave is reset at every ``s_axi_aclk`` edge at
+which the pin is sampled low, and every ready and valid output of the slave
+is low after each of these edges. Open transfers are abandoned without a
 response. The register values, the counters and the traffic are not
 disturbed. A transfer whose valid is raised in the first cycle after the
 reset ends completes normally.
@@ -488,10 +487,12 @@ SLVERR, and a write there changes nothing and answers SLVERR.
 The slave handles one write and one read at a time. It accepts a write's
 address and data in either order or together, and the write is accepted at
 the edge of the later of the two handshakes. Every accepted write reaches
-the register file exactly once. It takes effect at a ``clk`` edge after it
-is accepted and no later than the edge of its write-response handshake. A
-read returns the register's value at some ``clk`` edge after its address
-handshake and no later than its data handshake.
+the register file exactly once, apart from the reset cases below. It takes
+effect at a ``clk`` edge after it is accepted and no later than the edge of
+its write-response handshake. A read returns the register's value as
+sampled at some ``clk`` edge after its address handshake and no later than
+its data handshake. A write that takes effect at that same edge is not
+seen.
 
 
 Requests that meet

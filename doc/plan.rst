@@ -22,7 +22,7 @@ Data flow
 
 A flit is captured by the input register at its pins and written into the
 SRAM of its input. Each input has 16 queues (eight hop classes by two
-virtual channels) of 32 slots, one per SRAM region. The head of a packet is
+virtual channels) of 32 slots, each in its own region of the SRAM. The head of a packet is
 held in a head entry in the center, where the routing and allocation state
 lives. An allocated flit is read from the SRAM once, or taken from its head
 entry, passes the 9x9 crossbar and leaves from the output register at the
@@ -91,8 +91,8 @@ pins of its output.
        ``scan_en``
 
 Queue q of an input occupies SRAM words ``q * QUEUE_DEPTH`` onward. Every
-flit is written to the SRAM, also a head that is captured into an entry at
-once. The SRAM never sees one address on both ports in one cycle. A slot is
+flit is written to the SRAM, including a head that goes straight into an
+entry. The SRAM never sees one address on both ports in one cycle. A slot is
 read only after it was written, rewritten only after its credit has been
 returned, and a flit without credit is never written. The testbench asserts
 this at the macro wrapper.
@@ -178,8 +178,8 @@ Allocation
 The VC allocator is split by output hop class. The paper "Crossbar Analysis
 for Optimal Deadlock Recovery Router Architecture" (section 3.2, Decoupled
 Designs) splits a router crossbar into sub-crossbars by virtual network,
-because packets that keep to one virtual network never need the others. Hop
-classes give us that split for free. A packet in class c can only ask for
+which pays off when packets seldom change network. Hop classes make that
+split exact for the VC allocator. A packet in class c can only ask for
 class c + 1 on a link, so each output class has its own small allocator.
 
 * Output class k (1 to 7) is asked for only by the link queues of class
@@ -242,9 +242,9 @@ The limit is seven cycles and we use six, keeping one in reserve. If placed
 timing cannot meet the read address path, a register beside each macro
 takes the reserve cycle and the head latency becomes seven.
 
-One virtual channel streams at full rate while the credit round trip (our
-output register, the neighbour's input register and credit logic, our
-credit receive register) stays under 32 cycles. The peak throughput is
+The credit round trip that limits one virtual channel is our output
+register, the neighbour's input register and credit logic, and our credit
+receive register. The peak throughput is
 9 x 32 bit x 105 MHz = 30.24 Gb/s, so the workload may lose at most one
 cycle in 126 on each port to reach 30 Gb/s.
 
@@ -449,7 +449,8 @@ offset modulo 3.68 um in 0.01 um steps.
      - 15 (13 only at 3.07 and 3.15)
 
 We take the middle of each plateau, which keeps 0.03 um of tolerance either
-way, instead of the two exact minima. The worst offsets block 28 pins. The
+way, instead of the two exact minima. The local SRAM is R0 and takes the R0
+offset. The worst offsets block 28 pins. The
 remaining pins get their access shown by detailed routing before RTL
 freeze, and the project's rule check confirms that no wire uses a reserved
 track.
@@ -624,9 +625,10 @@ by someone other than the RTL's author.
 
 * Its workload streams nine inputs to nine distinct outputs, each stream
   held in one queue and one of them ejecting, and prints
-  ``FIGURE throughput_gbps``. The goal is at least 30 Gb/s.
+  ``FIGURE throughput_gbps``, flits delivered times 32 bits over the
+  window.
 * A directed uncontended run prints ``FIGURE head_latency_cycles``, the
-  largest head latency seen. The goal is at most 7.
+  largest head latency seen.
 * The same testbench also runs with ``VCS_PER_CLASS`` at 1.
 
 Model checking
