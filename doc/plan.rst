@@ -22,11 +22,12 @@ Data flow
 
 A flit is captured by the input register at its pins and written into the
 SRAM of its input. Each input has 16 queues (eight hop classes by two
-virtual channels) of 32 slots, each in its own region of the SRAM. The head of a packet is
-held in a head entry in the center, where the routing and allocation state
-lives. An allocated flit is read from the SRAM once, or taken from its head
-entry, passes the 9x9 crossbar and leaves from the output register at the
-pins of its output.
+virtual channels) of 32 slots, each in its own region of the SRAM. The head
+of a packet is also held in a head entry of its input unit, while the
+routing state of that entry lives in the center with the rest of the
+allocation state. An allocated flit is read from the SRAM once, or taken
+from its head entry, into the read register. It then passes the 9x9
+crossbar and leaves from the output register at the pins of its output.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +40,8 @@ pins of its output.
    * - ``input_unit``
      - 9
      - beside its SRAM
-     - input register, write pointers and free counts, SRAM write port,
-       read register, credit return
+     - input register, route computation, write pointers and free counts,
+       SRAM write port, head data, read register, credit return
    * - ``queue_ram``
      - 9
      - macro
@@ -48,8 +49,8 @@ pins of its output.
    * - ``queue_control``
      - 9
      - center
-     - per queue a read pointer, occupancy, two head entries and
-       registered eligibility
+     - per queue a read pointer, occupancy, the routing state of its two
+       head entries and registered eligibility
    * - ``vc_allocator``
      - 1
      - center
@@ -133,12 +134,12 @@ The storage is large next to the rest of the queue state.
      - Cells
      - Cell used
      - Area (mm²)
-   * - head data, 9 x 16 x 2 entries of 32 bits
+   * - head data in the input units, 9 x 16 x 2 entries of 32 bits
      - 9,216
      - ``sdfxtp_1``, 26.28 um²
      - 0.242
-   * - entry state, 13 bits each (slot 5, output 4, VC 1, valid, routed,
-       drop)
+   * - entry state in ``queue_control``, 13 bits each (slot 5, output 4,
+       VC 1, valid, routed, drop)
      - 3,744
      - ``sdfxtp_1``
      - 0.098
@@ -161,6 +162,9 @@ The storage is large next to the rest of the queue state.
 
 The estimate of about 75,000 cells does not itemize the head data. The
 outline is therefore derived below both with and without this 0.43 mm².
+The head data and its read-out come to about 0.036 mm² of cells per input,
+0.063 mm² placed at 58%, which is more than one channel beside the macro.
+They spread from the channels toward the inner edge of the column.
 
 A backed-up queue of one- and two-flit packets cannot stream one flit per
 cycle. Refilling an entry from the SRAM takes about four cycles (read
@@ -232,7 +236,7 @@ pins.
      - switch allocation, whose input stage drives the SRAM read address
    * - 4
      - SRAM read, data after the falling edge into the read register (a
-       head moves from its entry into a head stage register instead)
+       head is loaded from its entry instead)
    * - 5
      - crossbar, captured by the output register
    * - 6
@@ -345,8 +349,9 @@ Placement
   the SRAM above it. The bottom macro keeps a gap below it, because its
   write port faces south and needs room for about 40 wires.
 * The center is about 1,256 um wide between the columns. All allocation
-  state and the head entries sit there, so the switch allocator loop stays
-  short. Only the data path stays beside the SRAMs.
+  state sits there, the routing state of the head entries included, so the
+  switch allocator loop stays short. Only the data path stays beside the
+  SRAMs.
 * Dimension 0 and 4 are southmost on their edges, so every link's pins sit
   beside its own SRAM.
 * The flow finds macros, pins and registers by query and places them from
@@ -387,9 +392,13 @@ Crossings
 Every east-west wire between a strip and the center passes the gaps of its
 SRAM column, because the macros block met1 to met4. The horizontal layers
 there are met1 (0.34 um pitch) and met3 (0.68 um pitch). In the 443 um of
-gaps that is 1,302 met1 and 651 met3 tracks. We count met1 at half, since
-cell rails and pins in the channels take the rest, which leaves 1,302
-usable tracks per column.
+gaps that is 1,302 met1 and 651 met3 tracks. The rails take two met1 tracks
+of every eight, and the channels hold cells at low density only, so we
+count 976 met1 and 651 met3 tracks, 1,627 per column.
+
+We count the wires at the boundaries of the input and output units in the
+RTL, since the input unit sits beside its macro and the output unit in the
+strip.
 
 .. list-table::
    :header-rows: 1
@@ -397,27 +406,35 @@ usable tracks per column.
 
    * - Wires per link
      - Count
-   * - input register to the center (flit, tag, valid) for head capture
-       and routing
-     - 37
-   * - read data to the crossbar
+   * - head capture and refill fields to ``queue_control`` (write, queue,
+       mask, ejection, body count)
+     - 43
+   * - entry state back to the input unit (free entry and entry slot per
+       queue)
      - 32
    * - SRAM read address and enable
      - 10
-   * - freed slots to the credit return, one per queue
-     - 16
+   * - send control (queue, entry, head, drop, output port, tag, refill
+       landing)
+     - 27
+   * - read register to the crossbar (valid, output port, tag, flit)
+     - 46
+   * - crossbar output to the output register (valid, tag, flit)
+     - 37
    * - credit receive to the credit matrix
      - 16
-   * - crossbar output to the output register
-     - 37
+   * - counter events
+     - 4
    * - total
-     - 148
+     - 215
 
-Four links make 592 wires. With clocks, reset, scan enable and chain links,
-about 610 cross each column, 47% of the usable tracks. The limit at the
-first placement is 70%. Write pointers and free counts stay beside each
-macro to keep it there. If the first placement shows more, the top macro
-of each column moves inward to the north side of the center.
+Four links make 860 wires. With the node ID, the dimension enables, the
+resets, scan enable and chain links, about 880 cross each column, 54% of the
+tracks. The limit at the first placement is 70%. Write pointers, free
+counts and the credit return stay beside each macro to keep it there. If
+the first placement shows more, the per-queue vectors and one-hot ports at
+the unit boundary are encoded first (about 30 wires per link), and then the
+top macro of each column moves inward to the north side of the center.
 
 Reserved tracks and macro offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,8 +580,9 @@ Path budgets
        output and 0.3 setup, 7.1 to 8.6 ns. This is the critical path.
    * - SRAM read to read register
      - 4.76 - 0.3 = 4.46 ns
-     - 1.02 ns access, about 0.1 ns of wire, 0.3 ns setup, leaving about 3
-       ns
+     - 1.02 ns access, the select between head entry and SRAM data with
+       about 0.1 mm of wire, about 0.5 ns, and 0.3 ns setup, leaving about
+       2.6 ns
    * - input stage choice to the farthest SRAM address pins
      - 8.76 ns
      - 0.68 ns clock to output, 16:1 arbiter about 2.7 ns, 1.6 mm of wire
