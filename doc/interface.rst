@@ -395,8 +395,10 @@ On the AXI side, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
 are low after every ``s_axi_aclk`` edge at which ``rst_n`` is sampled low,
 and stay low until the first ``s_axi_aclk`` edge at which the core is out of
 reset (edge f + 5 or the one after it). No address or data handshake takes
-place at an edge at which the core is in reset. Responses already owed are
-still given.
+place at an edge at which the core is in reset. A transfer presented while
+the readies are low is accepted once they rise and completes normally, on
+registers that hold their reset values. Responses already owed are still
+given.
 
 AXI reset
 ~~~~~~~~~
