@@ -112,8 +112,8 @@ met4 straps between the reserved tracks and met5 straps across the whole
 block, the SRAMs included. The chip connects to the met5 straps.
 
 Each SRAM is taken at 10 mW, 90 mW for the nine. The static IR drop inside
-the block, from its met5 straps to the cells and macros, is held to 3% per
-rail. The chip's own grid drop to the block adds to this, so the chip's
+the block, from its met5 straps to the cells and macros, is designed to
+stay within 3% per rail. The chip's own grid drop to the block adds to this, so the chip's
 budget must leave room for it.
 
 
