@@ -62,7 +62,7 @@ in ``runs/``.
    * - R5
      - The switch allocator loop has about 23 gate levels plus clock to
        output, setup and 1 mm of wire, 9.5 to 11.4 ns at the slow corner
-       against about 8.75 ns.
+       against about 8.76 ns.
      - serious
      - Eligibility is registered with one grant of lookahead, leaving two
        arbiters and a select in the loop. The input stage's choice drives
