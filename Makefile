@@ -1,0 +1,61 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include mk/synth.mk
+-include $(wildcard model/*.mk)
+
+NUM_CORES ?= 8
+FLOW_DIR ?= build/flow
+NETLIST ?= $(SYNTH_DIR)/router.v
+SDC ?= constraints/func.sdc
+PICTURE ?= openroad
+export FLOW_DIR NETLIST SDC SRAM_VIEWS
+
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan clean-flow FORCE
+all: place picture check-floorplan
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+pins: $(FLOW_DIR)/3_pins.odb
+tapcell: $(FLOW_DIR)/4_tapcell.odb
+pdn: $(FLOW_DIR)/5_pdn.odb
+place: $(FLOW_DIR)/6_place.odb
+picture: $(FLOW_DIR)/6_place.png
+
+# LAYOUT STAGES
+# A stage is redone when the content of its inputs changes: the list of their
+# hashes is rewritten only then, and each checkpoint depends on that list.
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+inputs_1_floorplan = $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) flow/floorplan.tcl flow/rules.tcl $(FLOW_COMMON)
+inputs_2_scan = $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+inputs_3_pins = $(FLOW_DIR)/2_scan.odb flow/pins.tcl flow/pin_order.tcl $(FLOW_COMMON)
+inputs_4_tapcell = $(FLOW_DIR)/3_pins.odb flow/tapcell.tcl $(FLOW_COMMON)
+inputs_5_pdn = $(FLOW_DIR)/4_tapcell.odb flow/pdn.tcl $(FLOW_COMMON)
+inputs_6_place = $(FLOW_DIR)/5_pdn.odb flow/place.tcl flow/stitch.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+
+.PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
+.SECONDEXPANSION:
+$(FLOW_DIR)/%.inputs: $$(inputs_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/$*.log
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	STAGE=$* QT_QPA_PLATFORM=offscreen $(PICTURE) -threads $(NUM_CORES) -no_splash -exit flow/picture.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/$*_picture.log
+	test -s $@
+
+# CHECKS
+check-floorplan: $(FLOW_DIR)/6_place.odb
+	$(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 5_pdn
+set block [ord::get_db_block]
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met4 met5}
+set_dont_use $dont_use_cells
+source $flow_dir/rules.tcl
+
+# A tie cell beside some cells breaks the implant spacing rule
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# GLOBAL PLACEMENT
+set start [clock seconds]
+global_placement -timing_driven -density $place_density
+set global_seconds [expr {[clock seconds] - $start}]
+
+# SCAN CHAINS
+source $flow_dir/stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE ESTIMATE
+# Layer adjustments are set here, after placement, so that the placer does
+# not swell cells for them.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set start [clock seconds]
+global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose
+set route_seconds [expr {[clock seconds] - $start}]
+estimate_parasitics -global_routing
+
+# REPORTS
+set timing_report $reports_dir/place_timing.rpt
+report_worst_slack -max -digits 3 > $timing_report
+report_tns -digits 3 >> $timing_report
+report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $timing_report
+set loop_cells [get_cells -quiet $loop_cell_pattern]
+if {[llength $loop_cells] > 0} {
+  report_checks -path_delay max -through [get_pins -of_objects $loop_cells] -group_path_count 5 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $reports_dir/place_loop.rpt
+}
+
+# Cell area without the padding, over the core
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+set congested 0
+if {[file exists $reports_dir/congestion.rpt]} {
+  set handle [open $reports_dir/congestion.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
+  }
+  close $handle
+}
+
+# Strip-to-centre crossings: nets with cells or ports on both sides of an
+# SRAM column
+set column_left(west) 1e12
+set column_right(west) 0
+set column_left(east) 1e12
+set column_right(east) 0
+foreach inst [sram_instances] {
+  set port [sram_port $inst]
+  if {$port == $local_port_index} {
+    continue
+  }
+  set side [expr {$port < 4 ? "west" : "east"}]
+  set box [$inst getBBox]
+  set column_left($side) [expr {min($column_left($side), [$box xMin])}]
+  set column_right($side) [expr {max($column_right($side), [$box xMax])}]
+  set sram_height [microns [$box dy]]
+}
+set crossings(west) 0
+set crossings(east) 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set x_low 1e12
+  set x_high -1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} {
+      set x [lindex [$inst getLocation] 0]
+      set x_low [expr {min($x_low, $x)}]
+      set x_high [expr {max($x_high, $x)}]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set x [[$bterm getBBox] xMin]
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+  }
+  foreach side {west east} {
+    if {$x_low < $column_left($side) && $x_high > $column_right($side)} {
+      incr crossings($side)
+    }
+  }
+}
+set gap_height [expr {[microns [$core dy]] - 4.0 * $sram_height}]
+set gap_tracks [expr {int($gap_height / 0.68) + int($gap_height / 0.34 * 6.0 / 8.0)}]
+
+set report [open $reports_dir/place.rpt w]
+puts $report [format "cells placed                 %d" [llength [$block getInsts]]]
+puts $report [format "cell area (no padding)       %12.1f um2" $cell_area]
+puts $report [format "utilization (no padding)     %9.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "worst setup slack            %9.3f ns" [sta::worst_slack -max]]
+puts $report [format "total negative slack         %9.3f ns" [sta::total_negative_slack -max]]
+puts $report [format "congested gcells             %d" $congested]
+foreach side {west east} {
+  puts $report [format "%-4s column crossings        %d of %d met1 and met3 tracks (%.0f %%)" $side $crossings($side) \
+    $gap_tracks [expr {100.0 * $crossings($side) / $gap_tracks}]]
+}
+puts $report [format "global placement             %d s" $global_seconds]
+puts $report [format "global route                 %d s" $route_seconds]
+close $report
+puts [exec cat $reports_dir/place.rpt]
+
+save_stage 6_place

@@ -1,0 +1,404 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set checked_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$results_dir/6_place.odb"}]
+set floorplan_report [expr {[info exists ::env(CHECK_FLOORPLAN_REPORT)] ? $::env(CHECK_FLOORPLAN_REPORT) : "$reports_dir/floorplan.rpt"}]
+foreach lib $slow_libs {
+  read_liberty $lib
+}
+read_db $checked_db
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+
+proc check {name passed detail} {
+  puts [format "%-4s %-28s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# FLOW SETTINGS
+check settings [expr {$target_utilization == 0.58 && $aspect_ratio == 1.3 && $max_die_area <= 7.0e6}] \
+  "utilization $target_utilization, aspect $aspect_ratio, die cap [expr {$max_die_area / 1e6}] mm2"
+check "routing layers" [expr {$signal_layers eq "met1-met4" && $clock_trunk_layers eq "met4-met5"}] \
+  "signals $signal_layers, clock trunk $clock_trunk_layers"
+
+# OUTLINE AND UTILIZATION
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+check outline [expr {abs($die_width / $die_height - $aspect_ratio) < 0.002 && $die_width * $die_height < $max_die_area}] \
+  [format "%.2f x %.2f um, %.3f mm2, aspect %.4f" $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+
+set netlist_area ""
+set handle [open $floorplan_report]
+foreach line [split [read $handle] "\n"] {
+  regexp {^cell area of the netlist\s+([\d.]+)} $line -> netlist_area
+}
+close $handle
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {$netlist_area eq ""} {
+  check "sized utilization" 0 "no netlist area in $floorplan_report"
+} else {
+  set sized [expr {($netlist_area + $macro_area) / $core_area}]
+  check "sized utilization" [expr {$sized > $target_utilization - 0.005 && $sized <= $target_utilization + 0.0005}] \
+    [format "%.2f %% of the core from the synthesized netlist" [expr {100.0 * $sized}]]
+}
+set placed [expr {($cell_area + $macro_area) / $core_area}]
+check "placed utilization" [expr {$placed <= 0.70}] [format "%.2f %% without padding, at most 70 %%" [expr {100.0 * $placed}]]
+
+# MACROS
+set srams [sram_instances]
+check "SRAM count" [expr {[llength $srams] == 9}] "[llength $srams] of 9"
+foreach inst $srams {
+  set sram_box([sram_port $inst]) [$inst getBBox]
+  set sram_inst([sram_port $inst]) $inst
+}
+set sram_height [microns [[[lindex $srams 0] getMaster] getHeight]]
+for {set port 0} {$port <= $local_port_index} {incr port} {
+  if {![info exists sram_inst($port)]} {
+    check "SRAM $port" 0 "no SRAM maps to input port $port"
+    continue
+  }
+  set inst $sram_inst($port)
+  set box $sram_box($port)
+  set orient [$inst getOrient]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  set left [expr {[microns [$box xMin]] - [microns [$die xMin]]}]
+  set right [expr {[microns [$die xMax]] - [microns [$box xMax]]}]
+  if {$port < 4} {
+    set where [expr {abs($left - $edge_strip) <= $reserved_track_pitch}]
+    set expected R0
+  } elseif {$port < 8} {
+    set where [expr {abs($right - $edge_strip) <= $reserved_track_pitch}]
+    set expected MY
+  } else {
+    set where [expr {abs($left - $right) <= 2.0 * $reserved_track_pitch && [$box yMin] > [$core yMin]}]
+    set expected R0
+  }
+  if {$port % 4 != 0 && $port < 8} {
+    set below $sram_box([expr {$port - 1}])
+    set channel [microns [expr {[$box yMin] - [$below yMax]}]]
+    set where [expr {$where && $channel >= $min_channel && [$box xMin] == [$below xMin]}]
+  }
+  check "SRAM $port" [expr {$orient eq $expected && $fixed && $where}] \
+    [format "%s %s at %.3f %.3f, %.2f um from the west and %.2f from the east edge" [$inst getName] $orient \
+       [microns [$box xMin]] [microns [$box yMin]] $left $right]
+}
+
+# KEEP-OUTS
+set halo [dbu $sram_halo]
+set in_halo 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach port [array names sram_box] {
+    set sram $sram_box($port)
+    if {[$box xMax] > [$sram xMin] - $halo && [$box xMin] < [$sram xMax] + $halo &&
+        [$box yMax] > [$sram yMin] - $halo && [$box yMin] < [$sram yMax] + $halo} {
+      incr in_halo
+    }
+  }
+}
+check "SRAM halos" [expr {$in_halo == 0}] "$in_halo cells within $sram_halo um of an SRAM"
+
+set channel_blockages 0
+set channel_area 0.0
+set channel_cells 0.0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  incr channel_blockages
+  set region [$blockage getBBox]
+  set channel_area [expr {$channel_area + [microns [$region dx]] * [microns [$region dy]]}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$region xMin] && [$box xMax] <= [$region xMax] &&
+        [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax] && ![[$inst getMaster] isBlock] &&
+        [[$inst getMaster] getName] ne $tap_master} {
+      set channel_cells [expr {$channel_cells + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+  }
+}
+set channel_share [expr {$channel_area > 0 ? $channel_cells / $channel_area : 1.0}]
+check "channel blockages" [expr {$channel_blockages == 6 && $channel_share <= 0.10}] \
+  [format "%d soft blockages, %.1f %% of their area in cells" $channel_blockages [expr {100.0 * $channel_share}]]
+
+# PINS
+set pin_faults {}
+set pins_on_edge(west) 0
+set pins_on_edge(east) 0
+set pins_on_edge(south) 0
+set pins_on_edge(north) 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] eq "NONE"} {
+    lappend pin_faults "$name unplaced"
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box xMin] <= [$die xMin]} {
+    set edge west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set edge east
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set edge south
+  } else {
+    set edge north
+  }
+  incr pins_on_edge($edge)
+  if {[regexp {^link(\d)_(rx|tx)_} $name -> link]} {
+    set expected [expr {$link < 4 ? "west" : "east"}]
+    set span $sram_box($link)
+    set inside [expr {$y >= [$span yMin] && $y <= [$span yMax]}]
+    set expected_layer $pin_layer_we
+  } else {
+    set expected south
+    set inside 1
+    if {[string match local_* $name]} {
+      set span $sram_box($local_port_index)
+      set inside [expr {$x >= [$span xMin] && $x <= [$span xMax]}]
+    }
+    set expected_layer [expr {$name in {clk s_axi_aclk} ? $clock_pin_layer : $pin_layer_sn}]
+  }
+  if {$edge ne $expected || !$inside || $layer ne $expected_layer} {
+    lappend pin_faults "$name on the $edge edge in $layer"
+  }
+  if {$layer eq $reserved_layer} {
+    set phase [expr {fmod([microns $x] - $reserved_track_origin, $reserved_track_pitch)}]
+    if {min($phase, $reserved_track_pitch - $phase) < $reserved_clearance} {
+      lappend pin_faults "$name on a reserved track"
+    }
+  }
+}
+check "pin sides" [expr {[llength $pin_faults] == 0}] \
+  "west $pins_on_edge(west), east $pins_on_edge(east), south $pins_on_edge(south), north $pins_on_edge(north) [lrange $pin_faults 0 5]"
+
+# RESERVED TRACKS
+set reserved [$tech findLayer $reserved_layer]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $reserved} {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {![info exists covered($centre)]} {
+      set covered($centre) 0
+    }
+    incr covered($centre) [$box dy]
+  }
+}
+set track_faults 0
+set tracks 0
+foreach x [reserved_tracks [microns [$die xMin]] [microns [$die xMax]]] {
+  set centre [dbu $x]
+  if {$centre - [$reserved getWidth] / 2 < [$die xMin] || $centre + [$reserved getWidth] / 2 > [$die xMax]} {
+    continue
+  }
+  incr tracks
+  set expected [$die dy]
+  foreach port [array names sram_box] {
+    set sram $sram_box($port)
+    if {$centre + [$reserved getWidth] / 2 > [$sram xMin] && $centre - [$reserved getWidth] / 2 < [$sram xMax]} {
+      set expected [expr {$expected - [$sram dy]}]
+    }
+  }
+  if {![info exists covered($centre)] || $covered($centre) != $expected} {
+    incr track_faults
+  }
+}
+set strap_faults 0
+foreach net_name [list $power_net $ground_net] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    incr strap_faults
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $reserved} {
+        continue
+      }
+      foreach track [reserved_tracks [expr {[microns [$box xMin]] - 1.0}] [expr {[microns [$box xMax]] + 1.0}]] {
+        if {[microns [$box xMax]] > $track - $reserved_clearance && [microns [$box xMin]] < $track + $reserved_clearance} {
+          incr strap_faults
+        }
+      }
+    }
+  }
+}
+check "reserved met4 tracks" [expr {$tracks > 0 && $track_faults == 0 && $strap_faults == 0}] \
+  "$tracks tracks, $track_faults not fully obstructed, $strap_faults supply nets missing or straps on them"
+
+# PLACEMENT PADDING
+foreach name [padded_masters] {
+  set padded($name) 1
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+array unset cells_in_row
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cells_in_row([$box yMin]) [list [$box xMin] [$box xMax] [info exists padded([$master getName])] [$inst getName]]
+}
+set padding_faults {}
+set padded_cells 0
+foreach row [array names cells_in_row] {
+  set previous ""
+  foreach cell [lsort -integer -index 0 $cells_in_row($row)] {
+    incr padded_cells [lindex $cell 2]
+    if {$previous ne "" && ([lindex $previous 2] || [lindex $cell 2]) &&
+        [lindex $cell 0] - [lindex $previous 1] < $site_width} {
+      lappend padding_faults "[lindex $previous 3]|[lindex $cell 3]"
+    }
+    set previous $cell
+  }
+}
+check padding [expr {[llength $padding_faults] == 0 && $padded_cells > 0}] \
+  "$padded_cells padded cells, [llength $padding_faults] without a free site beside them [lrange $padding_faults 0 2]"
+
+# SCAN
+set plain_flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GATE] ne "NULL"} {
+    continue
+  }
+  if {[is_scan_flop $master]} {
+    incr scan_flops
+    set in_chain([$inst getName]) 0
+  } elseif {[$master findMTerm CLK] ne "NULL"} {
+    incr plain_flops
+  }
+}
+check "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
+
+# Scan enable: every SCE pin reaches the port through buffers only
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+set enable_faults 0
+foreach inst [$block getInsts] {
+  if {![is_scan_flop [$inst getMaster]]} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  for {set depth 0} {$net ne "NULL" && $net ne $enable_net && $depth < 30} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      set net "NULL"
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne $enable_net} {
+    incr enable_faults
+  }
+}
+set port_loads [expr {$enable_net eq "NULL" ? 0 : [llength [$enable_net getITerms]]}]
+check "scan enable tree" [expr {$enable_net ne "NULL" && $enable_faults == 0 && $port_loads <= 32}] \
+  "$enable_faults scan flops off the scan enable, port drives $port_loads pins"
+
+# Chains: from each scan input through the SCD pins to its scan output.
+# Repair may have put buffers on a chain, so loads are followed through them.
+proc scan_loads {net scan_output} {
+  set flops {}
+  set ended 0
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach end [$net getBTerms] {
+        if {[$end getName] eq $scan_output} {
+          set ended 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          lappend flops $inst
+        } elseif {$pin eq "A" && [$inst findITerm X] ne "NULL" && [llength [$inst getITerms]] <= 6} {
+          set output [[$inst findITerm X] getNet]
+          if {$output ne "NULL"} {
+            lappend next_nets $output
+          }
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return [list $flops $ended]
+}
+
+set chain_faults {}
+set lengths {}
+foreach bterm [$block getBTerms] {
+  if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clocks {}
+  set ended 0
+  while {$net ne "NULL" && $length <= $scan_flops} {
+    lassign [scan_loads $net "$scan_out_port\[$index\]"] next ended
+    if {[llength $next] > 1} {
+      lappend chain_faults "chain $index branches"
+    }
+    if {[llength $next] != 1 || $ended} {
+      break
+    }
+    set next [lindex $next 0]
+    incr length
+    set in_chain([$next getName]) 1
+    lappend clocks [clock_source [$next findITerm CLK]]
+    set net [[$next findITerm Q] getNet]
+  }
+  if {!$ended} {
+    lappend chain_faults "chain $index does not reach $scan_out_port\[$index\]"
+  }
+  if {[llength [lsort -unique $clocks]] > 1} {
+    lappend chain_faults "chain $index mixes clocks [lsort -unique $clocks]"
+  }
+  lappend lengths $length
+}
+set unchained 0
+foreach name [array names in_chain] {
+  if {!$in_chain($name)} {
+    incr unchained
+  }
+}
+set longest [expr {[llength $lengths] ? max(0, [tcl::mathfunc::max {*}$lengths]) : 0}]
+check "scan chains" [expr {[llength $lengths] > 0 && [llength $chain_faults] == 0 && $unchained == 0 && $longest <= 1100}] \
+  "[llength $lengths] chains, longest $longest, $unchained flops in no chain [lrange $chain_faults 0 3]"
+
+if {$failures > 0} {
+  error "$failures floorplan and scan checks failed on $checked_db"
+}
+puts "all floorplan and scan checks passed on $checked_db"
