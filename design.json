@@ -6,12 +6,15 @@
     "rtl/clock_gate.sv",
     "rtl/credit_matrix.sv",
     "rtl/crossbar.sv",
+    "rtl/first_one.sv",
     "rtl/input_unit.sv",
     "rtl/output_unit.sv",
+    "rtl/prefix_or.sv",
     "rtl/queue_control.sv",
     "rtl/queue_ram.sv",
     "rtl/register_file.sv",
     "rtl/reset_delay.sv",
+    "rtl/round_robin_arbiter.sv",
     "rtl/router.sv",
     "rtl/switch_allocator.sv",
     "rtl/vc_allocator.sv"
@@ -27,7 +30,7 @@
   ],
   "bench": {
     "top": "router_tb",
-    "files": ["tb/router_tb.sv"],
+    "files": ["tb/router_model.sv", "tb/router_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": [
