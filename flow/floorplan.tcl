@@ -77,11 +77,16 @@ if {$margin_y + 3.0 * $column_pitch + $sram_height > $die_height - $margin_y} {
   error "SRAM column of [expr {3.0 * $column_pitch + $sram_height}] um does not fit the core"
 }
 
-# Met4 pins of one SRAM that are wired, as x centres within the master
+# Met4 pins of one SRAM that are wired to something, as x centres within the
+# master
 proc wired_met4_pins {inst} {
   set centres {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
     foreach mpin [[$iterm getMTerm] getMPins] {
@@ -193,14 +198,14 @@ for {set port 0} {$port <= $local_port_index} {incr port} {
 }
 
 # CHANNEL BLOCKAGES
-# Logic in the channels would take the tracks that the strip-to-centre wires
-# need. Soft blockages keep the global placer out and still let the
-# legalizer put repair buffers there.
+# The channels hold the input units' logic beside their SRAM, at a reduced
+# density so that the strip-to-centre wires keep their tracks.
 foreach column_x [list $west_x $east_x] {
   for {set row 0} {$row < 3} {incr row} {
     set y_low [expr {$margin_y + $row * $column_pitch + $sram_height + $sram_halo}]
     set y_high [expr {$margin_y + ($row + 1) * $column_pitch - $sram_halo}]
-    create_blockage -region [list $column_x $y_low [expr {$column_x + $sram_width}] $y_high] -soft
+    create_blockage -region [list $column_x $y_low [expr {$column_x + $sram_width}] $y_high] \
+      -max_density $channel_density
   }
 }
 

@@ -21,10 +21,28 @@ set global_seconds [expr {[clock seconds] - $start}]
 source $flow_dir/stitch.tcl
 
 # REPAIR AND LEGALIZATION
+# The channel blockages only steer the global placer. The legalizer would
+# take a partial blockage as a hard one, over the taps too.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
+set start [clock seconds]
+repair_timing -setup
+set repair_seconds [expr {[clock seconds] - $start}]
+detailed_placement
 check_placement -verbose
+
+# Timing on placement estimates, before the global route
+estimate_parasitics -placement
+set placed_slack [sta::worst_slack -max]
+set placed_tns [sta::total_negative_slack -max]
+report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 > $reports_dir/place_timing_estimate.rpt
 
 # GLOBAL ROUTE ESTIMATE
 # Layer adjustments are set here, after placement, so that the placer does
@@ -126,14 +144,15 @@ set report [open $reports_dir/place.rpt w]
 puts $report [format "cells placed                 %d" [llength [$block getInsts]]]
 puts $report [format "cell area (no padding)       %12.1f um2" $cell_area]
 puts $report [format "utilization (no padding)     %9.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-puts $report [format "worst setup slack            %9.3f ns" [sta::worst_slack -max]]
-puts $report [format "total negative slack         %9.3f ns" [sta::total_negative_slack -max]]
+puts $report [format "worst setup slack, placement %9.3f ns, total %.1f ns" $placed_slack $placed_tns]
+puts $report [format "worst setup slack, routes    %9.3f ns, total %.1f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $report [format "congested gcells             %d" $congested]
 foreach side {west east} {
   puts $report [format "%-4s column crossings        %d of %d met1 and met3 tracks (%.0f %%)" $side $crossings($side) \
     $gap_tracks [expr {100.0 * $crossings($side) / $gap_tracks}]]
 }
 puts $report [format "global placement             %d s" $global_seconds]
+puts $report [format "timing repair                %d s" $repair_seconds]
 puts $report [format "global route                 %d s" $route_seconds]
 close $report
 puts [exec cat $reports_dir/place.rpt]

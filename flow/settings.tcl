@@ -41,6 +41,7 @@ set sram_port_pattern {(\d+)}
 set local_port_index 8
 
 set sram_halo 4.0
+set channel_density 50         ;# percent of a channel that cells may fill
 
 # RULES
 set reserved_track_origin 0.46  ;# from the die origin

@@ -116,28 +116,26 @@ foreach inst [$block getInsts] {
 }
 check "SRAM halos" [expr {$in_halo == 0}] "$in_halo cells within $sram_halo um of an SRAM"
 
-set channel_blockages 0
+# Channels between the SRAMs of a column keep to their density
 set channel_area 0.0
 set channel_cells 0.0
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    continue
-  }
-  incr channel_blockages
-  set region [$blockage getBBox]
-  set channel_area [expr {$channel_area + [microns [$region dx]] * [microns [$region dy]]}]
+foreach port {1 2 3 5 6 7} {
+  set upper $sram_box($port)
+  set lower $sram_box([expr {$port - 1}])
+  set region [list [$lower xMin] [expr {[$lower yMax] + $halo}] [$lower xMax] [expr {[$upper yMin] - $halo}]]
+  lassign $region x_low y_low x_high y_high
+  set channel_area [expr {$channel_area + [microns [expr {$x_high - $x_low}]] * [microns [expr {$y_high - $y_low}]]}]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[$box xMin] >= [$region xMin] && [$box xMax] <= [$region xMax] &&
-        [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax] && ![[$inst getMaster] isBlock] &&
-        [[$inst getMaster] getName] ne $tap_master} {
+    if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high &&
+        ![[$inst getMaster] isBlock]} {
       set channel_cells [expr {$channel_cells + [microns [$box dx]] * [microns [$box dy]]}]
     }
   }
 }
 set channel_share [expr {$channel_area > 0 ? $channel_cells / $channel_area : 1.0}]
-check "channel blockages" [expr {$channel_blockages == 6 && $channel_share <= 0.10}] \
-  [format "%d soft blockages, %.1f %% of their area in cells" $channel_blockages [expr {100.0 * $channel_share}]]
+check "channel density" [expr {$channel_area > 0 && $channel_share <= $channel_density / 100.0 + 0.10}] \
+  [format "%.1f %% of the channels in cells, %d %% planned" [expr {100.0 * $channel_share}] $channel_density]
 
 # PINS
 set pin_faults {}
@@ -322,12 +320,13 @@ check "scan enable tree" [expr {$enable_net ne "NULL" && $enable_faults == 0 && 
   "$enable_faults scan flops off the scan enable, port drives $port_loads pins"
 
 # Chains: from each scan input through the SCD pins to its scan output.
-# Repair may have put buffers on a chain, so loads are followed through them.
+# Repair may have put buffers or inverter pairs on a chain, so loads are
+# followed through them.
 proc scan_loads {net scan_output} {
   set flops {}
   set ended 0
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $nets] > 0} {incr depth} {
     set next_nets {}
     foreach net $nets {
       foreach end [$net getBTerms] {
@@ -343,10 +342,12 @@ proc scan_loads {net scan_output} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
           lappend flops $inst
-        } elseif {$pin eq "A" && [$inst findITerm X] ne "NULL" && [llength [$inst getITerms]] <= 6} {
-          set output [[$inst findITerm X] getNet]
-          if {$output ne "NULL"} {
-            lappend next_nets $output
+        } elseif {$pin eq "A" && [llength [$inst getITerms]] <= 6} {
+          foreach output_pin {X Y} {
+            set output [$inst findITerm $output_pin]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+              lappend next_nets [$output getNet]
+            }
           }
         }
       }
