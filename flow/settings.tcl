@@ -40,8 +40,8 @@ set sram_top_offset 0.8
 set sram_port_pattern {(\d+)}
 set local_port_index 8
 
-set sram_halo 4.0
-set channel_density 50         ;# percent of a channel that cells may fill
+set sram_halo 12.0
+set channel_density 30         ;# percent of a channel that cells may fill
 
 # RULES
 set reserved_track_origin 0.46  ;# from the die origin
