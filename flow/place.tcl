@@ -38,11 +38,17 @@ detailed_placement
 check_placement -verbose
 
 # Timing on placement estimates, before the global route
+file delete -force $reports_dir/place_loop_estimate.rpt $reports_dir/place_loop.rpt
 estimate_parasitics -placement
 set placed_slack [sta::worst_slack -max]
 set placed_tns [sta::total_negative_slack -max]
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports_dir/place_timing_estimate.rpt
+set loop_cells [get_cells -quiet $loop_cell_pattern]
+if {[llength $loop_cells] > 0} {
+  report_checks -path_delay max -through [get_pins -of_objects $loop_cells] -group_path_count 5 \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $reports_dir/place_loop_estimate.rpt
+}
 
 # GLOBAL ROUTE ESTIMATE
 # Layer adjustments are set here, after placement, so that the placer does
@@ -61,7 +67,6 @@ report_worst_slack -max -digits 3 > $timing_report
 report_tns -digits 3 >> $timing_report
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 >> $timing_report
-set loop_cells [get_cells -quiet $loop_cell_pattern]
 if {[llength $loop_cells] > 0} {
   report_checks -path_delay max -through [get_pins -of_objects $loop_cells] -group_path_count 5 \
     -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $reports_dir/place_loop.rpt
@@ -140,12 +145,28 @@ foreach net [$block getNets] {
 set gap_height [expr {[microns [$core dy]] - 4.0 * $sram_height}]
 set gap_tracks [expr {int($gap_height / 0.68) + int($gap_height / 0.34 * 6.0 / 8.0)}]
 
+# Worst slack of the switch allocator loop, from its reports
+proc first_slack {file_name} {
+  if {![file exists $file_name]} {
+    return "none: no cell matches the loop pattern"
+  }
+  set handle [open $file_name]
+  set text [read $handle]
+  close $handle
+  if {[regexp {(-?[\d.]+)\s+slack} $text -> slack]} {
+    return "$slack ns"
+  }
+  return "none: no path in $file_name"
+}
+
 set report [open $reports_dir/place.rpt w]
 puts $report [format "cells placed                 %d" [llength [$block getInsts]]]
 puts $report [format "cell area (no padding)       %12.1f um2" $cell_area]
 puts $report [format "utilization (no padding)     %9.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "worst setup slack, placement %9.3f ns, total %.1f ns" $placed_slack $placed_tns]
 puts $report [format "worst setup slack, routes    %9.3f ns, total %.1f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $report "loop slack, placement         [first_slack $reports_dir/place_loop_estimate.rpt]"
+puts $report "loop slack, routes             [first_slack $reports_dir/place_loop.rpt]"
 puts $report [format "congested gcells             %d" $congested]
 foreach side {west east} {
   puts $report [format "%-4s column crossings        %d of %d met1 and met3 tracks (%.0f %%)" $side $crossings($side) \
