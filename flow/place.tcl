@@ -61,6 +61,17 @@ global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congesti
 set route_seconds [expr {[clock seconds] - $start}]
 estimate_parasitics -global_routing
 
+# A few nets detour around congestion in the global route and miss by far
+# more than their placement estimate showed. They are repaired on the routes'
+# parasitics, and the routes are updated.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+
 # REPORTS
 set timing_report $reports_dir/place_timing.rpt
 report_worst_slack -max -digits 3 > $timing_report
