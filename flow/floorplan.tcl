@@ -198,14 +198,14 @@ for {set port 0} {$port <= $local_port_index} {incr port} {
 }
 
 # CHANNEL BLOCKAGES
-# The channels hold the input units' logic beside their SRAM, at a reduced
-# density so that the strip-to-centre wires keep their tracks.
+# Logic in the channels congests their mouths, where the strip-to-centre
+# wires pass. Soft blockages keep the global placer out of them and still let
+# the legalizer put repair buffers there.
 foreach column_x [list $west_x $east_x] {
   for {set row 0} {$row < 3} {incr row} {
     set y_low [expr {$margin_y + $row * $column_pitch + $sram_height + $sram_halo}]
     set y_high [expr {$margin_y + ($row + 1) * $column_pitch - $sram_halo}]
-    create_blockage -region [list $column_x $y_low [expr {$column_x + $sram_width}] $y_high] \
-      -max_density $channel_density
+    create_blockage -region [list $column_x $y_low [expr {$column_x + $sram_width}] $y_high] -soft
   }
 }
 

@@ -21,13 +21,6 @@ set global_seconds [expr {[clock seconds] - $start}]
 source $flow_dir/stitch.tcl
 
 # REPAIR AND LEGALIZATION
-# The channel blockages only steer the global placer. The legalizer would
-# take a partial blockage as a hard one, over the taps too.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -41,7 +41,7 @@ set sram_port_pattern {(\d+)}
 set local_port_index 8
 
 set sram_halo 12.0
-set channel_density 30         ;# percent of a channel that cells may fill
+set channel_fill_limit 10      ;# percent of a channel that repair buffers may fill
 
 # RULES
 set reserved_track_origin 0.46  ;# from the die origin

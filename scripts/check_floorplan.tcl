@@ -116,7 +116,12 @@ foreach inst [$block getInsts] {
 }
 check "SRAM halos" [expr {$in_halo == 0}] "$in_halo cells within $sram_halo um of an SRAM"
 
-# Channels between the SRAMs of a column keep to their density
+# Channels between the SRAMs of a column: soft blockages, and only repair
+# buffers in them
+set soft_blockages 0
+foreach blockage [$block getBlockages] {
+  incr soft_blockages [$blockage isSoft]
+}
 set channel_area 0.0
 set channel_cells 0.0
 foreach port {1 2 3 5 6 7} {
@@ -128,14 +133,15 @@ foreach port {1 2 3 5 6 7} {
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high &&
-        ![[$inst getMaster] isBlock]} {
+        ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_master} {
       set channel_cells [expr {$channel_cells + [microns [$box dx]] * [microns [$box dy]]}]
     }
   }
 }
 set channel_share [expr {$channel_area > 0 ? $channel_cells / $channel_area : 1.0}]
-check "channel density" [expr {$channel_area > 0 && $channel_share <= $channel_density / 100.0 + 0.10}] \
-  [format "%.1f %% of the channels in cells, %d %% planned" [expr {100.0 * $channel_share}] $channel_density]
+check "channel keep-outs" [expr {$soft_blockages == 6 && $channel_area > 0 && $channel_share <= $channel_fill_limit / 100.0}] \
+  [format "%d soft blockages, %.1f %% of the channels in cells, at most %d %%" $soft_blockages \
+     [expr {100.0 * $channel_share}] $channel_fill_limit]
 
 # PINS
 set pin_faults {}
