@@ -149,6 +149,30 @@ foreach net [$block getNets] {
 set gap_height [expr {[microns [$core dy]] - 4.0 * $sram_height}]
 set gap_tracks [expr {int($gap_height / 0.68) + int($gap_height / 0.34 * 6.0 / 8.0)}]
 
+# Static IR drop of the grid, fed over its met5 pins as sign-off feeds it, at
+# a uniform activity and the specification's power for each SRAM
+set_power_activity -global -activity $ir_activity
+set_power_activity -input -activity $ir_activity
+foreach inst [sram_instances] {
+  set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+}
+set_pdnsim_net_voltage -net $power_net -voltage $supply_voltage
+set_pdnsim_net_voltage -net $ground_net -voltage 0.0
+analyze_power_grid -net $power_net -fed_at_ports -voltage_file $reports_dir/ir_power.csv
+analyze_power_grid -net $ground_net -fed_at_ports -voltage_file $reports_dir/ir_ground.csv
+set worst_drop(power) 0.0
+set worst_drop(ground) 0.0
+foreach rail {power ground} {
+  set handle [open $reports_dir/ir_$rail.csv]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    set volts [lindex [split $line ,] end]
+    set drop [expr {$rail eq "power" ? $supply_voltage - $volts : $volts}]
+    set worst_drop($rail) [expr {max($worst_drop($rail), $drop)}]
+  }
+  close $handle
+}
+
 # Worst slack of the switch allocator loop, from its reports
 proc first_slack {file_name} {
   if {![file exists $file_name]} {
@@ -172,6 +196,8 @@ puts $report [format "worst setup slack, routes    %9.3f ns, total %.1f ns" [sta
 puts $report "loop slack, placement         [first_slack $reports_dir/place_loop_estimate.rpt]"
 puts $report "loop slack, routes             [first_slack $reports_dir/place_loop.rpt]"
 puts $report [format "congested gcells             %d" $congested]
+puts $report [format "IR drop estimate             %.2f %% on %s, %.2f %% on %s" \
+  [expr {100.0 * $worst_drop(power) / $supply_voltage}] $power_net [expr {100.0 * $worst_drop(ground) / $supply_voltage}] $ground_net]
 foreach side {west east} {
   puts $report [format "%-4s column crossings        %d of %d met1 and met3 tracks (%.0f %%)" $side $crossings($side) \
     $gap_tracks [expr {100.0 * $crossings($side) / $gap_tracks}]]

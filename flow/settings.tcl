@@ -69,6 +69,9 @@ set strap4_width 1.6
 set strap4_pitch_tracks 16     ;# in reserved-track pitches, 58.88 um
 set strap5_width 1.6
 set strap5_pitch 27.2
+set supply_voltage 1.60        ;# slow corner
+set sram_power 0.010           ;# W, the specification's figure for each SRAM
+set ir_activity 0.2            ;# switching per clock cycle, until the workload's activity is read
 
 # SCAN
 set scan_enable_port scan_en
