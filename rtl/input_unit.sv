@@ -1,0 +1,264 @@
+// Receive side of one port: input register, queue writes, head entries, read register and credit return.
+module input_unit
+  import router_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_enable,
+  input  logic [NODE_BITS-1:0]                node_id,
+  input  logic [NUM_LINKS-1:0]                dim_enable,
+
+  // RECEIVE PINS
+  input  logic                                rx_valid,
+  input  logic [TAG_BITS-1:0]                 rx_vc,
+  input  logic [FLIT_BITS-1:0]                rx_flit,
+  output logic [NUM_TAGS-1:0]                 rx_credit,
+
+  // QUEUE WRITES
+  output logic                                write_valid,
+  output logic [QUEUE_BITS-1:0]               write_queue,
+  output logic                                capture,
+  output logic                                head_waiting,
+  output logic [NUM_LINKS-1:0]                capture_mask,
+  output logic                                capture_eject,
+  output logic [BODY_BITS-1:0]                capture_body,
+  input  logic [NUM_QUEUES-1:0]               can_capture,
+  input  logic [NUM_QUEUES-1:0]               capture_slot,
+
+  // HEADS READ BACK FROM THE SRAM
+  output logic                                refill_valid,
+  output logic [QUEUE_BITS-1:0]               refill_queue,
+  output logic                                refill_slot,
+  output logic [NUM_LINKS-1:0]                refill_mask,
+  output logic                                refill_eject,
+  output logic [BODY_BITS-1:0]                refill_body,
+
+  // READ PORT AND SEND STAGE
+  input  logic                                read_enable,
+  input  logic [ADDRESS_BITS-1:0]             read_address,
+  input  logic                                send_valid,
+  input  logic                                send_head,
+  input  logic [QUEUE_BITS-1:0]               send_queue,
+  input  logic                                send_slot,
+  input  logic                                send_drop,
+  input  logic [NUM_PORTS-1:0]                send_port,
+  input  logic [TAG_BITS-1:0]                 send_tag,
+  input  logic                                refill_land,
+  input  logic [QUEUE_BITS-1:0]               refill_land_queue,
+  input  logic                                refill_land_slot,
+
+  // READ REGISTER TO THE CROSSBAR
+  output logic                                flit_valid,
+  output logic [NUM_PORTS-1:0]                flit_port,
+  output logic [TAG_BITS-1:0]                 flit_tag,
+  output logic [FLIT_BITS-1:0]                flit_data,
+
+  // EVENTS
+  output logic                                rx_event,
+  output logic                                drop_event,
+  output logic                                error_event
+);
+
+  localparam bit IS_LINK = PORT != LOCAL_PORT;
+
+  // INPUT REGISTER
+  logic                  in_valid;
+  logic [TAG_BITS-1:0]   in_tag;
+  logic [FLIT_BITS-1:0]  in_flit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= rx_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_tag <= rx_vc;
+    in_flit <= rx_flit;
+  end
+
+  // WRITE SIDE
+  logic [NUM_QUEUES-1:0]  has_space;
+  logic [NUM_QUEUES-1:0]  head_expected;
+  logic [NUM_QUEUES-1:0][SLOT_BITS-1:0] write_pointer;
+  logic [QUEUE_BITS-1:0]  queue;
+  logic                   legal_tag;
+  logic                   accept;
+  logic                   is_head;
+  logic                   return_valid_1;
+  logic [QUEUE_BITS-1:0]  return_queue_1;
+  logic                   return_valid_2;
+  logic [QUEUE_BITS-1:0]  return_queue_2;
+
+  assign queue = queue_of_tag(in_tag);
+  assign legal_tag = (VCS_PER_CLASS == 2) || !in_tag[0];
+  assign accept = in_valid && legal_tag && has_space[queue];
+  assign is_head = head_expected[queue];
+
+  for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_queue
+    logic [COUNT_BITS-1:0] free_count;
+    logic [SLOT_BITS-1:0]  pointer;
+    logic [BODY_BITS-1:0]  write_left;     // body flits still to come on the write side
+    logic                  written;
+    logic                  returned;
+
+    assign written = accept && (queue == QUEUE_BITS'(index));
+    assign returned = return_valid_2 && (return_queue_2 == QUEUE_BITS'(index));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_count <= COUNT_BITS'(QUEUE_DEPTH);
+        pointer <= '0;
+        write_left <= '0;
+      end else begin
+        free_count <= free_count - COUNT_BITS'(written) + COUNT_BITS'(returned);
+        if (written) begin
+          pointer <= pointer + SLOT_BITS'(1);
+          write_left <= (write_left == '0) ? in_flit[13:8] : write_left - BODY_BITS'(1);
+        end
+      end
+    end
+
+    assign write_pointer[index] = pointer;
+    assign has_space[index] = free_count != '0;
+    assign head_expected[index] = write_left == '0;
+  end
+
+  // ROUTE COMPUTATION
+  logic [NODE_BITS-1:0]  capture_difference;
+  logic                  capture_last_class;
+
+  assign capture_difference = in_flit[7:0] ^ node_id;
+  assign capture_last_class = IS_LINK && (class_of_queue(queue) == CLASS_BITS'(NUM_CLASSES - 1));
+
+  assign write_valid = accept;
+  assign write_queue = queue;
+  assign capture = accept && is_head && can_capture[queue] && !refill_land;
+  assign head_waiting = accept && is_head && !capture;
+  assign capture_eject = capture_difference == '0;
+  assign capture_mask = capture_last_class ? '0 : (capture_difference & dim_enable);
+  assign capture_body = in_flit[13:8];
+
+  // SRAM
+  logic [FLIT_BITS-1:0] read_data;
+
+  queue_ram u_ram (
+    .clk           (clk),
+    .write_enable  (accept),
+    .write_address ({queue, write_pointer[queue]}),
+    .write_data    (in_flit),
+    .read_enable   (read_enable),
+    .read_address  (read_address),
+    .read_data     (read_data)
+  );
+
+  // HEAD ENTRIES
+  // Each entry loads through its own clock gate from one shared bus. A refill
+  // landing takes the bus, so a head arriving in that cycle is not captured.
+  logic [FLIT_BITS-1:0] entry_bus;
+  logic [FLIT_BITS-1:0] entry_data [NUM_QUEUES][HEAD_ENTRIES];
+
+  assign entry_bus = refill_land ? read_data : in_flit;
+
+  for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_entry_queue
+    for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_entry
+      logic                 load;
+      logic                 entry_clk;
+      logic [FLIT_BITS-1:0] data;
+
+      assign load = (capture && (queue == QUEUE_BITS'(index)) && (capture_slot[index] == 1'(slot)))
+                 || (refill_land && (refill_land_queue == QUEUE_BITS'(index)) && (refill_land_slot == 1'(slot)));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= entry_bus;
+      end
+
+      assign entry_data[index][slot] = data;
+    end
+  end
+
+  // READ REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flit_valid <= 1'b0;
+    end else begin
+      flit_valid <= send_valid && !send_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flit_port <= send_port;
+    flit_tag <= send_tag;
+    flit_data <= send_head ? entry_data[send_queue][send_slot] : read_data;
+  end
+
+  // REFILLED HEAD
+  logic [NODE_BITS-1:0]  refill_destination;
+  logic [NODE_BITS-1:0]  refill_difference;
+  logic                  refill_last_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_valid <= 1'b0;
+    end else begin
+      refill_valid <= refill_land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_queue <= refill_land_queue;
+    refill_slot <= refill_land_slot;
+    refill_destination <= read_data[7:0];
+    refill_body <= read_data[13:8];
+  end
+
+  assign refill_difference = refill_destination ^ node_id;
+  assign refill_last_class = IS_LINK && (class_of_queue(refill_queue) == CLASS_BITS'(NUM_CLASSES - 1));
+  assign refill_eject = refill_difference == '0;
+  assign refill_mask = refill_last_class ? '0 : (refill_difference & dim_enable);
+
+  // CREDIT RETURN
+  // The free count takes a returned slot two edges after the credit register,
+  // so the slot is free only for flits sampled after the credit bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_credit <= '0;
+      return_valid_1 <= 1'b0;
+      return_valid_2 <= 1'b0;
+    end else begin
+      rx_credit <= send_valid ? (NUM_TAGS'(1) << tag_of_queue(send_queue)) : '0;
+      return_valid_1 <= send_valid;
+      return_valid_2 <= return_valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_queue_1 <= send_queue;
+    return_queue_2 <= return_queue_1;
+  end
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_event <= 1'b0;
+      error_event <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      rx_event <= accept;
+      error_event <= in_valid && !accept;
+      drop_event <= send_valid && send_drop && send_head;
+    end
+  end
+
+endmodule
