@@ -1,0 +1,2014 @@
+module router_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import router_model::*;
+
+  localparam int SCAN_CHAINS = router_pkg::SCAN_CHAINS;
+  localparam longint CYCLE_LIMIT = 40000;   // watchdog, clk edges per run
+  localparam int AXI_TIMEOUT = 3000;        // s_axi_aclk edges a transfer may wait
+  localparam int RING = 64;                 // edges of counter history kept for reads in traffic
+  localparam int LATENCY_LIMIT = 7;
+  localparam real GOAL_GBPS = 30.0;
+
+  typedef struct {
+    logic [1:0] response;
+    logic [31:0] data;
+    longint address_edge;
+    longint accept_edge;
+    longint response_edge;
+    bit abandoned;
+  } axi_result_t;
+
+  typedef struct {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int data_lead;
+  } write_request_t;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic s_axi_aclk;
+  logic rst_n;
+  logic s_axi_aresetn;
+  longint cycle;
+  real period_ns;
+
+  // PORTS, INDEXED BY ROUTER PORT
+  logic        rx_valid  [NUM_PORTS];
+  logic [3:0]  rx_vc     [NUM_PORTS];
+  logic [31:0] rx_flit   [NUM_PORTS];
+  logic [15:0] rx_credit [NUM_PORTS];
+  logic        tx_valid  [NUM_PORTS];
+  logic [3:0]  tx_vc     [NUM_PORTS];
+  logic [31:0] tx_flit   [NUM_PORTS];
+  logic [15:0] tx_credit [NUM_PORTS];
+
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // DEVICE UNDER TEST
+`define ROUTER_TB_PORT(NAME, P) \
+    .NAME``_rx_valid (rx_valid[P]), \
+    .NAME``_rx_vc (rx_vc[P]), \
+    .NAME``_rx_flit (rx_flit[P]), \
+    .NAME``_rx_credit (rx_credit[P]), \
+    .NAME``_tx_valid (tx_valid[P]), \
+    .NAME``_tx_vc (tx_vc[P]), \
+    .NAME``_tx_flit (tx_flit[P]), \
+    .NAME``_tx_credit (tx_credit[P]),
+
+  router dut (
+    `ROUTER_TB_PORT(link0, 0)
+    `ROUTER_TB_PORT(link1, 1)
+    `ROUTER_TB_PORT(link2, 2)
+    `ROUTER_TB_PORT(link3, 3)
+    `ROUTER_TB_PORT(link4, 4)
+    `ROUTER_TB_PORT(link5, 5)
+    `ROUTER_TB_PORT(link6, 6)
+    `ROUTER_TB_PORT(link7, 7)
+    `ROUTER_TB_PORT(local, 8)
+    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+`undef ROUTER_TB_PORT
+
+  // BENCH STATE
+  router_reference model;
+  random_source rng;
+  string test_name;
+  int seed;
+  bit trace;   // +trace prints every flit and credit
+  int bench_errors;
+  bit bench_ready;
+  bit test_known;
+
+  // link senders
+  int     send_queue    [256][$];   // by slot(port, tag)
+  int     send_index    [NUM_PORTS][NUM_TAGS];
+  int     send_pointer  [NUM_PORTS];
+  int     send_gap      [NUM_PORTS];   // percent of cycles a sender stays idle
+  bit     send_shuffle  [NUM_PORTS];   // pick the next tag at random instead of in turn
+  int     pending_flits [NUM_PORTS];
+  bit     inject_in_reset [NUM_PORTS]; // offer flits while the core is in reset
+
+  // link receivers
+  int     credit_delay  [NUM_PORTS];
+  int     credit_jitter [NUM_PORTS];
+  int     backpressure  [NUM_PORTS];   // percent chance per cycle of withholding one tag's credits
+  bit     credit_hold   [NUM_PORTS][NUM_TAGS];
+  longint hold_until    [NUM_PORTS][NUM_TAGS];
+  longint credit_due    [256][$];   // by slot(port, tag)
+  longint tx_total      [NUM_PORTS];
+  longint rx_credit_total;
+  longint last_activity;
+  bit     log_tx        [NUM_PORTS];
+  longint tx_log        [16][$];    // by port
+
+  // reset tracking, bit 0 is the sample of this edge
+  logic [7:0] rst_samples;
+  bit     reset_now;
+  bit     reset_next;
+  bit     reset_prev;
+  bit     checks_armed;
+  longint last_low_edge;
+  longint pulse_first_low;
+  longint core_release_edge;
+
+  // AXI monitor
+  bit     ready_gate;
+  longint gate_release_edge;
+  bit     axi_reset_prev;
+  bit     axi_armed;
+  int     writes_open;
+  int     addresses_open;
+  int     data_open;
+  int     reads_open;
+  bit     b_waiting;
+  logic [1:0] b_held;
+  bit     r_waiting;
+  logic [33:0] r_held;
+
+  logic [31:0] count_ring [NUM_COUNTER_KINDS][NUM_PORTS][RING];
+
+  // traffic generator
+  bit     traffic_on;
+  int     traffic_max_length;
+  int     traffic_eject_percent;
+  int     traffic_backlog;
+  bit     traffic_port [NUM_PORTS];
+  bit     traffic_tag  [NUM_TAGS];
+
+  // loop bounds kept in variables so that the simulator does not unroll every loop
+  int     port_count;
+  int     tag_count;
+
+  bit     feeding;
+  axi_result_t control_read;
+  axi_result_t params_read;
+  int     keep_from_id;               // packets queued during a reset pulse survive it
+
+  // AXI master
+  int     b_ready_delay;
+  int     r_ready_delay;
+  write_request_t write_requests [$];
+  axi_result_t write_results [$];
+  logic [11:0] read_requests [$];
+  axi_result_t read_results [$];
+  bit     write_channel_busy;
+  bit     read_channel_busy;
+  bit     writer_on;
+
+  // CLOCK
+  // s_axi_aclk rises together with clk at odd edges.
+  initial begin
+    clk = 1'b0;
+    s_axi_aclk = 1'b0;
+    cycle = 0;
+    period_ns = 9.523;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Arrays of queues have a power-of-two size and an index of exactly their width, because the
+  // simulator mishandles queue methods on elements whose index it must range-check.
+  function automatic logic [7:0] slot(int port, int tag);
+    return 8'(port * NUM_TAGS + tag);
+  endfunction
+
+  function automatic bit is_aclk_edge(longint edge_number);
+    return edge_number % 2 == 1;
+  endfunction
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 30) begin
+      $display("MISMATCH: edge %0d: %s", cycle, message);
+    end
+  endfunction
+
+  // EVERY CLK EDGE
+  always @(posedge clk) begin : bench_step
+    logic rst_sample;
+    rst_sample = rst_n;
+    rst_samples = {rst_samples[6:0], rst_sample};
+    reset_prev = reset_now;
+    reset_now = !rst_samples[RESET_DELAY];
+    reset_next = !rst_samples[RESET_DELAY-1];
+    if (!rst_sample) begin
+      if (rst_samples[1]) begin
+        pulse_first_low = cycle;
+      end
+      last_low_edge = cycle;
+    end
+
+    if (reset_now && !reset_prev) begin
+      model.core_reset(cycle - RESET_DELAY, cycle, keep_from_id);
+      clear_links();
+      checks_armed = 1'b1;
+    end
+    if (reset_prev && !reset_now) begin
+      core_release_edge = cycle;
+    end
+
+    if (checks_armed && reset_prev) begin
+      for (int port = 0; port < port_count; port++) begin
+        if (tx_valid[port] || rx_credit[port] != 16'h0) begin
+          bench_fail($sformatf("port %0d: transmit valid or credit high while the core is in reset", port));
+        end
+      end
+    end
+
+    for (int port = 0; port < port_count; port++) begin
+      receive_step(port);
+      send_step(port);
+    end
+
+    for (int kind = 0; kind < NUM_COUNTER_KINDS; kind++) begin
+      for (int port = 0; port < port_count; port++) begin
+        count_ring[kind][port][cycle % RING] = model.counter[kind][port];
+      end
+    end
+
+    if (is_aclk_edge(cycle)) begin
+      axi_monitor(rst_sample);
+    end
+
+    if (cycle > CYCLE_LIMIT) begin
+      bench_fail("watchdog: the run did not finish");
+      finish_bench();
+    end
+  end
+
+  function automatic void clear_links();
+    int kept [$];
+    int id;
+    for (int port = 0; port < port_count; port++) begin
+      pending_flits[port] = 0;
+      for (int tag = 0; tag < tag_count; tag++) begin
+        kept.delete();
+        for (int index = 0; index < send_queue[slot(port, tag)].size(); index++) begin
+          id = send_queue[slot(port, tag)][index];
+          if (id >= keep_from_id && !(index == 0 && send_index[port][tag] > 0)) begin
+            kept.push_back(id);
+            pending_flits[port] += model.packets[id].body_count + 1;
+          end
+        end
+        send_queue[slot(port, tag)] = kept;
+        send_index[port][tag] = 0;
+        credit_due[slot(port, tag)].delete();
+        hold_until[port][tag] = 0;
+      end
+    end
+  endfunction
+
+  // DOWNSTREAM RECEIVER OF ONE OUTPUT
+  function automatic void receive_step(int port);
+      logic [15:0] credit_bits;
+    int tag;
+    longint due;
+    credit_bits = 16'h0;
+    if (checks_armed && !reset_now) begin
+      if (tx_valid[port]) begin
+        tag = int'(tx_vc[port]);
+        if (trace) begin
+          $display("edge %0d: output %0d tag %0d flit %08h", cycle, port, tag, tx_flit[port]);
+        end
+        model.flit_received(port, tag, tx_flit[port], cycle);
+        due = cycle + credit_delay[port];
+        if (credit_jitter[port] > 0) begin
+          due += rng.range(0, credit_jitter[port]);
+        end
+        if (credit_due[slot(port, tag)].size() > 0 && credit_due[slot(port, tag)][$] > due) begin
+          due = credit_due[slot(port, tag)][$];
+        end
+        credit_due[slot(port, tag)].push_back(due);
+        tx_total[port]++;
+        last_activity = cycle;
+        if (log_tx[port]) begin
+          tx_log[4'(port)].push_back(cycle);
+        end
+      end
+      if (backpressure[port] > 0 && rng.chance(backpressure[port])) begin
+        hold_until[port][rng.range(0, NUM_TAGS - 1)] = cycle + rng.range(1, 60);
+      end
+      for (int index = 0; index < tag_count; index++) begin
+        if (credit_due[slot(port, index)].size() > 0 && credit_due[slot(port, index)][0] <= cycle
+            && !credit_hold[port][index] && hold_until[port][index] <= cycle && !reset_next) begin
+          credit_bits[index] = 1'b1;
+          void'(credit_due[slot(port, index)].pop_front());
+          model.receiver_credit(port, index);
+        end
+      end
+    end
+    tx_credit[port] <= credit_bits;
+  endfunction
+
+  // UPSTREAM SENDER OF ONE INPUT
+  function automatic void send_step(int port);
+      int tag;
+    int id;
+    int index;
+    if (checks_armed && !reset_now) begin
+      for (int credit_tag = 0; credit_tag < tag_count; credit_tag++) begin
+        if (rx_credit[port][credit_tag]) begin
+          model.router_credit(port, credit_tag, cycle);
+          rx_credit_total++;
+        end
+      end
+    end
+
+    tag = -1;
+    if (checks_armed && reset_next && inject_in_reset[port]) begin
+      // These flits reach the router while its core is in reset and must leave no trace.
+      tag = rng.range(0, NUM_TAGS - 1);
+      id = model.create_packet(port, tag, 8'(rng.next()), 0);
+      model.forbidden_flit(id, cycle + 1);
+      rx_valid[port] <= 1'b1;
+      rx_vc[port] <= 4'(tag);
+      rx_flit[port] <= model.flit_of(id, 0);
+      return;
+    end
+    if (checks_armed && !reset_next && !(send_gap[port] > 0 && rng.chance(send_gap[port]))) begin
+      tag = pick_tag(port, cycle + 1);
+    end
+    if (tag < 0) begin
+      rx_valid[port] <= 1'b0;
+      rx_vc[port] <= 4'(rng.next());
+      rx_flit[port] <= rng.next();
+      return;
+    end
+
+    id = send_queue[slot(port, tag)][0];
+    index = send_index[port][tag];
+    rx_valid[port] <= 1'b1;
+    rx_vc[port] <= 4'(tag);
+    rx_flit[port] <= model.flit_of(id, index);
+    if (trace) begin
+      $display("edge %0d: input %0d tag %0d flit %08h, packet %0d flit %0d", cycle + 1, port, tag,
+               model.flit_of(id, index), id, index);
+    end
+    model.flit_sent(id, index, cycle + 1);
+    pending_flits[port]--;
+    send_pointer[port] = (tag + 1) % NUM_TAGS;
+    if (index == model.packets[id].body_count) begin
+      void'(send_queue[slot(port, tag)].pop_front());
+      send_index[port][tag] = 0;
+    end else begin
+      send_index[port][tag] = index + 1;
+    end
+  endfunction
+
+  function automatic int pick_tag(int port, longint sample_edge);
+      int start;
+    int tag;
+    int id;
+    start = send_shuffle[port] ? rng.range(0, NUM_TAGS - 1) : send_pointer[port];
+    for (int offset = 0; offset < tag_count; offset++) begin
+      tag = (start + offset) % NUM_TAGS;
+      if (send_queue[slot(port, tag)].size() == 0) begin
+        continue;
+      end
+      id = send_queue[slot(port, tag)][0];
+      if (send_index[port][tag] == 0 && model.packets[id].not_before > sample_edge) begin
+        continue;
+      end
+      if (!model.packets[id].without_credit && !model.may_send(port, tag)) begin
+        continue;
+      end
+      return tag;
+    end
+    return -1;
+  endfunction
+
+  // AXI MONITOR, AT EVERY S_AXI_ACLK EDGE
+  function automatic void axi_monitor(logic rst_sample);
+      bit address_handshake;
+    bit data_handshake;
+    bit read_handshake;
+    bit readies;
+    address_handshake = s_axi_awvalid && s_axi_awready;
+    data_handshake = s_axi_wvalid && s_axi_wready;
+    read_handshake = s_axi_arvalid && s_axi_arready;
+    readies = s_axi_awready || s_axi_wready || s_axi_arready;
+
+    if (axi_armed && axi_reset_prev) begin
+      if (readies || s_axi_bvalid || s_axi_rvalid) begin
+        bench_fail("AXI ready or valid high while the slave is in reset");
+      end
+    end
+    if (axi_armed && checks_armed && ready_gate && readies) begin
+      bench_fail("AXI ready high after rst_n was sampled low and before the core left reset");
+    end
+    if (checks_armed && reset_now && (address_handshake || data_handshake || read_handshake)) begin
+      bench_fail("AXI handshake at an edge at which the core is in reset");
+    end
+
+    if (!s_axi_aresetn) begin
+      axi_reset_prev = 1'b1;
+      axi_armed = 1'b1;
+      writes_open = 0;
+      addresses_open = 0;
+      data_open = 0;
+      reads_open = 0;
+      b_waiting = 1'b0;
+      r_waiting = 1'b0;
+    end else begin
+      axi_reset_prev = 1'b0;
+      if (axi_armed) begin
+        axi_protocol(address_handshake, data_handshake, read_handshake);
+      end
+    end
+
+    if (!rst_sample) begin
+      ready_gate = 1'b1;
+    end else if (ready_gate && cycle >= last_low_edge + RESET_DELAY + 1) begin
+      ready_gate = 1'b0;
+      gate_release_edge = cycle;
+    end
+  endfunction
+
+  function automatic void axi_protocol(bit address_handshake, bit data_handshake, bit read_handshake);
+      if (b_waiting && (!s_axi_bvalid || s_axi_bresp != b_held)) begin
+      bench_fail("AXI write response dropped or changed before it was taken");
+    end
+    if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != r_held)) begin
+      bench_fail("AXI read data dropped or changed before it was taken");
+    end
+    if (address_handshake) begin
+      addresses_open++;
+    end
+    if (data_handshake) begin
+      data_open++;
+    end
+    if (s_axi_bvalid && (addresses_open == 0 || data_open == 0)) begin
+      bench_fail("AXI write response without a write");
+    end
+    if (s_axi_bvalid && s_axi_bready) begin
+      addresses_open--;
+      data_open--;
+    end
+    if (addresses_open > 1 || data_open > 1) begin
+      bench_fail("AXI slave accepted a second write before the first was answered");
+    end
+    if (read_handshake) begin
+      reads_open++;
+    end
+    if (s_axi_rvalid && reads_open == 0) begin
+      bench_fail("AXI read data without a read");
+    end
+    if (s_axi_rvalid && s_axi_rready) begin
+      reads_open--;
+    end
+    b_waiting = s_axi_bvalid && !s_axi_bready;
+    b_held = s_axi_bresp;
+    r_waiting = s_axi_rvalid && !s_axi_rready;
+    r_held = {s_axi_rresp, s_axi_rdata};
+  endfunction
+
+  // AXI MASTER
+  // One process per channel runs the transfers that the tests ask for, so that the transfer code
+  // exists once. Outputs are sampled at s_axi_aclk edges and changed at the following falling
+  // edge of clk. A transfer is abandoned when s_axi_aresetn is low at an edge.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int data_lead, output axi_result_t result);
+    write_requests.push_back('{address: address, data: data, strobe: strobe, data_lead: data_lead});
+    while (write_results.size() == 0) begin
+      @(negedge clk);
+    end
+    result = write_results.pop_front();
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output axi_result_t result);
+    read_requests.push_back(address);
+    while (read_results.size() == 0) begin
+      @(negedge clk);
+    end
+    result = read_results.pop_front();
+  endtask
+
+  // Waits until the falling edge that follows an s_axi_aclk edge.
+  task automatic align_to_aclk();
+    @(negedge clk);
+    while (!is_aclk_edge(cycle)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic run_write(input write_request_t request, output axi_result_t result);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int data_lead;
+      bit address_done;
+    bit data_done;
+    bit address_shown;
+    bit data_shown;
+    bit address_taken;
+    bit data_taken;
+    int lead;
+    int waited;
+    address = request.address;
+    data = request.data;
+    strobe = request.strobe;
+    data_lead = request.data_lead;
+    result = '{response: 2'b11, data: 32'h0, address_edge: -1, accept_edge: -1, response_edge: -1,
+               abandoned: 1'b0};
+    address_done = 1'b0;
+    data_done = 1'b0;
+    lead = data_lead < 0 ? -data_lead : data_lead;
+    if (!is_aclk_edge(cycle)) begin
+      align_to_aclk();
+    end
+    address_shown = data_lead <= 0;
+    data_shown = data_lead >= 0;
+    s_axi_awaddr = address;
+    s_axi_awvalid = address_shown;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = data_shown;
+    s_axi_bready = b_ready_delay == 0;
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      @(posedge s_axi_aclk);
+      if (!s_axi_aresetn) begin
+        @(negedge clk);
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_bready = 1'b1;
+        result.abandoned = 1'b1;
+        return;
+      end
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      if (address_taken) begin
+        address_done = 1'b1;
+        result.address_edge = cycle;
+      end
+      if (data_taken) begin
+        data_done = 1'b1;
+      end
+      if (address_done && data_done) begin
+        result.accept_edge = cycle;
+      end
+      waited++;
+      @(negedge clk);
+      if (address_taken) begin
+        s_axi_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        s_axi_wvalid = 1'b0;
+      end
+      if (lead > 0) begin
+        lead--;
+        if (lead == 0 && !address_shown) begin
+          address_shown = 1'b1;
+          s_axi_awvalid = 1'b1;
+        end
+        if (lead == 0 && !data_shown) begin
+          data_shown = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end
+      end
+      if (waited > AXI_TIMEOUT) begin
+        bench_fail($sformatf("AXI write to %03h was never accepted", address));
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        result.abandoned = 1'b1;
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (!s_axi_aresetn) begin
+        @(negedge clk);
+        s_axi_bready = 1'b1;
+        result.abandoned = 1'b1;
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        break;
+      end
+      waited++;
+      if (!s_axi_bvalid && waited > AXI_TIMEOUT) begin
+        bench_fail($sformatf("AXI write to %03h got no response", address));
+        result.abandoned = 1'b1;
+        return;
+      end
+      if (s_axi_bvalid && waited >= b_ready_delay) begin
+        @(negedge clk);
+        s_axi_bready = 1'b1;
+      end
+    end
+    result.response = s_axi_bresp;
+    result.response_edge = cycle;
+    @(negedge clk);
+    s_axi_bready = 1'b1;
+  endtask
+
+  task automatic run_read(input logic [11:0] address, output axi_result_t result);
+      int waited;
+    result = '{response: 2'b11, data: 32'h0, address_edge: -1, accept_edge: -1, response_edge: -1,
+               abandoned: 1'b0};
+    if (!is_aclk_edge(cycle)) begin
+      align_to_aclk();
+    end
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = r_ready_delay == 0;
+    waited = 0;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (!s_axi_aresetn) begin
+        @(negedge clk);
+        s_axi_arvalid = 1'b0;
+        s_axi_rready = 1'b1;
+        result.abandoned = 1'b1;
+        return;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        break;
+      end
+      if (++waited > AXI_TIMEOUT) begin
+        bench_fail($sformatf("AXI read of %03h was never accepted", address));
+        @(negedge clk);
+        s_axi_arvalid = 1'b0;
+        result.abandoned = 1'b1;
+        return;
+      end
+    end
+    result.address_edge = cycle;
+    result.accept_edge = cycle;
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (!s_axi_aresetn) begin
+        @(negedge clk);
+        s_axi_rready = 1'b1;
+        result.abandoned = 1'b1;
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        break;
+      end
+      waited++;
+      if (!s_axi_rvalid && waited > AXI_TIMEOUT) begin
+        bench_fail($sformatf("AXI read of %03h got no data", address));
+        result.abandoned = 1'b1;
+        return;
+      end
+      if (s_axi_rvalid && waited >= r_ready_delay) begin
+        @(negedge clk);
+        s_axi_rready = 1'b1;
+      end
+    end
+    result.data = s_axi_rdata;
+    result.response = s_axi_rresp;
+    result.response_edge = cycle;
+    @(negedge clk);
+    s_axi_rready = 1'b1;
+  endtask
+
+  initial begin : write_server
+    write_request_t request;
+    axi_result_t result;
+    forever begin
+      @(negedge clk);
+      if (write_requests.size() > 0) begin
+        request = write_requests.pop_front();
+        run_write(request, result);
+        write_results.push_back(result);
+      end
+    end
+  end
+
+  initial begin : read_server
+    logic [11:0] address;
+    axi_result_t result;
+    forever begin
+      @(negedge clk);
+      if (read_requests.size() > 0) begin
+        address = read_requests.pop_front();
+        run_read(address, result);
+        read_results.push_back(result);
+      end
+    end
+  end
+
+  // REGISTER ACCESS
+  // Applies a finished write to the register model. A write accepted at or before edge e + 1 of a
+  // later rst_n pulse was cleared by that reset.
+  function automatic void track_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                      axi_result_t result);
+      int kind;
+    int port;
+    register_e register;
+    if (result.abandoned) begin
+      return;
+    end
+    if (model.reset_edge > result.accept_edge && result.accept_edge <= model.reset_first_low + 1) begin
+      return;
+    end
+    register = decode(address, kind, port);
+    model.register_write(address, data, strobe);
+    if (register == REG_NODE_ID || register == REG_DIM_ENABLE) begin
+      model.config_write(result.accept_edge, result.response_edge);
+    end
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+      axi_result_t result;
+    while (write_channel_busy) begin
+      @(negedge clk);
+    end
+    write_channel_busy = 1'b1;
+    axi_write(address, data, strobe, 0, result);
+    write_channel_busy = 1'b0;
+    if (result.abandoned) begin
+      return;
+    end
+    if (result.response != model.expected_response(address)) begin
+      bench_fail($sformatf("write to %03h answered %0d, expected %0d", address, result.response,
+                           model.expected_response(address)));
+    end
+    track_write(address, data, strobe, result);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value);
+      axi_result_t result;
+    while (read_channel_busy) begin
+      @(negedge clk);
+    end
+    read_channel_busy = 1'b1;
+    axi_read(address, result);
+    read_channel_busy = 1'b0;
+    value = result.data;
+    if (result.abandoned) begin
+      return;
+    end
+    if (result.response != model.expected_response(address)) begin
+      bench_fail($sformatf("read of %03h answered %0d, expected %0d", address, result.response,
+                           model.expected_response(address)));
+    end
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input int slack = 0);
+      logic [31:0] value;
+    read_register(address, value);
+    if (value - expected > 32'(slack)) begin
+      bench_fail($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+    end
+  endtask
+
+  // Every register against the model, with the traffic at rest.
+  task automatic check_registers();
+      expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
+    expect_register(ADDR_DIM_ENABLE, model.register_value(ADDR_DIM_ENABLE));
+    expect_register(ADDR_CONTROL, model.register_value(ADDR_CONTROL));
+    expect_register(ADDR_PARAMS, params_value());
+    for (int kind = 0; kind < NUM_COUNTER_KINDS; kind++) begin
+      for (int port = 0; port < port_count; port++) begin
+        expect_register(counter_address(kind, port), model.counter[kind][port],
+                        kind == COUNT_DROPPED ? model.dropped_slack[port] : 0);
+      end
+    end
+  endtask
+
+  // A counter read while traffic moves. The value must lie between the model's count a few
+  // edges before the address handshake and a few edges after the data handshake.
+  task automatic read_counter_in_traffic(input int kind, input int port);
+      axi_result_t result;
+    logic [31:0] low;
+    logic [31:0] high;
+    while (read_channel_busy) begin
+      @(negedge clk);
+    end
+    read_channel_busy = 1'b1;
+    axi_read(counter_address(kind, port), result);
+    read_channel_busy = 1'b0;
+    if (result.abandoned) begin
+      return;
+    end
+    repeat (6) @(negedge clk);
+    low = count_ring[kind][port][(result.address_edge - 6) % RING];
+    high = count_ring[kind][port][(result.response_edge + 6) % RING];
+    if (result.data - low > high - low || result.response != RESP_OKAY) begin
+      bench_fail($sformatf("counter %0d of port %0d read %0d in traffic, outside %0d..%0d", kind, port,
+                           result.data, low, high));
+    end
+  endtask
+
+  task automatic bring_up(input logic [7:0] node_id, input logic [7:0] dim_enable);
+      write_register(ADDR_NODE_ID, {24'h0, node_id});
+    write_register(ADDR_DIM_ENABLE, {24'h0, dim_enable});
+    write_register(ADDR_CONTROL, 32'h1);
+  endtask
+
+  // TRAFFIC
+  function automatic int send_packet(int port, int tag, logic [7:0] dest, int body_count,
+                                     longint not_before = 0, bit without_credit = 1'b0);
+    int id;
+    id = model.create_packet(port, tag, dest, body_count);
+    model.packets[id].not_before = not_before;
+    model.packets[id].without_credit = without_credit;
+    send_queue[slot(port, tag)].push_back(id);
+    pending_flits[port] += body_count + 1;
+    return id;
+  endfunction
+
+  function automatic int random_legal_tag(int port);
+      int tag;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      tag = rng.range(0, NUM_TAGS - 1);
+      if (VCS == 1) begin
+        tag = tag & 14;
+      end
+      if (traffic_tag[tag] && !model.tag_undefined[port][tag]) begin
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [7:0] random_dest(int eject_percent);
+    int draw;
+    draw = rng.range(0, 99);
+    if (draw < eject_percent) begin
+      return model.node_id;
+    end
+    if (draw < eject_percent + 40) begin
+      return model.node_id ^ (8'h1 << rng.range(0, 7));
+    end
+    return 8'(rng.next());
+  endfunction
+
+  // Keeps every enabled input supplied with random packets while traffic_on is set.
+  task automatic traffic_generator();
+      int tag;
+    forever begin
+      @(negedge clk);
+      if (!traffic_on) begin
+        continue;
+      end
+      for (int port = 0; port < port_count; port++) begin
+        if (!traffic_port[port] || pending_flits[port] >= traffic_backlog) begin
+          continue;
+        end
+        tag = random_legal_tag(port);
+        if (tag >= 0) begin
+          void'(send_packet(port, tag, random_dest(traffic_eject_percent), rng.range(0, traffic_max_length - 1)));
+        end
+      end
+    end
+  endtask
+
+  function automatic void traffic_defaults();
+    traffic_max_length = 64;
+    traffic_eject_percent = 20;
+    traffic_backlog = 48;
+    for (int port = 0; port < port_count; port++) begin
+      traffic_port[port] = 1'b1;
+    end
+    for (int tag = 0; tag < tag_count; tag++) begin
+      traffic_tag[tag] = tag_is_legal(tag);
+    end
+  endfunction
+
+  function automatic bit links_busy();
+      for (int port = 0; port < port_count; port++) begin
+      if (pending_flits[port] > 0 || model.receiving(port)) begin
+        return 1'b1;
+      end
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (credit_due[slot(port, tag)].size() > 0) begin
+          return 1'b1;
+        end
+        if (tag_is_legal(tag) && !model.tag_undefined[port][tag] && model.sender_credit[port][tag] != DEPTH) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Waits until every flit has left and every credit has returned, then settles the fate of
+  // every packet.
+  task automatic quiesce(input int limit = 20000);
+      int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 40) begin
+      @(negedge clk);
+      if (links_busy() || cycle - last_activity < 2) begin
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (cycle - start > limit) begin
+        bench_fail("traffic did not drain");
+        report_stuck();
+        finish_bench();
+      end
+    end
+    model.resolve(cycle);
+  endtask
+
+  function automatic void report_stuck();
+      for (int port = 0; port < port_count; port++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (send_queue[slot(port, tag)].size() > 0 || model.sender_credit[port][tag] != DEPTH
+            || credit_due[slot(port, tag)].size() > 0 || model.receiving_left[port][tag] > 0) begin
+          $display("  port %0d tag %0d: %0d packets to send, %0d credits, %0d credits owed, %0d flits awaited",
+                   port, tag, send_queue[slot(port, tag)].size(), model.sender_credit[port][tag],
+                   credit_due[slot(port, tag)].size(), model.receiving_left[port][tag]);
+        end
+      end
+    end
+  endfunction
+
+  task automatic wait_cycles(input int count);
+      repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(input int port);
+      while (pending_flits[port] > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Output port a one-bit difference or an ejection takes.
+  function automatic logic [7:0] dest_toward(int out_port);
+    return out_port == LOCAL_PORT ? model.node_id : model.node_id ^ (8'h1 << out_port);
+  endfunction
+
+  function automatic int link_tag(int hop_class, int vc);
+    return 2 * hop_class + (VCS == 2 ? vc : 0);
+  endfunction
+
+  // Cycles from the first to the last logged flit of an output, less the flits seen.
+  function automatic int idle_cycles(int port, longint from_edge, longint to_edge, output int flits);
+      longint first;
+    longint last;
+    longint edge_number;
+    flits = 0;
+    first = -1;
+    last = -1;
+    for (int index = 0; index < tx_log[4'(port)].size(); index++) begin
+      edge_number = tx_log[4'(port)][index];
+      if (edge_number >= from_edge && edge_number <= to_edge) begin
+        if (first < 0) begin
+          first = edge_number;
+        end
+        last = edge_number;
+        flits++;
+      end
+    end
+    if (flits == 0) begin
+      return 0;
+    end
+    return int'(last - first + 1) - flits;
+  endfunction
+
+  task automatic finish_bench();
+      $display("FIGURE cycles %0d", cycle);
+    if (model.error_count + bench_errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", model.error_count + bench_errors);
+      $display("BENCH FAIL");
+      $error("the router differs from its specification");
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+  // Nine streams to nine distinct outputs, each held in one queue, one of them ejecting.
+  task automatic test_workload();
+      int stream_tag [NUM_PORTS];
+    int stream_out [NUM_PORTS];
+    longint window_start;
+    longint window_cycles;
+    longint flits_start;
+    longint flits_end;
+    real flits_per_cycle;
+    real gbps;
+    bring_up(8'h5A, 8'hFF);
+    for (int port = 0; port < port_count; port++) begin
+      credit_delay[port] = 1;
+      if (port < 7) begin
+        stream_out[port] = port + 1;
+        stream_tag[port] = link_tag(port, port % 2);
+      end else if (port == 7) begin
+        stream_out[port] = LOCAL_PORT;
+        stream_tag[port] = link_tag(6, 1);
+      end else begin
+        stream_out[port] = 0;
+        stream_tag[port] = link_tag(4, 1);
+      end
+    end
+
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        @(negedge clk);
+        for (int port = 0; port < port_count; port++) begin
+          if (pending_flits[port] < 96) begin
+            void'(send_packet(port, stream_tag[port], dest_toward(stream_out[port]), rng.range(2, 63)));
+          end
+        end
+      end
+    join_none
+
+    wait_cycles(400);
+    window_start = cycle;
+    flits_start = 0;
+    foreach (tx_total[port]) begin
+      flits_start += tx_total[port];
+    end
+    wait_cycles(3000);
+    flits_end = 0;
+    foreach (tx_total[port]) begin
+      flits_end += tx_total[port];
+    end
+    window_cycles = cycle - window_start;
+    flits_per_cycle = real'(flits_end - flits_start) / real'(window_cycles);
+    feeding = 1'b0;
+    quiesce();
+    check_registers();
+
+    gbps = flits_per_cycle * 32.0 / period_ns;
+    $display("workload: %.4f flits per cycle over %0d cycles", flits_per_cycle, window_cycles);
+    $display("FIGURE throughput_gbps %.2f", gbps);
+    // The goal holds at the specification's clock, whatever period this run uses.
+    if (flits_per_cycle * 32.0 / 9.523 < GOAL_GBPS) begin
+      bench_fail($sformatf("throughput %.4f flits per cycle is below the goal of %.1f Gb/s", flits_per_cycle,
+                           GOAL_GBPS));
+    end
+  endtask
+
+  // LATENCY
+  // One packet at a time from every input to every output: empty queue, free channel, credit.
+  task automatic test_latency();
+      int id;
+    int tag;
+    int latency;
+    int worst;
+    longint waited;
+    bring_up(8'hA7, 8'hFF);
+    worst = 0;
+    for (int in_port = 0; in_port < port_count; in_port++) begin
+      for (int out_port = 0; out_port < port_count; out_port++) begin
+        for (int trial = 0; trial < 2; trial++) begin
+          if (in_port == LOCAL_PORT || out_port == LOCAL_PORT) begin
+            tag = link_tag(rng.range(0, 7), rng.range(0, 1));
+          end else begin
+            tag = link_tag(rng.range(0, 6), rng.range(0, 1));
+          end
+          id = send_packet(in_port, tag, dest_toward(out_port), trial == 0 ? 0 : rng.range(1, 63));
+          waited = 0;
+          while (model.packets[id].fate != FATE_DELIVERED && waited < 300) begin
+            @(negedge clk);
+            waited++;
+          end
+          if (model.packets[id].fate != FATE_DELIVERED) begin
+            bench_fail($sformatf("%s was not delivered", model.describe(id)));
+            continue;
+          end
+          latency = int'(model.packets[id].head_tx_edge - model.packets[id].head_rx_edge);
+          if (latency > worst) begin
+            worst = latency;
+          end
+          if (latency > LATENCY_LIMIT) begin
+            bench_fail($sformatf("%s took %0d cycles from input %0d to output %0d", model.describe(id), latency,
+                                 in_port, out_port));
+          end
+          while (links_busy()) begin
+            @(negedge clk);
+          end
+          wait_cycles(2);
+        end
+      end
+    end
+    quiesce();
+    check_registers();
+    $display("FIGURE head_latency_cycles %0d", worst);
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+      logic [7:0] dim_enable;
+    dim_enable = seed % 2 == 1 ? 8'hFF : ~(8'h1 << rng.range(0, 7));
+    bring_up(8'(rng.next()), dim_enable);
+    for (int port = 0; port < port_count; port++) begin
+      credit_delay[port] = rng.range(0, 8);
+      credit_jitter[port] = rng.range(0, 4);
+      send_gap[port] = rng.range(0, 40);
+      send_shuffle[port] = 1'b1;
+      backpressure[port] = seed % 2 == 0 ? 2 : 0;
+    end
+    traffic_defaults();
+    traffic_on = 1'b1;
+    repeat (24) begin
+      wait_cycles(rng.range(60, 120));
+      read_counter_in_traffic(rng.chance(50) ? COUNT_TX : COUNT_RX, rng.range(0, NUM_PORTS - 1));
+    end
+    traffic_on = 1'b0;
+    for (int port = 0; port < port_count; port++) begin
+      backpressure[port] = 0;
+    end
+    quiesce();
+    check_registers();
+  endtask
+
+  // BACK-TO-BACK PACKETS IN ONE QUEUE
+  // A backlog is built with ROUTE_ENABLE low and then released at once.
+  task automatic stream_case(input string label, input int in_port, input int tag, input int out_port,
+                             input int length, input int count, input bit backlog, output int idle);
+      int flits;
+    longint start;
+    if (backlog) begin
+      write_register(ADDR_CONTROL, 32'h0);
+    end
+    log_tx[out_port] = 1'b1;
+    tx_log[4'(out_port)].delete();
+    start = cycle;
+    for (int index = 0; index < count; index++) begin
+      void'(send_packet(in_port, tag, dest_toward(out_port), length - 1));
+    end
+    if (backlog) begin
+      wait_sent(in_port);
+      wait_cycles(8);
+      write_register(ADDR_CONTROL, 32'h1);
+    end
+    quiesce();
+    idle = idle_cycles(out_port, start, cycle, flits);
+    log_tx[out_port] = 1'b0;
+    if (flits != length * count) begin
+      bench_fail($sformatf("%s: %0d flits seen on output %0d, %0d sent", label, flits, out_port, length * count));
+    end
+    $display("%s: %0d flits, %0d idle cycles", label, flits, idle);
+  endtask
+
+  task automatic test_back_to_back();
+      int idle;
+    bring_up(8'h96, 8'hFF);
+    for (int port = 0; port < port_count; port++) begin
+      credit_delay[port] = 0;
+    end
+
+    // three and four flits: no idle cycle on the output
+    stream_case("link 2 to link 5, 4 flits", 2, link_tag(1, 0), 5, 4, 40, 1'b0, idle);
+    if (idle != 0) bench_fail("link 2 to link 5, 4 flits: idle output cycles");
+    stream_case("link 2 to link 5, 3 flits", 2, link_tag(1, 1), 5, 3, 40, 1'b0, idle);
+    if (idle != 0) bench_fail("link 2 to link 5, 3 flits: idle output cycles");
+    stream_case("link 6 ejecting, 4 flits", 6, link_tag(7, 0), LOCAL_PORT, 4, 40, 1'b0, idle);
+    if (idle != 0) bench_fail("link 6 ejecting, 4 flits: idle output cycles");
+    stream_case("link 6 ejecting, 3 flits", 6, link_tag(3, 1), LOCAL_PORT, 3, 40, 1'b0, idle);
+    if (idle != 0) bench_fail("link 6 ejecting, 3 flits: idle output cycles");
+    stream_case("local to link 1, 4 flits", LOCAL_PORT, link_tag(5, 1), 1, 4, 40, 1'b0, idle);
+    if (idle != 0) bench_fail("local to link 1, 4 flits: idle output cycles");
+    stream_case("local ejecting, 3 flits", LOCAL_PORT, link_tag(2, 0), LOCAL_PORT, 3, 40, 1'b0, idle);
+    if (idle != 0) bench_fail("local ejecting, 3 flits: idle output cycles");
+    stream_case("link 3 ejecting from a backlog, 4 flits", 3, link_tag(2, 0), LOCAL_PORT, 4, DEPTH / 4, 1'b1, idle);
+    if (idle != 0) bench_fail("link 3 ejecting from a backlog, 4 flits: idle output cycles");
+    stream_case("link 0 to link 7 from a backlog, 3 flits", 0, link_tag(0, 1), 7, 3, DEPTH / 3, 1'b1, idle);
+    if (idle != 0) bench_fail("link 0 to link 7 from a backlog, 3 flits: idle output cycles");
+    stream_case("local to link 4 from a backlog, 4 flits", LOCAL_PORT, link_tag(6, 0), 4, 4, DEPTH / 4, 1'b1, idle);
+    if (idle != 0) bench_fail("local to link 4 from a backlog, 4 flits: idle output cycles");
+
+    // one and two flits: measured only, a known limit of the design
+    stream_case("link 5 ejecting, 1 flit", 5, link_tag(4, 0), LOCAL_PORT, 1, 48, 1'b0, idle);
+    $display("FIGURE back_to_back_1flit_stream_flits_per_cycle %.3f", 48.0 / real'(48 + idle));
+    stream_case("link 5 ejecting, 2 flits", 5, link_tag(4, 1), LOCAL_PORT, 2, 40, 1'b0, idle);
+    $display("FIGURE back_to_back_2flit_stream_flits_per_cycle %.3f", 80.0 / real'(80 + idle));
+    stream_case("link 1 to link 3 from a backlog, 1 flit", 1, link_tag(5, 0), 3, 1, DEPTH, 1'b1, idle);
+    $display("FIGURE back_to_back_1flit_backlog_flits_per_cycle %.3f", real'(DEPTH) / real'(DEPTH + idle));
+    stream_case("link 1 to link 3 from a backlog, 2 flits", 1, link_tag(5, 1), 3, 2, DEPTH / 2, 1'b1, idle);
+    $display("FIGURE back_to_back_2flit_backlog_flits_per_cycle %.3f", real'(DEPTH) / real'(DEPTH + idle));
+    check_registers();
+  endtask
+
+  // BLOCKED OUTPUT
+  // After the block ends, the backed-up queue must send one flit in every cycle until its
+  // stream ends.
+  task automatic check_full_rate(input string label, input int port, input longint from_edge);
+      int flits;
+    int idle;
+    longint last;
+    last = tx_log[4'(port)][$];
+    idle = idle_cycles(port, from_edge, last, flits);
+    $display("%s: %0d flits from edge %0d to %0d, %0d idle cycles", label, flits, from_edge, last, idle);
+    if (idle != 0 || flits < 100) begin
+      bench_fail($sformatf("%s: output %0d did not return to one flit per cycle", label, port));
+    end
+  endtask
+
+  task automatic test_blocked_output();
+      int tag;
+    int blockers [$];
+    longint release_edge;
+    longint blocked_until;
+    bring_up(8'h21, 8'hFF);
+    for (int port = 0; port < port_count; port++) begin
+      credit_delay[port] = 0;
+    end
+
+    // the receiver withholds its credits
+    tag = link_tag(2, 0);
+    log_tx[5] = 1'b1;
+    tx_log[4'(5)].delete();
+    for (int index = 0; index < tag_count; index++) begin
+      credit_hold[5][index] = 1'b1;
+    end
+    for (int index = 0; index < 70; index++) begin
+      void'(send_packet(0, tag, dest_toward(5), 3));
+    end
+    wait_cycles(120);
+    for (int index = 0; index < tag_count; index++) begin
+      credit_hold[5][index] = 1'b0;
+    end
+    release_edge = cycle;
+    quiesce();
+    check_full_rate("credits withheld on link 5", 5, release_edge + 12);
+
+    // the same toward the local output
+    log_tx[LOCAL_PORT] = 1'b1;
+    tx_log[4'(LOCAL_PORT)].delete();
+    for (int index = 0; index < tag_count; index++) begin
+      credit_hold[LOCAL_PORT][index] = 1'b1;
+    end
+    for (int index = 0; index < 70; index++) begin
+      void'(send_packet(4, link_tag(3, 1), dest_toward(LOCAL_PORT), 3));
+    end
+    wait_cycles(120);
+    for (int index = 0; index < tag_count; index++) begin
+      credit_hold[LOCAL_PORT][index] = 1'b0;
+    end
+    release_edge = cycle;
+    quiesce();
+    check_full_rate("credits withheld on the local output", LOCAL_PORT, release_edge + 12);
+
+    // other inputs hold every virtual channel of the class on link 5
+    tx_log[4'(5)].delete();
+    for (int vc = 0; vc < VCS; vc++) begin
+      blockers.push_back(send_packet(1 + 2 * vc, tag, dest_toward(5), 63));
+    end
+    wait_cycles(3);
+    for (int index = 0; index < 70; index++) begin
+      void'(send_packet(0, tag, dest_toward(5), 3));
+    end
+    quiesce();
+    blocked_until = 0;
+    foreach (blockers[index]) begin
+      if (model.packets[blockers[index]].tail_tx_edge > blocked_until) begin
+        blocked_until = model.packets[blockers[index]].tail_tx_edge;
+      end
+    end
+    check_full_rate("link 5 held by other inputs", 5, blocked_until + 12);
+    log_tx[5] = 1'b0;
+    log_tx[LOCAL_PORT] = 1'b0;
+    check_registers();
+  endtask
+
+  // CORE RESET
+  task automatic config_writer();
+      while (writer_on) begin
+      if (rng.chance(50)) begin
+        write_register(ADDR_NODE_ID, {24'h0, 8'(rng.next())});
+      end else begin
+        write_register(ADDR_DIM_ENABLE, {24'h0, 8'(rng.next()) | 8'h01});
+      end
+      wait_cycles(rng.range(1, 12));
+    end
+  endtask
+
+  // Pulses rst_n so that its first low sample falls on an s_axi_aclk edge (phase 0) or between two
+  // (phase 1), for length cycles.
+  task automatic reset_pulse(input int phase, input int length, input bit junk, output longint first_low,
+                             output longint last_low);
+      while (is_aclk_edge(cycle + 1) != (phase == 0)) begin
+      @(negedge clk);
+    end
+    if (junk) begin
+      inject_in_reset[1] = 1'b1;
+      inject_in_reset[6] = 1'b1;
+      inject_in_reset[LOCAL_PORT] = 1'b1;
+    end
+    first_low = cycle + 1;
+    traffic_on = 1'b0;
+    keep_from_id = model.packets.size();
+    rst_n = 1'b0;
+    wait_cycles(length);
+    rst_n = 1'b1;
+    last_low = first_low + length - 1;
+  endtask
+
+  // Every output holds exactly QUEUE_DEPTH credits: with the receivers withholding theirs, one long
+  // packet per output stops after that many flits.
+  task automatic check_output_credits_full();
+      longint start_total [NUM_PORTS];
+    int source;
+    int tag;
+    for (int port = 0; port < port_count; port++) begin
+      start_total[port] = tx_total[port];
+      for (int index = 0; index < tag_count; index++) begin
+        credit_hold[port][index] = 1'b1;
+      end
+    end
+    for (int port = 0; port < port_count; port++) begin
+      source = port == 0 ? LOCAL_PORT : port == LOCAL_PORT ? 7 : port - 1;
+      tag = source == LOCAL_PORT ? link_tag(5, 1) : link_tag(3, 0);
+      void'(send_packet(source, tag, dest_toward(port), 63));
+      void'(send_packet(source, tag, dest_toward(port), 0));
+    end
+    wait_cycles(250);
+    for (int port = 0; port < port_count; port++) begin
+      if (tx_total[port] - start_total[port] != DEPTH) begin
+        bench_fail($sformatf("output %0d sent %0d flits on %0d credits", port, tx_total[port] - start_total[port],
+                             DEPTH));
+      end
+      for (int index = 0; index < tag_count; index++) begin
+        credit_hold[port][index] = 1'b0;
+      end
+    end
+    quiesce();
+  endtask
+
+  task automatic test_core_reset();
+      int phases [6] = '{0, 1, 0, 1, 0, 1};
+    int lengths [6] = '{1, 1, 2, 2, 5, 3};
+    bit junk [6] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    longint first_low;
+    longint last_low;
+    int first_ids [$];
+
+    bring_up(8'h4D, 8'hFF);
+    traffic_defaults();
+    traffic_max_length = 40;
+    for (int port = 0; port < port_count; port++) begin
+      credit_delay[port] = rng.range(0, 4);
+      send_shuffle[port] = 1'b1;
+    end
+    traffic_on = 1'b1;
+    writer_on = 1'b1;
+    fork
+      config_writer();
+    join_none
+
+    for (int pulse = 0; pulse < 6; pulse++) begin
+      wait_cycles(rng.range(120, 200));
+      reset_pulse(phases[pulse], lengths[pulse], junk[pulse], first_low, last_low);
+
+      // a flit and AXI transfers in the first permitted cycle
+      first_ids.delete();
+      first_ids.push_back(send_packet(2, link_tag(1, 1), 8'(rng.next()), 5, last_low + RESET_DELAY + 1));
+      first_ids.push_back(send_packet(LOCAL_PORT, link_tag(6, 0), 8'(rng.next()), 0, last_low + RESET_DELAY + 1));
+      fork
+        begin
+          while (read_channel_busy) @(negedge clk);
+          read_channel_busy = 1'b1;
+          axi_read(ADDR_CONTROL, control_read);
+          axi_read(ADDR_PARAMS, params_read);
+          read_channel_busy = 1'b0;
+        end
+      join_none
+      while (cycle < last_low + RESET_DELAY + 1) begin
+        @(negedge clk);
+      end
+      keep_from_id = ID_LIMIT;
+      for (int port = 0; port < port_count; port++) begin
+        inject_in_reset[port] = 1'b0;
+      end
+      traffic_on = 1'b1;
+      foreach (first_ids[index]) begin
+        if (model.packets[first_ids[index]].head_rx_edge != last_low + RESET_DELAY + 1) begin
+          bench_fail($sformatf("the bench offered %s at edge %0d, not in the first permitted cycle",
+                               model.describe(first_ids[index]), model.packets[first_ids[index]].head_rx_edge));
+        end
+      end
+      while (read_channel_busy) begin
+        @(negedge clk);
+      end
+      $display("rst_n low at edges %0d to %0d: readies released at edge %0d, read accepted at edge %0d",
+               first_low, last_low, gate_release_edge, control_read.address_edge);
+      // A read accepted before the core reset may return the value from before it.
+      if (control_read.abandoned || control_read.data > 32'h1 || control_read.response != RESP_OKAY
+          || params_read.data != params_value() || params_read.response != RESP_OKAY) begin
+        bench_fail("AXI reads presented during the core reset failed");
+      end
+
+      wait_cycles(rng.range(10, 40));
+      bring_up(8'(rng.next()), 8'hFF);
+    end
+
+    writer_on = 1'b0;
+    traffic_on = 1'b0;
+    while (write_channel_busy) begin
+      @(negedge clk);
+    end
+    quiesce();
+    check_registers();
+    write_register(ADDR_DIM_ENABLE, 32'hFF);
+    check_output_credits_full();
+    check_registers();
+  endtask
+
+  // AXI RESET
+  task automatic axi_reset_pulse(input int length);
+      axi_result_t write_result;
+    axi_result_t read_result;
+    logic [31:0] node_id;
+    node_id = model.register_value(ADDR_NODE_ID);
+    while (write_channel_busy || read_channel_busy) begin
+      @(negedge clk);
+    end
+    write_channel_busy = 1'b1;
+    read_channel_busy = 1'b1;
+    fork
+      axi_write(ADDR_NODE_ID, node_id, 4'hF, 0, write_result);
+      axi_read(ADDR_DIM_ENABLE, read_result);
+      begin
+        wait_cycles(rng.range(1, 5));
+        while (!is_aclk_edge(cycle + 1)) begin
+          @(negedge clk);
+        end
+        s_axi_aresetn = 1'b0;
+        wait_cycles(2 * length);
+        s_axi_aresetn = 1'b1;
+      end
+    join
+
+    // transfers raised in the first cycle after the reset
+    fork
+      axi_write(ADDR_NODE_ID, node_id, 4'hF, 0, write_result);
+      axi_read(ADDR_NODE_ID, read_result);
+    join
+    write_channel_busy = 1'b0;
+    read_channel_busy = 1'b0;
+    if (write_result.abandoned || write_result.response != RESP_OKAY || read_result.abandoned
+        || read_result.response != RESP_OKAY || read_result.data != node_id) begin
+      bench_fail($sformatf("AXI transfers after the AXI reset: write %0d, read %0d of %08h", write_result.response,
+                           read_result.response, read_result.data));
+    end
+  endtask
+
+  task automatic test_axi_reset();
+      bring_up(8'hC3, 8'h7F);
+    traffic_defaults();
+    traffic_max_length = 32;
+    for (int port = 0; port < port_count; port++) begin
+      send_shuffle[port] = 1'b1;
+      credit_delay[port] = rng.range(0, 3);
+    end
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    axi_reset_pulse(1);
+    wait_cycles(150);
+    axi_reset_pulse(3);
+    wait_cycles(150);
+    axi_reset_pulse(2);
+    write_register(ADDR_DIM_ENABLE, 32'hFF);
+    read_counter_in_traffic(COUNT_RX, 4);
+    wait_cycles(200);
+    traffic_on = 1'b0;
+    quiesce();
+    check_registers();
+  endtask
+
+  // PROTOCOL ERRORS
+  task automatic test_protocol_errors();
+      int full_link_tag;
+    int full_local_tag;
+    int tag;
+    int stable;
+    longint credits_before;
+    write_register(ADDR_NODE_ID, 32'h3C);
+    write_register(ADDR_DIM_ENABLE, 32'hFF);
+    full_link_tag = link_tag(3, 1);
+    full_local_tag = link_tag(5, 0);
+
+    // two queues filled while routing is off, then flits without credit
+    credits_before = rx_credit_total;
+    for (int index = 0; index < DEPTH; index++) begin
+      void'(send_packet(2, full_link_tag, dest_toward(rng.range(0, 8)), 0));
+      void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(rng.range(0, 8)), 0));
+    end
+    for (int index = 0; index < 3; index++) begin
+      void'(send_packet(2, link_tag(1, 0), dest_toward(6), 4));
+    end
+    for (int index = 0; index < 2; index++) begin
+      void'(send_packet(LOCAL_PORT, link_tag(0, 0), dest_toward(LOCAL_PORT), 2));
+    end
+    wait_sent(2);
+    wait_sent(LOCAL_PORT);
+    wait_cycles(10);
+    for (int index = 0; index < 3; index++) begin
+      void'(send_packet(2, full_link_tag, dest_toward(5), 0, 0, 1'b1));
+    end
+    for (int index = 0; index < 2; index++) begin
+      void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(1), 0, 0, 1'b1));
+    end
+
+    // illegal tags with one virtual channel per class
+    if (VCS == 1) begin
+      void'(send_packet(4, 6, dest_toward(2), 5));
+      void'(send_packet(4, 3, dest_toward(2), 0, 0, 1'b1));
+      void'(send_packet(4, 7, dest_toward(2), 2, 0, 1'b1));
+      void'(send_packet(LOCAL_PORT, 15, dest_toward(3), 0, 0, 1'b1));
+      void'(send_packet(4, 6, dest_toward(2), 3));
+    end
+    wait_sent(2);
+    wait_sent(4);
+    wait_sent(LOCAL_PORT);
+    wait_cycles(20);
+    if (rx_credit_total != credits_before) begin
+      bench_fail("credits returned while ROUTE_ENABLE was low");
+    end
+    check_registers();
+    write_register(ADDR_CONTROL, 32'h1);
+    quiesce();
+    check_registers();
+
+    // a full queue with routing on, behind an output whose receiver withholds credits
+    tag = link_tag(2, 0);
+    for (int index = 0; index < tag_count; index++) begin
+      credit_hold[3][index] = 1'b1;
+    end
+    stable = 0;
+    while (stable < 40) begin
+      @(negedge clk);
+      if (pending_flits[5] == 0 && model.sender_credit[5][tag] > 0) begin
+        void'(send_packet(5, tag, dest_toward(3), 0));
+        stable = 0;
+      end else if (model.sender_credit[5][tag] == 0) begin
+        stable++;
+      end
+    end
+    for (int index = 0; index < 2; index++) begin
+      void'(send_packet(5, tag, dest_toward(3), 0, 0, 1'b1));
+    end
+    wait_sent(5);
+    wait_cycles(10);
+    for (int index = 0; index < tag_count; index++) begin
+      credit_hold[3][index] = 1'b0;
+    end
+    quiesce();
+    check_registers();
+
+    // the tags that the rule leaves defined still work
+    traffic_defaults();
+    for (int port = 0; port < port_count; port++) begin
+      send_shuffle[port] = 1'b1;
+    end
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    quiesce();
+    check_registers();
+  endtask
+
+  // LOCAL TAGS, UNROUTABLE PACKETS AND ROUTE_ENABLE
+  task automatic test_local_tags();
+      longint tx_before;
+    longint credits_before;
+    logic [7:0] node_id;
+    node_id = 8'h34;
+    write_register(ADDR_NODE_ID, {24'h0, node_id});
+    write_register(ADDR_DIM_ENABLE, 32'h3F);
+
+    // everything waits while ROUTE_ENABLE is low
+    tx_before = 0;
+    foreach (tx_total[port]) begin
+      tx_before += tx_total[port];
+    end
+    credits_before = rx_credit_total;
+    void'(send_packet(LOCAL_PORT, 14, 8'h35, 3));
+    void'(send_packet(LOCAL_PORT, 14, node_id, 2));
+    void'(send_packet(LOCAL_PORT, 14, node_id ^ 8'h40, 10));
+    void'(send_packet(LOCAL_PORT, 14, node_id ^ 8'h0C, 0));
+    if (VCS == 2) begin
+      void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'h04, 4));
+      void'(send_packet(LOCAL_PORT, 15, node_id, 0));
+      void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'hC0, 63));
+    end
+    void'(send_packet(LOCAL_PORT, link_tag(1, 1), node_id ^ 8'h80, 5));
+    void'(send_packet(1, link_tag(7, 0), node_id, 4));
+    void'(send_packet(1, link_tag(7, 1), node_id ^ 8'h01, 20));
+    void'(send_packet(1, link_tag(7, 0), node_id ^ 8'h02, 0));
+    void'(send_packet(2, link_tag(7, 1), node_id ^ 8'h74, 63));
+    void'(send_packet(3, link_tag(2, 0), node_id ^ 8'h80, 7));
+    void'(send_packet(3, link_tag(2, 1), node_id ^ 8'h41, 2));
+    void'(send_packet(4, link_tag(0, 0), node_id ^ 8'h01, 1));
+    void'(send_packet(5, link_tag(6, 1), node_id ^ 8'h20, 0));
+    void'(send_packet(6, link_tag(4, 0), node_id, 9));
+    wait_cycles(200);
+    foreach (tx_total[port]) begin
+      tx_before -= tx_total[port];
+    end
+    if (tx_before != 0 || rx_credit_total != credits_before) begin
+      bench_fail("flits or credits left the router while ROUTE_ENABLE was low");
+    end
+    check_registers();
+    write_register(ADDR_CONTROL, 32'h1);
+    quiesce();
+    check_registers();
+
+    // class 7 traffic, zero masks and local tags 14 and 15 mixed into random traffic
+    traffic_defaults();
+    traffic_max_length = 24;
+    traffic_eject_percent = 15;
+    for (int tag = 0; tag < tag_count; tag++) begin
+      traffic_tag[tag] = tag_is_legal(tag) && (tag >= 12 || tag < 2);
+    end
+    for (int port = 0; port < port_count; port++) begin
+      send_shuffle[port] = 1'b1;
+      credit_delay[port] = rng.range(0, 3);
+    end
+    traffic_on = 1'b1;
+    wait_cycles(700);
+    traffic_on = 1'b0;
+    quiesce();
+    check_registers();
+  endtask
+
+  // CONFIGURATION CHANGES IN TRAFFIC
+  task automatic test_config_change();
+      logic [7:0] old_id;
+    logic [7:0] new_id;
+    bring_up(8'h11, 8'hFF);
+    traffic_defaults();
+    traffic_max_length = 16;
+    traffic_eject_percent = 25;
+    for (int port = 0; port < port_count; port++) begin
+      send_shuffle[port] = 1'b1;
+      send_gap[port] = rng.range(0, 30);
+      credit_delay[port] = rng.range(0, 3);
+    end
+    traffic_on = 1'b1;
+    for (int change = 0; change < 14; change++) begin
+      wait_cycles(rng.range(80, 220));
+      case (rng.range(0, 3))
+        0: write_register(ADDR_NODE_ID, {24'h0, 8'(rng.next())});
+        1: write_register(ADDR_DIM_ENABLE, {24'h0, 8'(rng.next())});
+        2: write_register(ADDR_DIM_ENABLE, {24'h0, 8'h1 << rng.range(0, 7)});
+        default: write_register(ADDR_DIM_ENABLE, 32'hFF);
+      endcase
+    end
+    traffic_on = 1'b0;
+    quiesce();
+    check_registers();
+
+    // heads arriving 8 cycles after the write's response must use the new values
+    write_register(ADDR_DIM_ENABLE, 32'hFF);
+    for (int trial = 0; trial < 4; trial++) begin
+      old_id = model.node_id;
+      new_id = old_id ^ (8'h1 << rng.range(0, 7));
+      write_register(ADDR_NODE_ID, {24'h0, new_id});
+      wait_cycles(CONFIG_SETTLE);
+      for (int port = 0; port < port_count; port++) begin
+        void'(send_packet(port, link_tag(rng.range(0, 6), rng.range(0, 1)), trial % 2 == 0 ? new_id : old_id,
+                          rng.range(0, 5)));
+      end
+      quiesce();
+    end
+    check_registers();
+  endtask
+
+  // AXI REQUESTS THAT MEET
+  // A partial write and one counter increment, with the increment moved across the write one
+  // cycle at a time. Only the trial in which both fall in one cycle loses the increment and reads
+  // 0x0A64; every other trial reads 0x0A65.
+  task automatic collision_sweep(input int kind, input int port);
+      axi_result_t result;
+    logic [31:0] value;
+    longint write_edge;
+    longint event_edge;
+    int id;
+    int source;
+    int hits;
+    hits = 0;
+    source = port == 0 ? 1 : 0;
+    for (int shift = -14; shift <= 14; shift++) begin
+      write_register(counter_address(kind, port), 32'd100);
+      wait_cycles(4);
+      while (!is_aclk_edge(cycle + 1)) begin
+        @(negedge clk);
+      end
+      write_edge = cycle + 1;
+      event_edge = write_edge + 20 + shift;
+      if (kind == COUNT_RX) begin
+        id = send_packet(port, link_tag(2, 0), dest_toward(5), 0, event_edge);
+      end else if (kind == COUNT_TX) begin
+        id = send_packet(source, link_tag(2, 0), dest_toward(port), 0, event_edge - 6);
+      end else begin
+        id = send_packet(port, link_tag(7, 0), model.node_id ^ 8'h01, 0, event_edge);
+      end
+      wait_cycles(16);
+      axi_write(counter_address(kind, port), 32'h0000_0A00, 4'b0010, 0, result);
+      quiesce();
+      read_register(counter_address(kind, port), value);
+      if (value != 32'h0A64 && value != 32'h0A65) begin
+        bench_fail($sformatf("counter %0d of port %0d read %08h after a partial write met an increment", kind, port,
+                             value));
+      end
+      if (value == 32'h0A64) begin
+        hits++;
+        $display("counter %0d of port %0d: the increment of packet %0d (head in at edge %0d) met the write accepted at edge %0d",
+                 kind, port, id, model.packets[id].head_rx_edge, result.accept_edge);
+      end
+      model.counter[kind][port] = value;
+    end
+    if (hits != 1) begin
+      bench_fail($sformatf("counter %0d of port %0d: %0d trials lost the increment, exactly 1 expected", kind, port,
+                           hits));
+    end
+  endtask
+
+  task automatic test_axi_collisions();
+      axi_result_t write_result;
+    axi_result_t read_result;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [11:0] address;
+    logic [11:0] unmapped [$];
+    logic [11:0] mapped [12] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h100, 12'h120, 12'h144, 12'h15C,
+                                  12'h188, 12'h1A0, 12'h1C4, 12'h1E0};
+    logic [11:0] collided [3] = '{ADDR_NODE_ID, ADDR_DIM_ENABLE, 12'h150};
+    int kind;
+    int port;
+    int together;
+    bring_up(8'h77, 8'hFF);
+
+    // read-only and unused bits
+    write_register(ADDR_PARAMS, 32'hFFFF_FFFF);
+    expect_register(ADDR_PARAMS, params_value());
+    write_register(ADDR_NODE_ID, 32'hFFFF_FF5A);
+    write_register(ADDR_DIM_ENABLE, 32'hABCD_EF3C);
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFE);
+    check_registers();
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
+    write_register(ADDR_DIM_ENABLE, 32'h0000_00FF);
+    check_registers();
+
+    // address bits 1:0 are ignored
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_register(ADDR_NODE_ID | 12'(offset), model.register_value(ADDR_NODE_ID));
+      write_register(counter_address(COUNT_ERRORS, offset) | 12'(offset), 32'(offset * 1111));
+    end
+
+    // byte strobes
+    write_register(counter_address(COUNT_TX, 3), 32'h1122_3344);
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      write_register(counter_address(COUNT_TX, 3), 32'hA5C3_E10F ^ 32'(strobe * 32'h0101_0101), 4'(strobe));
+      expect_register(counter_address(COUNT_TX, 3), model.register_value(counter_address(COUNT_TX, 3)));
+    end
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      write_register(ADDR_NODE_ID, 32'h1234_5600 | 32'(strobe * 16 + 3), 4'(strobe));
+      expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
+    end
+    write_register(ADDR_NODE_ID, 32'h77);
+
+    // addresses outside the map
+    unmapped = '{12'h010, 12'h014, 12'h0F0, 12'h0FC, 12'h124, 12'h13C, 12'h164, 12'h17C, 12'h1A4, 12'h1BC,
+                 12'h1E4, 12'h1FC, 12'h200, 12'h204, 12'h2C0, 12'h400, 12'h800, 12'hFFC};
+    foreach (mapped[index]) begin
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        address = mapped[index] ^ (12'h1 << bit_index);
+        if (decode(address, kind, port) == REG_NONE) begin
+          unmapped.push_back(address);
+        end
+      end
+    end
+    foreach (unmapped[index]) begin
+      expect_register(unmapped[index], 32'h0);
+    end
+    foreach (unmapped[index]) begin
+      if (index % 3 == 0) begin
+        write_register(unmapped[index], 32'hFFFF_FFFF);
+      end
+    end
+    check_registers();
+
+    // a read and a write accepted at one edge read the old value
+    together = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      address = collided[trial % 3];
+      old_value = model.register_value(address);
+      value = address == 12'h150 ? 32'hDEAD_0000 + 32'(trial) : {24'h0, 8'(rng.next()) | 8'h01};
+      fork
+        axi_write(address, value, 4'hF, 0, write_result);
+        axi_read(address, read_result);
+      join
+      track_write(address, value, 4'hF, write_result);
+      if (write_result.accept_edge == read_result.address_edge) begin
+        together++;
+        if (read_result.data != old_value) begin
+          bench_fail($sformatf("read of %03h accepted with a write at edge %0d returned %08h, not the old %08h",
+                               address, write_result.accept_edge, read_result.data, old_value));
+        end
+      end
+      expect_register(address, model.register_value(address));
+    end
+    if (together == 0) begin
+      bench_fail("no read was accepted at the edge of a write");
+    end
+
+    // address and data in either order, responses held
+    axi_write(ADDR_NODE_ID, 32'h0000_0033, 4'hF, 3, write_result);
+    track_write(ADDR_NODE_ID, 32'h33, 4'hF, write_result);
+    expect_register(ADDR_NODE_ID, 32'h33);
+    axi_write(ADDR_NODE_ID, 32'h0000_0077, 4'hF, -2, write_result);
+    track_write(ADDR_NODE_ID, 32'h77, 4'hF, write_result);
+    b_ready_delay = 4;
+    r_ready_delay = 3;
+    write_register(counter_address(COUNT_RX, 7), 32'h0BAD_CAFE);
+    expect_register(counter_address(COUNT_RX, 7), 32'h0BAD_CAFE);
+    b_ready_delay = 0;
+    r_ready_delay = 0;
+    check_registers();
+
+    // writes against counter increments
+    write_register(ADDR_DIM_ENABLE, 32'hFF);
+    collision_sweep(COUNT_RX, 4);
+    collision_sweep(COUNT_TX, 6);
+    collision_sweep(COUNT_DROPPED, 2);
+
+    // counters wrap
+    write_register(counter_address(COUNT_TX, 2), 32'hFFFF_FFFE);
+    void'(send_packet(0, link_tag(0, 0), dest_toward(2), 2));
+    quiesce();
+    expect_register(counter_address(COUNT_TX, 2), 32'h1);
+    check_registers();
+  endtask
+
+  // RUN
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    port_count = NUM_PORTS;
+    tag_count = NUM_TAGS;
+    rng = new(seed);
+    model = new();
+    bench_errors = 0;
+    bench_ready = 1'b0;
+    test_known = 1'b0;
+    keep_from_id = ID_LIMIT;
+    feeding = 1'b0;
+
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    rst_samples = 8'hFF;
+    reset_now = 1'b0;
+    reset_next = 1'b0;
+    checks_armed = 1'b0;
+    axi_armed = 1'b0;
+    ready_gate = 1'b0;
+    last_low_edge = -100;
+    pulse_first_low = -100;
+    core_release_edge = -1;
+    gate_release_edge = -1;
+    last_activity = 0;
+    rx_credit_total = 0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    s_axi_awaddr = 12'h0;
+    s_axi_araddr = 12'h0;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h0;
+    b_ready_delay = 0;
+    r_ready_delay = 0;
+    write_channel_busy = 1'b0;
+    read_channel_busy = 1'b0;
+    traffic_on = 1'b0;
+    traffic_defaults();
+    for (int port = 0; port < port_count; port++) begin
+      rx_valid[port] = 1'b0;
+      rx_vc[port] = 4'h0;
+      rx_flit[port] = 32'h0;
+      tx_credit[port] = 16'h0;
+      send_pointer[port] = 0;
+      send_gap[port] = 0;
+      send_shuffle[port] = 1'b0;
+      pending_flits[port] = 0;
+      inject_in_reset[port] = 1'b0;
+      credit_delay[port] = 1;
+      credit_jitter[port] = 0;
+      backpressure[port] = 0;
+      tx_total[port] = 0;
+      log_tx[port] = 1'b0;
+      for (int tag = 0; tag < tag_count; tag++) begin
+        credit_hold[port][tag] = 1'b0;
+        hold_until[port][tag] = 0;
+        send_index[port][tag] = 0;
+      end
+    end
+
+    fork
+      traffic_generator();
+    join_none
+
+    // power-up reset of both domains
+    wait_cycles(12);
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    wait_cycles(8);
+
+    $display("test %s, seed %0d, %0d virtual channels per class, queues of %0d flits, clk period %.3f ns",
+             test_name, seed, VCS, DEPTH, period_ns);
+    bench_ready = 1'b1;
+    wait_cycles(2);
+    if (!test_known) begin
+      bench_fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+  end
+
+  // Each test runs in a process of its own, which keeps the compiled code of each one apart.
+`define ROUTER_TB_TEST(NAME) \
+  initial begin \
+    wait (bench_ready); \
+    if (test_name == `"NAME`") begin \
+      test_known = 1'b1; \
+      test_``NAME(); \
+      finish_bench(); \
+    end \
+  end
+
+  `ROUTER_TB_TEST(workload)
+  `ROUTER_TB_TEST(latency)
+  `ROUTER_TB_TEST(random)
+  `ROUTER_TB_TEST(back_to_back)
+  `ROUTER_TB_TEST(blocked_output)
+  `ROUTER_TB_TEST(core_reset)
+  `ROUTER_TB_TEST(axi_reset)
+  `ROUTER_TB_TEST(protocol_errors)
+  `ROUTER_TB_TEST(local_tags)
+  `ROUTER_TB_TEST(config_change)
+  `ROUTER_TB_TEST(axi_collisions)
+
+`undef ROUTER_TB_TEST
+
+endmodule
