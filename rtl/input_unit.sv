@@ -19,21 +19,18 @@ module input_unit
   // QUEUE WRITES
   output logic                                write_valid,
   output logic [QUEUE_BITS-1:0]               write_queue,
-  output logic                                capture,
   output logic                                head_waiting,
-  output logic [NUM_LINKS-1:0]                capture_mask,
-  output logic                                capture_eject,
-  output logic [BODY_BITS-1:0]                capture_body,
+  input  logic [NUM_QUEUES-1:0]               has_space,
   input  logic [NUM_QUEUES-1:0]               can_capture,
   input  logic [NUM_QUEUES-1:0]               capture_slot,
 
-  // HEADS READ BACK FROM THE SRAM
-  output logic                                refill_valid,
-  output logic [QUEUE_BITS-1:0]               refill_queue,
-  output logic                                refill_slot,
-  output logic [NUM_LINKS-1:0]                refill_mask,
-  output logic                                refill_eject,
-  output logic [BODY_BITS-1:0]                refill_body,
+  // HEAD ENTRY LOADS
+  output logic                                load_valid,
+  output logic                                load_refill,
+  output logic [QUEUE_BITS-1:0]               load_queue,
+  output logic [NUM_LINKS-1:0]                load_mask,
+  output logic                                load_eject,
+  output logic [BODY_BITS-1:0]                load_body,
 
   // READ PORT AND SEND STAGE
   input  logic                                read_enable,
@@ -47,7 +44,6 @@ module input_unit
   input  logic [TAG_BITS-1:0]                 send_tag,
   input  logic                                refill_land,
   input  logic [QUEUE_BITS-1:0]               refill_land_queue,
-  input  logic                                refill_land_slot,
 
   // READ REGISTER TO THE CROSSBAR
   output logic                                flit_valid,
@@ -82,17 +78,13 @@ module input_unit
   end
 
   // WRITE SIDE
-  logic [NUM_QUEUES-1:0]  has_space;
-  logic [NUM_QUEUES-1:0]  head_expected;
+  logic [NUM_QUEUES-1:0]                head_expected;
   logic [NUM_QUEUES-1:0][SLOT_BITS-1:0] write_pointer;
-  logic [QUEUE_BITS-1:0]  queue;
-  logic                   legal_tag;
-  logic                   accept;
-  logic                   is_head;
-  logic                   return_valid_1;
-  logic [QUEUE_BITS-1:0]  return_queue_1;
-  logic                   return_valid_2;
-  logic [QUEUE_BITS-1:0]  return_queue_2;
+  logic [QUEUE_BITS-1:0]                queue;
+  logic                                 legal_tag;
+  logic                                 accept;
+  logic                                 is_head;
+  logic                                 capture;
 
   assign queue = queue_of_tag(in_tag);
   assign legal_tag = (VCS_PER_CLASS == 2) || !in_tag[0];
@@ -100,48 +92,28 @@ module input_unit
   assign is_head = head_expected[queue];
 
   for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_queue
-    logic [COUNT_BITS-1:0] free_count;
     logic [SLOT_BITS-1:0]  pointer;
     logic [BODY_BITS-1:0]  write_left;     // body flits still to come on the write side
     logic                  written;
-    logic                  returned;
 
     assign written = accept && (queue == QUEUE_BITS'(index));
-    assign returned = return_valid_2 && (return_queue_2 == QUEUE_BITS'(index));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        free_count <= COUNT_BITS'(QUEUE_DEPTH);
         pointer <= '0;
         write_left <= '0;
-      end else begin
-        free_count <= free_count - COUNT_BITS'(written) + COUNT_BITS'(returned);
-        if (written) begin
-          pointer <= pointer + SLOT_BITS'(1);
-          write_left <= (write_left == '0) ? in_flit[13:8] : write_left - BODY_BITS'(1);
-        end
+      end else if (written) begin
+        pointer <= pointer + SLOT_BITS'(1);
+        write_left <= (write_left == '0) ? in_flit[13:8] : write_left - BODY_BITS'(1);
       end
     end
 
     assign write_pointer[index] = pointer;
-    assign has_space[index] = free_count != '0;
     assign head_expected[index] = write_left == '0;
   end
 
-  // ROUTE COMPUTATION
-  logic [NODE_BITS-1:0]  capture_difference;
-  logic                  capture_last_class;
-
-  assign capture_difference = in_flit[7:0] ^ node_id;
-  assign capture_last_class = IS_LINK && (class_of_queue(queue) == CLASS_BITS'(NUM_CLASSES - 1));
-
   assign write_valid = accept;
   assign write_queue = queue;
-  assign capture = accept && is_head && can_capture[queue] && !refill_land;
-  assign head_waiting = accept && is_head && !capture;
-  assign capture_eject = capture_difference == '0;
-  assign capture_mask = capture_last_class ? '0 : (capture_difference & dim_enable);
-  assign capture_body = in_flit[13:8];
 
   // SRAM
   logic [FLIT_BITS-1:0] read_data;
@@ -156,13 +128,48 @@ module input_unit
     .read_data     (read_data)
   );
 
-  // HEAD ENTRIES
-  // Each entry loads through its own clock gate from one shared bus. A refill
-  // landing takes the bus, so a head arriving in that cycle is not captured.
-  logic [FLIT_BITS-1:0] entry_bus;
-  logic [FLIT_BITS-1:0] entry_data [NUM_QUEUES][HEAD_ENTRIES];
+  // HEAD READ BACK FROM THE SRAM
+  logic                  refill_valid;
+  logic [QUEUE_BITS-1:0] refill_queue;
+  logic [FLIT_BITS-1:0]  refill_flit;
 
-  assign entry_bus = refill_land ? read_data : in_flit;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_valid <= 1'b0;
+    end else begin
+      refill_valid <= refill_land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_queue <= refill_land_queue;
+    refill_flit <= read_data;
+  end
+
+  // HEAD ENTRY LOAD AND ROUTE COMPUTATION
+  // A head read back from the SRAM takes the entry bus, so a head arriving in
+  // that cycle stays in the SRAM and is read back later.
+  logic [FLIT_BITS-1:0]  entry_bus;
+  logic [NODE_BITS-1:0]  difference;
+  logic                  last_class;
+
+  assign capture = accept && is_head && can_capture[queue] && !refill_valid;
+  assign head_waiting = accept && is_head && !capture;
+
+  assign load_valid = capture || refill_valid;
+  assign load_refill = refill_valid;
+  assign load_queue = refill_valid ? refill_queue : queue;
+  assign entry_bus = refill_valid ? refill_flit : in_flit;
+
+  assign difference = entry_bus[7:0] ^ node_id;
+  assign last_class = IS_LINK && (class_of_queue(load_queue) == CLASS_BITS'(NUM_CLASSES - 1));
+  assign load_eject = difference == '0;
+  assign load_mask = last_class ? '0 : (difference & dim_enable);
+  assign load_body = entry_bus[13:8];
+
+  // HEAD ENTRIES
+  // Each entry loads through its own clock gate from the entry bus.
+  logic [FLIT_BITS-1:0] entry_data [NUM_QUEUES][HEAD_ENTRIES];
 
   for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_entry_queue
     for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_entry
@@ -170,8 +177,7 @@ module input_unit
       logic                 entry_clk;
       logic [FLIT_BITS-1:0] data;
 
-      assign load = (capture && (queue == QUEUE_BITS'(index)) && (capture_slot[index] == 1'(slot)))
-                 || (refill_land && (refill_land_queue == QUEUE_BITS'(index)) && (refill_land_slot == 1'(slot)));
+      assign load = load_valid && (load_queue == QUEUE_BITS'(index)) && (capture_slot[index] == 1'(slot));
 
       clock_gate u_gate (
         .clk         (clk),
@@ -203,49 +209,13 @@ module input_unit
     flit_data <= send_head ? entry_data[send_queue][send_slot] : read_data;
   end
 
-  // REFILLED HEAD
-  logic [NODE_BITS-1:0]  refill_destination;
-  logic [NODE_BITS-1:0]  refill_difference;
-  logic                  refill_last_class;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refill_valid <= 1'b0;
-    end else begin
-      refill_valid <= refill_land;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    refill_queue <= refill_land_queue;
-    refill_slot <= refill_land_slot;
-    refill_destination <= read_data[7:0];
-    refill_body <= read_data[13:8];
-  end
-
-  assign refill_difference = refill_destination ^ node_id;
-  assign refill_last_class = IS_LINK && (class_of_queue(refill_queue) == CLASS_BITS'(NUM_CLASSES - 1));
-  assign refill_eject = refill_difference == '0;
-  assign refill_mask = refill_last_class ? '0 : (refill_difference & dim_enable);
-
   // CREDIT RETURN
-  // The free count takes a returned slot two edges after the credit register,
-  // so the slot is free only for flits sampled after the credit bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_credit <= '0;
-      return_valid_1 <= 1'b0;
-      return_valid_2 <= 1'b0;
     end else begin
       rx_credit <= send_valid ? (NUM_TAGS'(1) << tag_of_queue(send_queue)) : '0;
-      return_valid_1 <= send_valid;
-      return_valid_2 <= return_valid_1;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    return_queue_1 <= send_queue;
-    return_queue_2 <= return_queue_1;
   end
 
   // EVENTS

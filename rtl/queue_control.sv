@@ -6,33 +6,35 @@ module queue_control
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     test_enable,
   input  logic                                     route_enable,
 
   // WRITE SIDE
   input  logic                                     write_valid,
   input  logic [QUEUE_BITS-1:0]                    write_queue,
-  input  logic                                     capture,
   input  logic                                     head_waiting,    // head written without an entry
-  input  logic [NUM_LINKS-1:0]                     capture_mask,
-  input  logic                                     capture_eject,
-  input  logic [BODY_BITS-1:0]                     capture_body,
+  output logic [NUM_QUEUES-1:0]                    has_space,
   output logic [NUM_QUEUES-1:0]                    can_capture,
   output logic [NUM_QUEUES-1:0]                    capture_slot,
 
-  // HEADS READ BACK FROM THE SRAM
-  input  logic                                     refill_valid,
-  input  logic [QUEUE_BITS-1:0]                    refill_queue,
-  input  logic                                     refill_slot,
-  input  logic [NUM_LINKS-1:0]                     refill_mask,
-  input  logic                                     refill_eject,
-  input  logic [BODY_BITS-1:0]                     refill_body,
+  // HEAD ENTRY LOADS, CAPTURED OR READ BACK FROM THE SRAM
+  input  logic                                     load_valid,
+  input  logic                                     load_refill,
+  input  logic [QUEUE_BITS-1:0]                    load_queue,
+  input  logic [NUM_LINKS-1:0]                     load_mask,
+  input  logic                                     load_eject,
+  input  logic [BODY_BITS-1:0]                     load_body,
 
   // SWITCH ALLOCATOR
   output logic [NUM_QUEUES-1:0]                    eligible,
   output logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]     queue_port,
   output logic [NUM_QUEUES-1:0]                    queue_drop,
   output logic [NUM_QUEUES-1:0][QUEUE_BITS-1:0]    queue_channel,
+  output logic [NUM_QUEUES-1:0]                    queue_release,
   input  logic [NUM_QUEUES-1:0]                    pick,
+  input  logic [NUM_PORTS-1:0]                     pick_port,
+  input  logic                                     pick_drop,
+  input  logic [QUEUE_BITS-1:0]                    pick_channel,
   input  logic [NUM_QUEUES-1:0]                    grant,
   input  logic                                     input_granted,
 
@@ -40,9 +42,6 @@ module queue_control
   output logic [NUM_QUEUES-1:0]                    vc_request,
   output logic [NUM_QUEUES-1:0]                    vc_eject,
   output logic [NUM_QUEUES-1:0][NUM_LINKS-1:0]     vc_mask,
-  output logic [NUM_QUEUES-1:0]                    own_valid,
-  output logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]     own_port,
-  output logic [NUM_QUEUES-1:0]                    own_vc,
   input  logic [NUM_QUEUES-1:0]                    vc_grant,
   input  logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]     vc_grant_port,
   input  logic [NUM_QUEUES-1:0]                    vc_grant_vc,
@@ -65,8 +64,7 @@ module queue_control
   output logic [NUM_PORTS-1:0]                     send_port,
   output logic [TAG_BITS-1:0]                      send_tag,
   output logic                                     refill_land,
-  output logic [QUEUE_BITS-1:0]                    refill_land_queue,
-  output logic                                     refill_land_slot
+  output logic [QUEUE_BITS-1:0]                    refill_land_queue
 );
 
   logic [NUM_QUEUES-1:0]                 reads_body;
@@ -77,13 +75,15 @@ module queue_control
   logic [NUM_QUEUES-1:0]                 entries_full;
   logic [NUM_QUEUES-1:0]                 head_next;
   logic [NUM_QUEUES-1:0]                 front_entry;
-  logic [NUM_QUEUES-1:0][TAG_BITS-1:0]   out_tag;
   logic [NUM_QUEUES-1:0]                 refill_commit;
+  logic                                  return_valid_1;
+  logic [QUEUE_BITS-1:0]                 return_queue_1;
+  logic                                  return_valid_2;
+  logic [QUEUE_BITS-1:0]                 return_queue_2;
 
   // PER QUEUE
   for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_queue
     localparam logic [QUEUE_BITS-1:0] QUEUE_INDEX = QUEUE_BITS'(queue);
-    localparam logic [TAG_BITS-1:0]   QUEUE_TAG = tag_of_queue(QUEUE_INDEX);
     localparam logic [CLASS_BITS-1:0] QUEUE_CLASS = class_of_queue(QUEUE_INDEX);
     localparam logic [CLASS_BITS-1:0] OUT_CLASS = (PORT == LOCAL_PORT) ? CLASS_BITS'(0) : QUEUE_CLASS + CLASS_BITS'(1);
 
@@ -106,9 +106,10 @@ module queue_control
     logic                                     eligible_q;
 
     logic                                     written;
-    logic                                     captured;
+    logic                                     loaded;
     logic                                     head_stored;
     logic                                     refilled;
+    logic [1:0]                               returning;
     logic                                     pop;
     logic                                     load_slot;
     logic                                     front_valid;
@@ -134,9 +135,9 @@ module queue_control
     logic [HEAD_ENTRIES-1:0]                  entry_valid_next;
 
     assign written = write_valid && (write_queue == QUEUE_INDEX);
-    assign captured = capture && (write_queue == QUEUE_INDEX);
+    assign loaded = load_valid && (load_queue == QUEUE_INDEX);
     assign head_stored = head_waiting && (write_queue == QUEUE_INDEX);
-    assign refilled = refill_valid && (refill_queue == QUEUE_INDEX);
+    assign refilled = loaded && load_refill;
     assign pop = grant[queue] && !sending;
 
     // HEAD ENTRIES
@@ -151,21 +152,31 @@ module queue_control
     assign next_mask = sending ? front_mask : entry_mask[~front];
 
     for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_entry
-      assign entry_valid_next[slot] = (entry_valid[slot] && !(pop && (front == 1'(slot))))
-                                    || (captured && (load_slot == 1'(slot)))
-                                    || (refilled && (refill_slot == 1'(slot)));
+      logic                 entry_clk;
+      logic                 load_here;
+      logic                 stored_eject;
+      logic [NUM_LINKS-1:0] stored_mask;
+      logic [BODY_BITS-1:0] stored_body;
 
-      always_ff @(posedge clk) begin
-        if (captured && (load_slot == 1'(slot))) begin
-          entry_eject[slot] <= capture_eject;
-          entry_mask[slot] <= capture_mask;
-          entry_body[slot] <= capture_body;
-        end else if (refilled && (refill_slot == 1'(slot))) begin
-          entry_eject[slot] <= refill_eject;
-          entry_mask[slot] <= refill_mask;
-          entry_body[slot] <= refill_body;
-        end
+      assign load_here = loaded && (load_slot == 1'(slot));
+      assign entry_valid_next[slot] = (entry_valid[slot] && !(pop && (front == 1'(slot)))) || load_here;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load_here),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored_eject <= load_eject;
+        stored_mask <= load_mask;
+        stored_body <= load_body;
       end
+
+      assign entry_eject[slot] = stored_eject;
+      assign entry_mask[slot] = stored_mask;
+      assign entry_body[slot] = stored_body;
     end
 
     // OWNED CHANNEL
@@ -227,10 +238,8 @@ module queue_control
         entry_valid <= entry_valid_next;
         eligible_q <= grant[queue] ? eligible_if_granted : eligible_if_idle;
 
-        if (captured) begin
-          scan_pointer <= scan_pointer + SLOT_BITS'(capture_body) + SLOT_BITS'(1);
-        end else if (refilled) begin
-          scan_pointer <= scan_pointer + SLOT_BITS'(refill_body) + SLOT_BITS'(1);
+        if (loaded) begin
+          scan_pointer <= scan_pointer + SLOT_BITS'(load_body) + SLOT_BITS'(1);
         end
 
         if (grant[queue]) begin
@@ -268,6 +277,12 @@ module queue_control
     end
 
     // OUTPUTS
+    // Slots of flits granted in the last three cycles are not yet free for
+    // the sender, whose credit bit is still on its way.
+    assign returning = 2'(send_valid && (send_queue == QUEUE_INDEX))
+                     + 2'(return_valid_1 && (return_queue_1 == QUEUE_INDEX))
+                     + 2'(return_valid_2 && (return_queue_2 == QUEUE_INDEX));
+    assign has_space[queue] = ({1'b0, occupancy} + (COUNT_BITS+1)'(returning)) < (COUNT_BITS+1)'(QUEUE_DEPTH);
     assign can_capture[queue] = !(&entry_valid) && (heads_in_ram == '0);
     assign capture_slot[queue] = load_slot;
 
@@ -275,13 +290,11 @@ module queue_control
     assign queue_port[queue] = owned_port & {NUM_PORTS{owner}};
     assign queue_drop[queue] = dropping;
     assign queue_channel[queue] = owned_port[LOCAL_PORT] ? QUEUE_INDEX : link_channel;
+    assign queue_release[queue] = owner && last_flit && !handover;
 
     assign vc_request[queue] = !owner && !dropping && front_valid && !front_drop && route_enable;
     assign vc_eject[queue] = front_eject;
     assign vc_mask[queue] = front_mask;
-    assign own_valid[queue] = owner;
-    assign own_port[queue] = owned_port;
-    assign own_vc[queue] = owned_vc;
 
     assign reads_body[queue] = sending && !dropping;
     assign refill_on_pick[queue] = !sending && (heads_in_ram != '0) && !refill_pending;
@@ -291,7 +304,6 @@ module queue_control
     assign entries_full[queue] = &entry_valid;
     assign head_next[queue] = !sending;
     assign front_entry[queue] = front;
-    assign out_tag[queue] = owned_port[LOCAL_PORT] ? QUEUE_TAG : {OUT_CLASS, owned_vc && (VCS_PER_CLASS == 2)};
   end
 
   // READ PORT
@@ -307,14 +319,10 @@ module queue_control
   logic                     refill_issue;
   logic [NUM_QUEUES-1:0]    refill_select;
   logic                     refill_needs_grant;
-  logic                     refill_issue_slot;
   logic [QUEUE_BITS-1:0]    refill_issue_queue;
   logic [QUEUE_BITS-1:0]    pick_queue;
   logic                     pick_head;
   logic                     pick_slot;
-  logic                     pick_drop;
-  logic [NUM_PORTS-1:0]     pick_port;
-  logic [TAG_BITS-1:0]      pick_tag;
 
   assign pick_body = (pick & reads_body) != '0;
   assign pick_refill = (pick & refill_on_pick) != '0;
@@ -335,18 +343,12 @@ module queue_control
     pick_queue = '0;
     pick_head = 1'b0;
     pick_slot = 1'b0;
-    pick_drop = 1'b0;
-    pick_port = '0;
-    pick_tag = '0;
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
       if (pick[queue]) begin
         pick_address = pick_address | {QUEUE_BITS'(queue), read_slot[queue]};
         pick_queue = pick_queue | QUEUE_BITS'(queue);
         pick_head = pick_head | head_next[queue];
         pick_slot = pick_slot | front_entry[queue];
-        pick_drop = pick_drop | queue_drop[queue];
-        pick_port = pick_port | queue_port[queue];
-        pick_tag = pick_tag | out_tag[queue];
       end
       if (refill_choice[queue]) begin
         refill_address = refill_address | {QUEUE_BITS'(queue), head_slot[queue]};
@@ -365,11 +367,9 @@ module queue_control
   assign refill_needs_grant = pick_refill && ((pick & entries_full) != '0);
 
   always_comb begin
-    refill_issue_slot = 1'b0;
     refill_issue_queue = '0;
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
       if (refill_select[queue]) begin
-        refill_issue_slot = refill_issue_slot | capture_slot[queue];
         refill_issue_queue = refill_issue_queue | QUEUE_BITS'(queue);
       end
     end
@@ -382,9 +382,13 @@ module queue_control
     if (!rst_n) begin
       send_valid <= 1'b0;
       refill_land <= 1'b0;
+      return_valid_1 <= 1'b0;
+      return_valid_2 <= 1'b0;
     end else begin
       send_valid <= input_granted;
       refill_land <= refill_issue && (!refill_needs_grant || input_granted);
+      return_valid_1 <= send_valid;
+      return_valid_2 <= return_valid_1;
     end
   end
 
@@ -394,9 +398,10 @@ module queue_control
     send_slot <= pick_slot;
     send_drop <= pick_drop;
     send_port <= pick_port;
-    send_tag <= pick_tag;
+    send_tag <= tag_of_queue(pick_channel);
     refill_land_queue <= refill_issue_queue;
-    refill_land_slot <= refill_issue_slot;
+    return_queue_1 <= send_queue;
+    return_queue_2 <= return_queue_1;
   end
 
 endmodule

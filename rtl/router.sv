@@ -155,19 +155,16 @@ module router
   // INPUT UNITS TO QUEUE CONTROL
   logic [NUM_PORTS-1:0]                  write_valid;
   logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]  write_queue;
-  logic [NUM_PORTS-1:0]                  capture;
   logic [NUM_PORTS-1:0]                  head_waiting;
-  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   capture_mask;
-  logic [NUM_PORTS-1:0]                  capture_eject;
-  logic [NUM_PORTS-1:0][BODY_BITS-1:0]   capture_body;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  has_space;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  can_capture;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  capture_slot;
-  logic [NUM_PORTS-1:0]                  refill_valid;
-  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]  refill_queue;
-  logic [NUM_PORTS-1:0]                  refill_slot;
-  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   refill_mask;
-  logic [NUM_PORTS-1:0]                  refill_eject;
-  logic [NUM_PORTS-1:0][BODY_BITS-1:0]   refill_body;
+  logic [NUM_PORTS-1:0]                  load_valid;
+  logic [NUM_PORTS-1:0]                  load_refill;
+  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]  load_queue;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   load_mask;
+  logic [NUM_PORTS-1:0]                  load_eject;
+  logic [NUM_PORTS-1:0][BODY_BITS-1:0]   load_body;
   logic [NUM_PORTS-1:0]                  read_enable;
   logic [NUM_PORTS-1:0][ADDRESS_BITS-1:0] read_address;
   logic [NUM_PORTS-1:0]                  send_valid;
@@ -179,7 +176,6 @@ module router
   logic [NUM_PORTS-1:0][TAG_BITS-1:0]    send_tag;
   logic [NUM_PORTS-1:0]                  refill_land;
   logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]  refill_land_queue;
-  logic [NUM_PORTS-1:0]                  refill_land_slot;
 
   // DATA PATH
   logic [NUM_PORTS-1:0]                  flit_valid;
@@ -196,17 +192,19 @@ module router
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_PORTS-1:0]   queue_port;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  queue_drop;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][QUEUE_BITS-1:0]  queue_channel;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  queue_release;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  pick;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]                   pick_port;
+  logic [NUM_PORTS-1:0]                                  pick_drop;
+  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]                  pick_channel;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  grant;
   logic [NUM_PORTS-1:0]                                  input_granted;
   logic [NUM_PORTS-1:0]                                  credit_taken;
   logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]                  credit_channel;
+  logic [NUM_PORTS-1:0]                                  release_valid;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  vc_request;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  vc_eject;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_LINKS-1:0]   vc_mask;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  own_valid;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_PORTS-1:0]   own_port;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  own_vc;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  vc_grant;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_PORTS-1:0]   vc_grant_port;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                  vc_grant_vc;
@@ -381,19 +379,16 @@ module router
       .rx_credit         (pin_rx_credit[port]),
       .write_valid       (write_valid[port]),
       .write_queue       (write_queue[port]),
-      .capture           (capture[port]),
       .head_waiting      (head_waiting[port]),
-      .capture_mask      (capture_mask[port]),
-      .capture_eject     (capture_eject[port]),
-      .capture_body      (capture_body[port]),
+      .has_space         (has_space[port]),
       .can_capture       (can_capture[port]),
       .capture_slot      (capture_slot[port]),
-      .refill_valid      (refill_valid[port]),
-      .refill_queue      (refill_queue[port]),
-      .refill_slot       (refill_slot[port]),
-      .refill_mask       (refill_mask[port]),
-      .refill_eject      (refill_eject[port]),
-      .refill_body       (refill_body[port]),
+      .load_valid        (load_valid[port]),
+      .load_refill       (load_refill[port]),
+      .load_queue        (load_queue[port]),
+      .load_mask         (load_mask[port]),
+      .load_eject        (load_eject[port]),
+      .load_body         (load_body[port]),
       .read_enable       (read_enable[port]),
       .read_address      (read_address[port]),
       .send_valid        (send_valid[port]),
@@ -405,7 +400,6 @@ module router
       .send_tag          (send_tag[port]),
       .refill_land       (refill_land[port]),
       .refill_land_queue (refill_land_queue[port]),
-      .refill_land_slot  (refill_land_slot[port]),
       .flit_valid        (flit_valid[port]),
       .flit_port         (flit_port[port]),
       .flit_tag          (flit_tag[port]),
@@ -418,35 +412,34 @@ module router
     queue_control #(.PORT(port)) u_queue_control (
       .clk               (clk),
       .rst_n             (core_rst_n),
+      .test_enable       (scan_en),
       .route_enable      (route_enable),
       .write_valid       (write_valid[port]),
       .write_queue       (write_queue[port]),
-      .capture           (capture[port]),
       .head_waiting      (head_waiting[port]),
-      .capture_mask      (capture_mask[port]),
-      .capture_eject     (capture_eject[port]),
-      .capture_body      (capture_body[port]),
+      .has_space         (has_space[port]),
       .can_capture       (can_capture[port]),
       .capture_slot      (capture_slot[port]),
-      .refill_valid      (refill_valid[port]),
-      .refill_queue      (refill_queue[port]),
-      .refill_slot       (refill_slot[port]),
-      .refill_mask       (refill_mask[port]),
-      .refill_eject      (refill_eject[port]),
-      .refill_body       (refill_body[port]),
+      .load_valid        (load_valid[port]),
+      .load_refill       (load_refill[port]),
+      .load_queue        (load_queue[port]),
+      .load_mask         (load_mask[port]),
+      .load_eject        (load_eject[port]),
+      .load_body         (load_body[port]),
       .eligible          (eligible[port]),
       .queue_port        (queue_port[port]),
       .queue_drop        (queue_drop[port]),
       .queue_channel     (queue_channel[port]),
+      .queue_release     (queue_release[port]),
       .pick              (pick[port]),
+      .pick_port         (pick_port[port]),
+      .pick_drop         (pick_drop[port]),
+      .pick_channel      (pick_channel[port]),
       .grant             (grant[port]),
       .input_granted     (input_granted[port]),
       .vc_request        (vc_request[port]),
       .vc_eject          (vc_eject[port]),
       .vc_mask           (vc_mask[port]),
-      .own_valid         (own_valid[port]),
-      .own_port          (own_port[port]),
-      .own_vc            (own_vc[port]),
       .vc_grant          (vc_grant[port]),
       .vc_grant_port     (vc_grant_port[port]),
       .vc_grant_vc       (vc_grant_vc[port]),
@@ -463,8 +456,7 @@ module router
       .send_port         (send_port[port]),
       .send_tag          (send_tag[port]),
       .refill_land       (refill_land[port]),
-      .refill_land_queue (refill_land_queue[port]),
-      .refill_land_slot  (refill_land_slot[port])
+      .refill_land_queue (refill_land_queue[port])
     );
 
     output_unit u_output (
@@ -490,11 +482,16 @@ module router
     .queue_port     (queue_port),
     .queue_drop     (queue_drop),
     .queue_channel  (queue_channel),
+    .queue_release  (queue_release),
     .pick           (pick),
+    .pick_port      (pick_port),
+    .pick_drop      (pick_drop),
+    .pick_channel   (pick_channel),
     .grant          (grant),
     .input_granted  (input_granted),
     .credit_taken   (credit_taken),
-    .credit_channel (credit_channel)
+    .credit_channel (credit_channel),
+    .release_valid  (release_valid)
   );
 
   vc_allocator u_vc_allocator (
@@ -503,10 +500,9 @@ module router
     .request          (vc_request),
     .request_eject    (vc_eject),
     .request_mask     (vc_mask),
-    .own_valid        (own_valid),
-    .own_port         (own_port),
-    .own_vc           (own_vc),
     .credit_ok_idle   (credit_ok_idle),
+    .release_valid    (release_valid),
+    .release_channel  (credit_channel),
     .grant            (vc_grant),
     .grant_port       (vc_grant_port),
     .grant_vc         (vc_grant_vc),

@@ -9,18 +9,21 @@ module switch_allocator
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_PORTS-1:0] queue_port,   // zero while dropping
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             queue_drop,
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][QUEUE_BITS-1:0] queue_channel,
+  input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             queue_release,  // a grant would free the channel
 
   output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             pick,
+  output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]              pick_port,      // [input][output]
+  output logic [NUM_PORTS-1:0]                             pick_drop,
+  output logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]             pick_channel,
   output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]             grant,
   output logic [NUM_PORTS-1:0]                             input_granted,
 
   output logic [NUM_PORTS-1:0]                             credit_taken,    // per output
-  output logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]             credit_channel
+  output logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]             credit_channel,
+  output logic [NUM_PORTS-1:0]                             release_valid    // per output, on credit_channel
 );
 
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  pick_port;        // [input][output]
-  logic [NUM_PORTS-1:0]                 pick_drop;
-  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0] pick_channel;
+  logic [NUM_PORTS-1:0]                 pick_release;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  output_request;   // [output][input]
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  output_grant;     // [output][input]
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  input_wins;       // [input][output]
@@ -38,10 +41,12 @@ module switch_allocator
     always_comb begin
       pick_port[port] = '0;
       pick_drop[port] = 1'b0;
+      pick_release[port] = 1'b0;
       pick_channel[port] = '0;
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
         pick_port[port] = pick_port[port] | (queue_port[port][queue] & {NUM_PORTS{pick[port][queue]}});
         pick_drop[port] = pick_drop[port] | (queue_drop[port][queue] & pick[port][queue]);
+        pick_release[port] = pick_release[port] | (queue_release[port][queue] & pick[port][queue]);
         pick_channel[port] = pick_channel[port] | (queue_channel[port][queue] & {QUEUE_BITS{pick[port][queue]}});
       end
     end
@@ -66,8 +71,10 @@ module switch_allocator
 
     always_comb begin
       credit_channel[output_port] = '0;
+      release_valid[output_port] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         credit_channel[output_port] = credit_channel[output_port] | (pick_channel[port] & {QUEUE_BITS{output_grant[output_port][port]}});
+        release_valid[output_port] = release_valid[output_port] | (pick_release[port] & output_grant[output_port][port]);
       end
     end
   end

@@ -1,4 +1,4 @@
-// Separable output VC allocator, one allocator per output hop class plus the ejection channels.
+// Output VC allocator decoupled by hop class: one grant per link class and per ejection channel each cycle.
 module vc_allocator
   import router_pkg::*;
 (
@@ -8,10 +8,9 @@ module vc_allocator
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                request,
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                request_eject,
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_LINKS-1:0] request_mask,
-  input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                own_valid,
-  input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_PORTS-1:0] own_port,
-  input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                own_vc,
   input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                credit_ok_idle,   // [output][channel]
+  input  logic [NUM_PORTS-1:0]                                release_valid,    // per output, a tail gave up its channel
+  input  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]                release_channel,
 
   output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                grant,
   output logic [NUM_PORTS-1:0][NUM_QUEUES-1:0][NUM_PORTS-1:0] grant_port,
@@ -23,121 +22,99 @@ module vc_allocator
   // queues of the class below at the eight link inputs.
   localparam int REQUESTERS = NUM_LINKS * VCS_PER_CLASS;
 
-  logic [NUM_CLASSES-1:0][REQUESTERS-1:0]                 class_grant;
-  logic [NUM_CLASSES-1:0][REQUESTERS-1:0][NUM_LINKS-1:0]  class_grant_link;
-  logic [NUM_CLASSES-1:0][REQUESTERS-1:0]                 class_grant_vc;
-  logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]                   eject_winner;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]    busy;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]    taken;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]    freed;
+  logic [NUM_CLASSES-1:0][REQUESTERS-1:0]  class_winner;
+  logic [NUM_CLASSES-1:0][NUM_LINKS-1:0]   class_link;
+  logic [NUM_CLASSES-1:0]                  class_vc;
+  logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]    eject_winner;
+
+  // CHANNEL OWNERSHIP
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_busy
+    for (genvar channel = 0; channel < NUM_QUEUES; channel++) begin : g_channel
+      assign freed[port][channel] = release_valid[port] && (release_channel[port] == QUEUE_BITS'(channel));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          busy[port][channel] <= 1'b0;
+        end else if (taken[port][channel]) begin
+          busy[port][channel] <= 1'b1;
+        end else if (freed[port][channel]) begin
+          busy[port][channel] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // LINK CLASSES
   for (genvar hop_class = 0; hop_class < NUM_CLASSES; hop_class++) begin : g_class
-    logic [REQUESTERS-1:0]                 wants;
-    logic [REQUESTERS-1:0][NUM_LINKS-1:0]  mask;
-    logic [REQUESTERS-1:0]                 holds;
-    logic [REQUESTERS-1:0][NUM_LINKS-1:0]  held_link;
-    logic [REQUESTERS-1:0]                 held_vc;
-    logic [NUM_LINKS-1:0][VCS_PER_CLASS-1:0] busy;
+    logic [REQUESTERS-1:0]                   wants;
+    logic [REQUESTERS-1:0][NUM_LINKS-1:0]    mask;
+    logic [REQUESTERS-1:0]                   usable;
     logic [NUM_LINKS-1:0][VCS_PER_CLASS-1:0] available;
-    logic [NUM_LINKS-1:0]                  link_available;
-    logic [NUM_LINKS-1:0]                  link_wanted;
-    logic [REQUESTERS-1:0][NUM_LINKS-1:0]  choice;
-    logic [NUM_LINKS-1:0][REQUESTERS-1:0]  link_request;
-    logic [NUM_LINKS-1:0][REQUESTERS-1:0]  link_winner;
-    logic [NUM_LINKS-1:0]                  link_vc;
+    logic [NUM_LINKS-1:0]                    link_available;
+    logic [NUM_LINKS-1:0]                    winner_links;
+    logic                                    waiting;
 
-    // REQUESTER MAP
     for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_map
       localparam int PORT = (hop_class == 0) ? LOCAL_PORT : requester / VCS_PER_CLASS;
       localparam int QUEUE = (hop_class == 0) ? requester : (hop_class - 1) * VCS_PER_CLASS + requester % VCS_PER_CLASS;
 
       assign wants[requester] = request[PORT][QUEUE] && !request_eject[PORT][QUEUE];
       assign mask[requester] = request_mask[PORT][QUEUE];
-      assign holds[requester] = own_valid[PORT][QUEUE] && !own_port[PORT][QUEUE][LOCAL_PORT];
-      assign held_link[requester] = own_port[PORT][QUEUE][NUM_LINKS-1:0];
-      assign held_vc[requester] = own_vc[PORT][QUEUE];
+      assign usable[requester] = wants[requester] && ((mask[requester] & link_available) != '0);
     end
 
-    // CHANNEL STATE
     for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
       for (genvar vc = 0; vc < VCS_PER_CLASS; vc++) begin : g_vc
         localparam int CHANNEL = (VCS_PER_CLASS == 2) ? 2 * hop_class + vc : hop_class;
 
-        always_comb begin
-          busy[link][vc] = 1'b0;
-          for (int requester = 0; requester < REQUESTERS; requester++) begin
-            busy[link][vc] = busy[link][vc] || (holds[requester] && held_link[requester][link] && (held_vc[requester] == 1'(vc)));
-          end
-        end
+        assign available[link][vc] = !busy[link][CHANNEL] && credit_ok_idle[link][CHANNEL];
+        assign taken[link][CHANNEL] = class_link[hop_class][link] && (class_vc[hop_class] == 1'(vc));
 
-        assign available[link][vc] = !busy[link][vc] && credit_ok_idle[link][CHANNEL];
+        // A tail keeps its channel for the next packet of its queue unless a
+        // head of this class waits and no other channel of the link is free.
+        if (VCS_PER_CLASS == 2) begin : g_two
+          assign handover_blocked[link][CHANNEL] = waiting && !available[link][1-vc];
+        end else begin : g_one
+          assign handover_blocked[link][CHANNEL] = waiting;
+        end
       end
 
       assign link_available[link] = available[link] != '0;
+    end
 
-      always_comb begin
-        link_wanted[link] = 1'b0;
-        for (int requester = 0; requester < REQUESTERS; requester++) begin
-          link_wanted[link] = link_wanted[link] || (wants[requester] && mask[requester][link]);
-        end
-      end
+    assign waiting = wants != '0;
 
-      // A tail keeps its channel for the next packet of its queue unless
-      // another queue wants this link and no other channel of it is free.
-      for (genvar vc = 0; vc < VCS_PER_CLASS; vc++) begin : g_blocked
-        localparam int CHANNEL = (VCS_PER_CLASS == 2) ? 2 * hop_class + vc : hop_class;
-        if (VCS_PER_CLASS == 2) begin : g_two
-          assign handover_blocked[link][CHANNEL] = link_wanted[link] && !available[link][1-vc];
-        end else begin : g_one
-          assign handover_blocked[link][CHANNEL] = link_wanted[link];
-        end
+    // REQUESTER, THEN ITS LINK, THEN THE LOWEST FREE CHANNEL
+    round_robin_arbiter #(.WIDTH(REQUESTERS)) u_requester_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (usable),
+      .advance (1'b1),
+      .grant   (class_winner[hop_class])
+    );
+
+    always_comb begin
+      winner_links = '0;
+      for (int requester = 0; requester < REQUESTERS; requester++) begin
+        winner_links = winner_links | (mask[requester] & {NUM_LINKS{class_winner[hop_class][requester]}});
       end
     end
 
-    // STAGE 1: each requester picks one link, each from its own starting point
-    for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_choose
-      localparam int START = requester % NUM_LINKS;
-      logic [NUM_LINKS-1:0] candidates;
-      logic [NUM_LINKS-1:0] rotated;
-      logic [NUM_LINKS-1:0] rotated_choice;
+    round_robin_arbiter #(.WIDTH(NUM_LINKS)) u_link_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (winner_links & link_available),
+      .advance (1'b1),
+      .grant   (class_link[hop_class])
+    );
 
-      assign candidates = mask[requester] & link_available & {NUM_LINKS{wants[requester]}};
-
-      for (genvar position = 0; position < NUM_LINKS; position++) begin : g_rotate
-        assign rotated[position] = candidates[(position + START) % NUM_LINKS];
-        assign choice[requester][(position + START) % NUM_LINKS] = rotated_choice[position];
-      end
-
-      first_one #(.WIDTH(NUM_LINKS)) u_choice (
-        .request (rotated),
-        .grant   (rotated_choice)
-      );
-    end
-
-    // STAGE 2: each link takes one requester, round-robin
-    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_arbitrate
-      for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_gather
-        assign link_request[link][requester] = choice[requester][link];
-      end
-
-      round_robin_arbiter #(.WIDTH(REQUESTERS)) u_link_arbiter (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .request (link_request[link]),
-        .advance (1'b1),
-        .grant   (link_winner[link])
-      );
-
-      assign link_vc[link] = (VCS_PER_CLASS == 2) && !available[link][0];
-    end
-
-    for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_result
-      always_comb begin
-        class_grant[hop_class][requester] = 1'b0;
-        class_grant_vc[hop_class][requester] = 1'b0;
-        for (int link = 0; link < NUM_LINKS; link++) begin
-          class_grant_link[hop_class][requester][link] = link_winner[link][requester];
-          class_grant[hop_class][requester] = class_grant[hop_class][requester] || link_winner[link][requester];
-          class_grant_vc[hop_class][requester] = class_grant_vc[hop_class][requester] || (link_winner[link][requester] && link_vc[link]);
-        end
+    always_comb begin
+      class_vc[hop_class] = 1'b0;
+      for (int link = 0; link < NUM_LINKS; link++) begin
+        class_vc[hop_class] = class_vc[hop_class] || (class_link[hop_class][link] && !available[link][0]);
       end
     end
   end
@@ -147,18 +124,13 @@ module vc_allocator
   // serves queue c of every input.
   for (genvar channel = 0; channel < NUM_QUEUES; channel++) begin : g_eject
     logic [NUM_PORTS-1:0] eject_request;
-    logic                 eject_busy;
     logic                 eject_available;
 
-    always_comb begin
-      eject_busy = 1'b0;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        eject_request[port] = request[port][channel] && request_eject[port][channel];
-        eject_busy = eject_busy || (own_valid[port][channel] && own_port[port][channel][LOCAL_PORT]);
-      end
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : g_request
+      assign eject_request[port] = request[port][channel] && request_eject[port][channel];
     end
 
-    assign eject_available = !eject_busy && credit_ok_idle[LOCAL_PORT][channel];
+    assign eject_available = !busy[LOCAL_PORT][channel] && credit_ok_idle[LOCAL_PORT][channel];
 
     round_robin_arbiter #(.WIDTH(NUM_PORTS)) u_eject_arbiter (
       .clk     (clk),
@@ -168,6 +140,7 @@ module vc_allocator
       .grant   (eject_winner[channel])
     );
 
+    assign taken[LOCAL_PORT][channel] = eject_winner[channel] != '0;
     assign handover_blocked[LOCAL_PORT][channel] = eject_request != '0;
   end
 
@@ -179,9 +152,12 @@ module vc_allocator
       localparam int REQUESTER = (port == LOCAL_PORT) ? queue : port * VCS_PER_CLASS + queue % VCS_PER_CLASS;
 
       if (LINK_CLASS < NUM_CLASSES) begin : g_link_class
-        assign grant[port][queue] = class_grant[LINK_CLASS][REQUESTER] || eject_winner[queue][port];
-        assign grant_port[port][queue] = {eject_winner[queue][port], class_grant_link[LINK_CLASS][REQUESTER]};
-        assign grant_vc[port][queue] = class_grant_vc[LINK_CLASS][REQUESTER];
+        logic link_grant;
+
+        assign link_grant = class_winner[LINK_CLASS][REQUESTER];
+        assign grant[port][queue] = link_grant || eject_winner[queue][port];
+        assign grant_port[port][queue] = {eject_winner[queue][port], class_link[LINK_CLASS] & {NUM_LINKS{link_grant}}};
+        assign grant_vc[port][queue] = class_vc[LINK_CLASS];
       end else begin : g_eject_only
         assign grant[port][queue] = eject_winner[queue][port];
         assign grant_port[port][queue] = {eject_winner[queue][port], {NUM_LINKS{1'b0}}};
