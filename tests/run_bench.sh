@@ -20,7 +20,7 @@ runs=(
 )
 
 mkdir -p "$build"
-sources="rtl/router_pkg.sv $(ls rtl/*.sv | grep -v router_pkg.sv)"
+sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -DUNIT_DELAY=#0 ${BENCH_DEFINES:-} ${BENCH_FLAGS:-} \
     --top-module router_tb --Mdir "$build/obj" -o router_tb \
