@@ -42,7 +42,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || ![$master isSequential] || [is_scan_flop $master]} {
     continue
   }
-  if {[$master findMTerm CLK] eq "NULL" || [$master findMTerm GATE] ne "NULL"} {
+  if {[$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL"} {
+    continue
+  }
+  if {[$master findMTerm CLK] eq "NULL"} {
+    lappend unmapped [$master getName]
     continue
   }
   set twin [scan_twin $master]
@@ -72,8 +76,10 @@ foreach inst [$block getInsts] {
   incr swapped
   incr by_master([$twin getName])
 }
+# A flop on the falling edge would need its own chain or a lockup latch, which
+# the stitching does not make.
 if {$unmapped ne {}} {
-  error "flops without a scan twin: [lsort -unique $unmapped]"
+  error "flops without a scan twin on the rising edge: [lsort -unique $unmapped]"
 }
 
 # CLOCK DOMAINS

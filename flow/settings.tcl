@@ -80,7 +80,7 @@ set scan_out_port scan_out
 set chain_strip_height 40.0    ;# serpentine strip within a chain's band
 
 # PLACE
-set place_density 0.68
+set place_density 0.62
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set report_path_count 20
 set loop_cell_pattern *switch_alloc*

@@ -289,13 +289,14 @@ set plain_flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GATE] ne "NULL"} {
+  if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GATE] ne "NULL" ||
+      [$master findMTerm GATE_N] ne "NULL"} {
     continue
   }
   if {[is_scan_flop $master]} {
     incr scan_flops
     set in_chain([$inst getName]) 0
-  } elseif {[$master findMTerm CLK] ne "NULL"} {
+  } else {
     incr plain_flops
   }
 }
