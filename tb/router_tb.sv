@@ -34,6 +34,7 @@ module router_tb;
   logic s_axi_aresetn;
   longint cycle;
   real period_ns;
+  real high_ns;
 
   // PORTS, INDEXED BY ROUTER PORT
   logic        rx_valid  [NUM_PORTS];
@@ -210,12 +211,15 @@ module router_tb;
     cycle = 0;
     period_ns = 9.523;
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The high phase is rounded to the picosecond and the low phase takes the rest, so that the
+    // period is exact.
+    high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     forever begin
-      #(period_ns / 2.0);
+      #(period_ns - high_ns);
       cycle = cycle + 1;
       clk = 1'b1;
       s_axi_aclk = ~s_axi_aclk;
-      #(period_ns / 2.0);
+      #(high_ns);
       clk = 1'b0;
     end
   end
@@ -350,6 +354,10 @@ module router_tb;
           model.receiver_credit(port, index);
         end
       end
+    end
+    // Credit bits offered to a core in reset must be ignored.
+    if (checks_armed && reset_next && inject_in_reset[port]) begin
+      credit_bits = 16'(rng.next());
     end
     tx_credit[port] <= credit_bits;
   endfunction
@@ -1163,8 +1171,8 @@ module router_tb;
     end
     traffic_defaults();
     traffic_on = 1'b1;
-    repeat (24) begin
-      wait_cycles(rng.range(60, 120));
+    repeat (50) begin
+      wait_cycles(rng.range(60, 140));
       read_counter_in_traffic(rng.chance(50) ? COUNT_TX : COUNT_RX, rng.range(0, NUM_PORTS - 1));
     end
     traffic_on = 1'b0;
@@ -1528,6 +1536,30 @@ module router_tb;
     traffic_on = 1'b0;
     quiesce();
     check_registers();
+
+    // both resets together
+    traffic_on = 1'b1;
+    wait_cycles(150);
+    while (!is_aclk_edge(cycle + 1)) begin
+      @(negedge clk);
+    end
+    traffic_on = 1'b0;
+    keep_from_id = model.packets.size();
+    s_axi_aresetn = 1'b0;
+    rst_n = 1'b0;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(1);
+    s_axi_aresetn = 1'b1;
+    wait_cycles(RESET_DELAY + 2);
+    keep_from_id = ID_LIMIT;
+    check_registers();
+    bring_up(8'h5C, 8'hFF);
+    traffic_on = 1'b1;
+    wait_cycles(300);
+    traffic_on = 1'b0;
+    quiesce();
+    check_registers();
   endtask
 
   // PROTOCOL ERRORS
@@ -1547,6 +1579,7 @@ module router_tb;
     for (int index = 0; index < DEPTH; index++) begin
       void'(send_packet(2, full_link_tag, dest_toward(rng.range(0, 8)), 0));
       void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(rng.range(0, 8)), 0));
+      void'(send_packet(6, link_tag(4, 1), dest_toward(0), 0));
     end
     for (int index = 0; index < 3; index++) begin
       void'(send_packet(2, link_tag(1, 0), dest_toward(6), 4));
@@ -1555,6 +1588,7 @@ module router_tb;
       void'(send_packet(LOCAL_PORT, link_tag(0, 0), dest_toward(LOCAL_PORT), 2));
     end
     wait_sent(2);
+    wait_sent(6);
     wait_sent(LOCAL_PORT);
     wait_cycles(10);
     for (int index = 0; index < 3; index++) begin
@@ -1580,6 +1614,12 @@ module router_tb;
       bench_fail("credits returned while ROUTE_ENABLE was low");
     end
     check_registers();
+
+    // flits without credit sent in every cycle while the full queue starts to drain: the
+    // router rejects exactly those sampled before each freed slot's credit bit
+    for (int index = 0; index < 60; index++) begin
+      void'(send_packet(6, link_tag(4, 1), dest_toward(0), 0, 0, 1'b1));
+    end
     write_register(ADDR_CONTROL, 32'h1);
     quiesce();
     check_registers();
@@ -1680,7 +1720,25 @@ module router_tb;
       credit_delay[port] = rng.range(0, 3);
     end
     traffic_on = 1'b1;
-    wait_cycles(700);
+    wait_cycles(400);
+
+    // ROUTE_ENABLE cleared in traffic: routed packets finish, then nothing moves
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_cycles(300);
+    tx_before = 0;
+    foreach (tx_total[port]) begin
+      tx_before += tx_total[port];
+    end
+    credits_before = rx_credit_total;
+    wait_cycles(100);
+    foreach (tx_total[port]) begin
+      tx_before -= tx_total[port];
+    end
+    if (tx_before != 0 || rx_credit_total != credits_before) begin
+      bench_fail("packets kept moving after ROUTE_ENABLE was cleared");
+    end
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_cycles(300);
     traffic_on = 1'b0;
     quiesce();
     check_registers();
