@@ -20,7 +20,7 @@ defines=()
 for define in $EQUIV_DEFINES; do
     defines+=(-D "$define")
 done
-gatesyn ref --top router --lib "$work/in/cells.lib" --lib "$work/in/sram.lib" --remove-port scan_out \
+gatesyn ref --threads 8 --top router --lib "$work/in/cells.lib" --lib "$work/in/sram.lib" --remove-port scan_out \
     --findings "$work/in/reference.findings" -o "$work/in/reference.v" "${defines[@]}" $EQUIV_RTL
 
 # NETLIST
