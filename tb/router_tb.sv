@@ -188,6 +188,8 @@ module router_tb;
   int     tag_count;
 
   bit     feeding;
+  bit     probe_done;
+  axi_result_t probe_result;
   axi_result_t control_read;
   axi_result_t params_read;
   int     keep_from_id;               // packets queued during a reset pulse survive it
@@ -216,11 +218,11 @@ module router_tb;
     high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     forever begin
       #(period_ns - high_ns);
-      cycle = cycle + 1;
+    cycle = cycle + 1;
       clk = 1'b1;
       s_axi_aclk = ~s_axi_aclk;
       #(high_ns);
-      clk = 1'b0;
+    clk = 1'b0;
     end
   end
 
@@ -258,8 +260,8 @@ module router_tb;
 
     if (reset_now && !reset_prev) begin
       model.core_reset(cycle - RESET_DELAY, cycle, keep_from_id);
-      clear_links();
-      checks_armed = 1'b1;
+    clear_links();
+    checks_armed = 1'b1;
     end
     if (reset_prev && !reset_now) begin
       core_release_edge = cycle;
@@ -275,7 +277,7 @@ module router_tb;
 
     for (int port = 0; port < port_count; port++) begin
       receive_step(port);
-      send_step(port);
+    send_step(port);
     end
 
     for (int kind = 0; kind < NUM_COUNTER_KINDS; kind++) begin
@@ -290,7 +292,7 @@ module router_tb;
 
     if (cycle > CYCLE_LIMIT) begin
       bench_fail("watchdog: the run did not finish");
-      finish_bench();
+    finish_bench();
     end
   end
 
@@ -318,7 +320,7 @@ module router_tb;
 
   // DOWNSTREAM RECEIVER OF ONE OUTPUT
   function automatic void receive_step(int port);
-      logic [15:0] credit_bits;
+    logic [15:0] credit_bits;
     int tag;
     longint due;
     credit_bits = 16'h0;
@@ -345,7 +347,7 @@ module router_tb;
       end
       if (backpressure[port] > 0 && rng.chance(backpressure[port])) begin
         hold_until[port][rng.range(0, NUM_TAGS - 1)] = cycle + rng.range(1, 60);
-      end
+    end
       for (int index = 0; index < tag_count; index++) begin
         if (credit_due[slot(port, index)].size() > 0 && credit_due[slot(port, index)][0] <= cycle
             && !credit_hold[port][index] && hold_until[port][index] <= cycle && !reset_next) begin
@@ -364,7 +366,7 @@ module router_tb;
 
   // UPSTREAM SENDER OF ONE INPUT
   function automatic void send_step(int port);
-      int tag;
+    int tag;
     int id;
     int index;
     if (checks_armed && !reset_now) begin
@@ -380,12 +382,12 @@ module router_tb;
     if (checks_armed && reset_next && inject_in_reset[port]) begin
       // These flits reach the router while its core is in reset and must leave no trace.
       tag = rng.range(0, NUM_TAGS - 1);
-      id = model.create_packet(port, tag, 8'(rng.next()), 0);
-      model.forbidden_flit(id, cycle + 1);
-      rx_valid[port] <= 1'b1;
+    id = model.create_packet(port, tag, 8'(rng.next()), 0);
+    model.forbidden_flit(id, cycle + 1);
+    rx_valid[port] <= 1'b1;
       rx_vc[port] <= 4'(tag);
-      rx_flit[port] <= model.flit_of(id, 0);
-      return;
+    rx_flit[port] <= model.flit_of(id, 0);
+    return;
     end
     if (checks_armed && !reset_next && !(send_gap[port] > 0 && rng.chance(send_gap[port]))) begin
       tag = pick_tag(port, cycle + 1);
@@ -393,8 +395,8 @@ module router_tb;
     if (tag < 0) begin
       rx_valid[port] <= 1'b0;
       rx_vc[port] <= 4'(rng.next());
-      rx_flit[port] <= rng.next();
-      return;
+    rx_flit[port] <= rng.next();
+    return;
     end
 
     id = send_queue[slot(port, tag)][0];
@@ -411,14 +413,14 @@ module router_tb;
     send_pointer[port] = (tag + 1) % NUM_TAGS;
     if (index == model.packets[id].body_count) begin
       void'(send_queue[slot(port, tag)].pop_front());
-      send_index[port][tag] = 0;
+    send_index[port][tag] = 0;
     end else begin
       send_index[port][tag] = index + 1;
     end
   endfunction
 
   function automatic int pick_tag(int port, longint sample_edge);
-      int start;
+    int start;
     int tag;
     int id;
     start = send_shuffle[port] ? rng.range(0, NUM_TAGS - 1) : send_pointer[port];
@@ -441,7 +443,7 @@ module router_tb;
 
   // AXI MONITOR, AT EVERY S_AXI_ACLK EDGE
   function automatic void axi_monitor(logic rst_sample);
-      bit address_handshake;
+    bit address_handshake;
     bit data_handshake;
     bit read_handshake;
     bit readies;
@@ -453,7 +455,7 @@ module router_tb;
     if (axi_armed && axi_reset_prev) begin
       if (readies || s_axi_bvalid || s_axi_rvalid) begin
         bench_fail("AXI ready or valid high while the slave is in reset");
-      end
+    end
     end
     if (axi_armed && checks_armed && ready_gate && readies) begin
       bench_fail("AXI ready high after rst_n was sampled low and before the core left reset");
@@ -475,7 +477,7 @@ module router_tb;
       axi_reset_prev = 1'b0;
       if (axi_armed) begin
         axi_protocol(address_handshake, data_handshake, read_handshake);
-      end
+    end
     end
 
     if (!rst_sample) begin
@@ -487,7 +489,7 @@ module router_tb;
   endfunction
 
   function automatic void axi_protocol(bit address_handshake, bit data_handshake, bit read_handshake);
-      if (b_waiting && (!s_axi_bvalid || s_axi_bresp != b_held)) begin
+    if (b_waiting && (!s_axi_bvalid || s_axi_bresp != b_held)) begin
       bench_fail("AXI write response dropped or changed before it was taken");
     end
     if (r_waiting && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != r_held)) begin
@@ -589,7 +591,7 @@ module router_tb;
     waited = 0;
     while (!(address_done && data_done)) begin
       @(posedge s_axi_aclk);
-      if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
@@ -611,7 +613,7 @@ module router_tb;
       end
       waited++;
       @(negedge clk);
-      if (address_taken) begin
+    if (address_taken) begin
         s_axi_awvalid = 1'b0;
       end
       if (data_taken) begin
@@ -639,7 +641,7 @@ module router_tb;
     waited = 0;
     forever begin
       @(posedge s_axi_aclk);
-      if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_bready = 1'b1;
         result.abandoned = 1'b1;
@@ -666,7 +668,7 @@ module router_tb;
   endtask
 
   task automatic run_read(input logic [11:0] address, output axi_result_t result);
-      int waited;
+    int waited;
     result = '{response: 2'b11, data: 32'h0, address_edge: -1, accept_edge: -1, response_edge: -1,
                abandoned: 1'b0};
     if (!is_aclk_edge(cycle)) begin
@@ -678,7 +680,7 @@ module router_tb;
     waited = 0;
     forever begin
       @(posedge s_axi_aclk);
-      if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_arvalid = 1'b0;
         s_axi_rready = 1'b1;
@@ -703,7 +705,7 @@ module router_tb;
     waited = 0;
     forever begin
       @(posedge s_axi_aclk);
-      if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_rready = 1'b1;
         result.abandoned = 1'b1;
@@ -735,11 +737,11 @@ module router_tb;
     axi_result_t result;
     forever begin
       @(negedge clk);
-      if (write_requests.size() > 0) begin
+    if (write_requests.size() > 0) begin
         request = write_requests.pop_front();
         run_write(request, result);
         write_results.push_back(result);
-      end
+    end
     end
   end
 
@@ -748,11 +750,11 @@ module router_tb;
     axi_result_t result;
     forever begin
       @(negedge clk);
-      if (read_requests.size() > 0) begin
+    if (read_requests.size() > 0) begin
         address = read_requests.pop_front();
         run_read(address, result);
         read_results.push_back(result);
-      end
+    end
     end
   end
 
@@ -761,7 +763,7 @@ module router_tb;
   // later rst_n pulse was cleared by that reset.
   function automatic void track_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                       axi_result_t result);
-      int kind;
+    int kind;
     int port;
     register_e register;
     if (result.abandoned) begin
@@ -779,7 +781,7 @@ module router_tb;
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                 input logic [3:0] strobe = 4'hF);
-      axi_result_t result;
+    axi_result_t result;
     while (write_channel_busy) begin
       @(negedge clk);
     end
@@ -797,7 +799,7 @@ module router_tb;
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] value);
-      axi_result_t result;
+    axi_result_t result;
     while (read_channel_busy) begin
       @(negedge clk);
     end
@@ -815,7 +817,7 @@ module router_tb;
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input int slack = 0);
-      logic [31:0] value;
+    logic [31:0] value;
     read_register(address, value);
     if (value - expected > 32'(slack)) begin
       bench_fail($sformatf("register %03h reads %08h, expected %08h", address, value, expected));
@@ -824,7 +826,7 @@ module router_tb;
 
   // Every register against the model, with the traffic at rest.
   task automatic check_registers();
-      expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
+    expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
     expect_register(ADDR_DIM_ENABLE, model.register_value(ADDR_DIM_ENABLE));
     expect_register(ADDR_CONTROL, model.register_value(ADDR_CONTROL));
     expect_register(ADDR_PARAMS, params_value());
@@ -832,14 +834,14 @@ module router_tb;
       for (int port = 0; port < port_count; port++) begin
         expect_register(counter_address(kind, port), model.counter[kind][port],
                         kind == COUNT_DROPPED ? model.dropped_slack[port] : 0);
-      end
+    end
     end
   endtask
 
   // A counter read while traffic moves. The value must lie between the model's count a few
   // edges before the address handshake and a few edges after the data handshake.
   task automatic read_counter_in_traffic(input int kind, input int port);
-      axi_result_t result;
+    axi_result_t result;
     logic [31:0] low;
     logic [31:0] high;
     while (read_channel_busy) begin
@@ -861,7 +863,7 @@ module router_tb;
   endtask
 
   task automatic bring_up(input logic [7:0] node_id, input logic [7:0] dim_enable);
-      write_register(ADDR_NODE_ID, {24'h0, node_id});
+    write_register(ADDR_NODE_ID, {24'h0, node_id});
     write_register(ADDR_DIM_ENABLE, {24'h0, dim_enable});
     write_register(ADDR_CONTROL, 32'h1);
   endtask
@@ -879,10 +881,10 @@ module router_tb;
   endfunction
 
   function automatic int random_legal_tag(int port);
-      int tag;
+    int tag;
     for (int attempt = 0; attempt < 64; attempt++) begin
       tag = rng.range(0, NUM_TAGS - 1);
-      if (VCS == 1) begin
+    if (VCS == 1) begin
         tag = tag & 14;
       end
       if (traffic_tag[tag] && !model.tag_undefined[port][tag]) begin
@@ -906,10 +908,10 @@ module router_tb;
 
   // Keeps every enabled input supplied with random packets while traffic_on is set.
   task automatic traffic_generator();
-      int tag;
+    int tag;
     forever begin
       @(negedge clk);
-      if (!traffic_on) begin
+    if (!traffic_on) begin
         continue;
       end
       for (int port = 0; port < port_count; port++) begin
@@ -937,7 +939,7 @@ module router_tb;
   endfunction
 
   function automatic bit links_busy();
-      for (int port = 0; port < port_count; port++) begin
+    for (int port = 0; port < port_count; port++) begin
       if (pending_flits[port] > 0 || model.receiving(port)) begin
         return 1'b1;
       end
@@ -956,13 +958,13 @@ module router_tb;
   // Waits until every flit has left and every credit has returned, then settles the fate of
   // every packet.
   task automatic quiesce(input int limit = 20000);
-      int quiet;
+    int quiet;
     longint start;
     quiet = 0;
     start = cycle;
     while (quiet < 40) begin
       @(negedge clk);
-      if (links_busy() || cycle - last_activity < 2) begin
+    if (links_busy() || cycle - last_activity < 2) begin
         quiet = 0;
       end else begin
         quiet++;
@@ -971,13 +973,13 @@ module router_tb;
         bench_fail("traffic did not drain");
         report_stuck();
         finish_bench();
-      end
+    end
     end
     model.resolve(cycle);
   endtask
 
   function automatic void report_stuck();
-      for (int port = 0; port < port_count; port++) begin
+    for (int port = 0; port < port_count; port++) begin
       for (int tag = 0; tag < tag_count; tag++) begin
         if (send_queue[slot(port, tag)].size() > 0 || model.sender_credit[port][tag] != DEPTH
             || credit_due[slot(port, tag)].size() > 0 || model.receiving_left[port][tag] > 0) begin
@@ -990,11 +992,11 @@ module router_tb;
   endfunction
 
   task automatic wait_cycles(input int count);
-      repeat (count) @(negedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_sent(input int port);
-      while (pending_flits[port] > 0) begin
+    while (pending_flits[port] > 0) begin
       @(negedge clk);
     end
   endtask
@@ -1010,7 +1012,7 @@ module router_tb;
 
   // Cycles from the first to the last logged flit of an output, less the flits seen.
   function automatic int idle_cycles(int port, longint from_edge, longint to_edge, output int flits);
-      longint first;
+    longint first;
     longint last;
     longint edge_number;
     flits = 0;
@@ -1047,7 +1049,7 @@ module router_tb;
   // WORKLOAD
   // Nine streams to nine distinct outputs, each held in one queue, one of them ejecting.
   task automatic test_workload();
-      int stream_tag [NUM_PORTS];
+    int stream_tag [NUM_PORTS];
     int stream_out [NUM_PORTS];
     longint window_start;
     longint window_cycles;
@@ -1061,13 +1063,13 @@ module router_tb;
       if (port < 7) begin
         stream_out[port] = port + 1;
         stream_tag[port] = link_tag(port, port % 2);
-      end else if (port == 7) begin
+    end else if (port == 7) begin
         stream_out[port] = LOCAL_PORT;
         stream_tag[port] = link_tag(6, 1);
-      end else begin
+    end else begin
         stream_out[port] = 0;
         stream_tag[port] = link_tag(4, 1);
-      end
+    end
     end
 
     feeding = 1'b1;
@@ -1112,7 +1114,7 @@ module router_tb;
   // LATENCY
   // One packet at a time from every input to every output: empty queue, free channel, credit.
   task automatic test_latency();
-      int id;
+    int id;
     int tag;
     int latency;
     int worst;
@@ -1159,21 +1161,21 @@ module router_tb;
 
   // RANDOM TRAFFIC
   task automatic test_random();
-      logic [7:0] dim_enable;
+    logic [7:0] dim_enable;
     dim_enable = seed % 2 == 1 ? 8'hFF : ~(8'h1 << rng.range(0, 7));
     bring_up(8'(rng.next()), dim_enable);
     for (int port = 0; port < port_count; port++) begin
       credit_delay[port] = rng.range(0, 8);
-      credit_jitter[port] = rng.range(0, 4);
-      send_gap[port] = rng.range(0, 40);
-      send_shuffle[port] = 1'b1;
+    credit_jitter[port] = rng.range(0, 4);
+    send_gap[port] = rng.range(0, 40);
+    send_shuffle[port] = 1'b1;
       backpressure[port] = seed % 2 == 0 ? 2 : 0;
     end
     traffic_defaults();
     traffic_on = 1'b1;
     repeat (50) begin
       wait_cycles(rng.range(60, 140));
-      read_counter_in_traffic(rng.chance(50) ? COUNT_TX : COUNT_RX, rng.range(0, NUM_PORTS - 1));
+    read_counter_in_traffic(rng.chance(50) ? COUNT_TX : COUNT_RX, rng.range(0, NUM_PORTS - 1));
     end
     traffic_on = 1'b0;
     for (int port = 0; port < port_count; port++) begin
@@ -1187,7 +1189,7 @@ module router_tb;
   // A backlog is built with ROUTE_ENABLE low and then released at once.
   task automatic stream_case(input string label, input int in_port, input int tag, input int out_port,
                              input int length, input int count, input bit backlog, output int idle);
-      int flits;
+    int flits;
     longint start;
     if (backlog) begin
       write_register(ADDR_CONTROL, 32'h0);
@@ -1200,8 +1202,8 @@ module router_tb;
     end
     if (backlog) begin
       wait_sent(in_port);
-      wait_cycles(8);
-      write_register(ADDR_CONTROL, 32'h1);
+    wait_cycles(8);
+    write_register(ADDR_CONTROL, 32'h1);
     end
     quiesce();
     idle = idle_cycles(out_port, start, cycle, flits);
@@ -1213,7 +1215,7 @@ module router_tb;
   endtask
 
   task automatic test_back_to_back();
-      int idle;
+    int idle;
     bring_up(8'h96, 8'hFF);
     for (int port = 0; port < port_count; port++) begin
       credit_delay[port] = 0;
@@ -1255,7 +1257,7 @@ module router_tb;
   // After the block ends, the backed-up queue must send one flit in every cycle until its
   // stream ends.
   task automatic check_full_rate(input string label, input int port, input longint from_edge);
-      int flits;
+    int flits;
     int idle;
     longint last;
     last = tx_log[4'(port)][$];
@@ -1267,7 +1269,7 @@ module router_tb;
   endtask
 
   task automatic test_blocked_output();
-      int tag;
+    int tag;
     int blockers [$];
     longint release_edge;
     longint blocked_until;
@@ -1335,41 +1337,70 @@ module router_tb;
 
   // CORE RESET
   task automatic config_writer();
-      while (writer_on) begin
+    while (writer_on) begin
       if (rng.chance(50)) begin
         write_register(ADDR_NODE_ID, {24'h0, 8'(rng.next())});
-      end else begin
+    end else begin
         write_register(ADDR_DIM_ENABLE, {24'h0, 8'(rng.next()) | 8'h01});
-      end
+    end
       wait_cycles(rng.range(1, 12));
     end
   endtask
 
-  // Pulses rst_n so that its first low sample falls on an s_axi_aclk edge (phase 0) or between two
-  // (phase 1), for length cycles.
-  task automatic reset_pulse(input int phase, input int length, input bit junk, output longint first_low,
-                             output longint last_low);
-      while (is_aclk_edge(cycle + 1) != (phase == 0)) begin
+  // Pulses rst_n for length cycles around a write of NODE_ID. The write is presented so that it
+  // would be accepted at an s_axi_aclk edge A, and rst_n is first sampled low at edge A - offset.
+  // A negative data_lead presents the address that many s_axi_aclk cycles before the data.
+  task automatic probe_reset(input int offset, input int length, input int data_lead, input bit junk,
+                             input logic [7:0] probe_value, output longint first_low, output longint last_low);
+    longint accept_edge;
+    writer_on = 1'b0;
+    while (write_channel_busy) begin
       @(negedge clk);
     end
-    if (junk) begin
-      inject_in_reset[1] = 1'b1;
-      inject_in_reset[6] = 1'b1;
-      inject_in_reset[LOCAL_PORT] = 1'b1;
+    write_channel_busy = 1'b1;
+    probe_done = 1'b0;
+    accept_edge = cycle + 12;
+    if (!is_aclk_edge(accept_edge)) begin
+      accept_edge++;
     end
-    first_low = cycle + 1;
-    traffic_on = 1'b0;
-    keep_from_id = model.packets.size();
-    rst_n = 1'b0;
-    wait_cycles(length);
-    rst_n = 1'b1;
+    first_low = accept_edge - offset;
     last_low = first_low + length - 1;
+    while (cycle < accept_edge - 3 || cycle < first_low - 1) begin
+      @(negedge clk);
+    if (cycle == accept_edge - 3) begin
+        fork
+          begin
+            axi_write(ADDR_NODE_ID, {24'h0, probe_value}, 4'hF, data_lead, probe_result);
+            track_write(ADDR_NODE_ID, {24'h0, probe_value}, 4'hF, probe_result);
+            probe_done = 1'b1;
+            write_channel_busy = 1'b0;
+          end
+        join_none
+      end
+      if (cycle == first_low - 1) begin
+        if (junk) begin
+          inject_in_reset[1] = 1'b1;
+          inject_in_reset[6] = 1'b1;
+          inject_in_reset[LOCAL_PORT] = 1'b1;
+        end
+        traffic_on = 1'b0;
+        keep_from_id = model.packets.size();
+        rst_n = 1'b0;
+      end
+      if (cycle == last_low) begin
+        rst_n = 1'b1;
+      end
+    end
+    while (cycle < last_low) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
   endtask
 
   // Every output holds exactly QUEUE_DEPTH credits: with the receivers withholding theirs, one long
   // packet per output stops after that many flits.
   task automatic check_output_credits_full();
-      longint start_total [NUM_PORTS];
+    longint start_total [NUM_PORTS];
     int source;
     int tag;
     for (int port = 0; port < port_count; port++) begin
@@ -1381,15 +1412,15 @@ module router_tb;
     for (int port = 0; port < port_count; port++) begin
       source = port == 0 ? LOCAL_PORT : port == LOCAL_PORT ? 7 : port - 1;
       tag = source == LOCAL_PORT ? link_tag(5, 1) : link_tag(3, 0);
-      void'(send_packet(source, tag, dest_toward(port), 63));
-      void'(send_packet(source, tag, dest_toward(port), 0));
+    void'(send_packet(source, tag, dest_toward(port), 63));
+    void'(send_packet(source, tag, dest_toward(port), 0));
     end
     wait_cycles(250);
     for (int port = 0; port < port_count; port++) begin
       if (tx_total[port] - start_total[port] != DEPTH) begin
         bench_fail($sformatf("output %0d sent %0d flits on %0d credits", port, tx_total[port] - start_total[port],
                              DEPTH));
-      end
+    end
       for (int index = 0; index < tag_count; index++) begin
         credit_hold[port][index] = 1'b0;
       end
@@ -1398,35 +1429,38 @@ module router_tb;
   endtask
 
   task automatic test_core_reset();
-      int phases [6] = '{0, 1, 0, 1, 0, 1};
-    int lengths [6] = '{1, 1, 2, 2, 5, 3};
+    int offsets [6] = '{0, 3, 1, -1, 0, 2};
+    int lengths [6] = '{1, 1, 2, 3, 5, 2};
+    int leads [6] = '{0, 0, 0, 0, -4, 0};
     bit junk [6] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
     longint first_low;
     longint last_low;
     int first_ids [$];
+    logic [7:0] probe_value;
 
     bring_up(8'h4D, 8'hFF);
     traffic_defaults();
     traffic_max_length = 40;
     for (int port = 0; port < port_count; port++) begin
       credit_delay[port] = rng.range(0, 4);
-      send_shuffle[port] = 1'b1;
+    send_shuffle[port] = 1'b1;
     end
     traffic_on = 1'b1;
-    writer_on = 1'b1;
-    fork
-      config_writer();
-    join_none
 
     for (int pulse = 0; pulse < 6; pulse++) begin
+      writer_on = 1'b1;
+      fork
+        config_writer();
+    join_none
       wait_cycles(rng.range(120, 200));
-      reset_pulse(phases[pulse], lengths[pulse], junk[pulse], first_low, last_low);
+    probe_value = 8'h80 | 8'(pulse);
+    probe_reset(offsets[pulse], lengths[pulse], leads[pulse], junk[pulse], probe_value, first_low, last_low);
 
       // a flit and AXI transfers in the first permitted cycle
       first_ids.delete();
-      first_ids.push_back(send_packet(2, link_tag(1, 1), 8'(rng.next()), 5, last_low + RESET_DELAY + 1));
-      first_ids.push_back(send_packet(LOCAL_PORT, link_tag(6, 0), 8'(rng.next()), 0, last_low + RESET_DELAY + 1));
-      fork
+    first_ids.push_back(send_packet(2, link_tag(1, 1), 8'(rng.next()), 5, last_low + RESET_DELAY + 1));
+    first_ids.push_back(send_packet(LOCAL_PORT, link_tag(6, 0), 8'(rng.next()), 0, last_low + RESET_DELAY + 1));
+    fork
         begin
           while (read_channel_busy) @(negedge clk);
           read_channel_busy = 1'b1;
@@ -1437,7 +1471,7 @@ module router_tb;
       join_none
       while (cycle < last_low + RESET_DELAY + 1) begin
         @(negedge clk);
-      end
+    end
       keep_from_id = ID_LIMIT;
       for (int port = 0; port < port_count; port++) begin
         inject_in_reset[port] = 1'b0;
@@ -1449,36 +1483,38 @@ module router_tb;
                                model.describe(first_ids[index]), model.packets[first_ids[index]].head_rx_edge));
         end
       end
-      while (read_channel_busy) begin
+      while (read_channel_busy || !probe_done) begin
         @(negedge clk);
-      end
-      $display("rst_n low at edges %0d to %0d: readies released at edge %0d, read accepted at edge %0d",
-               first_low, last_low, gate_release_edge, control_read.address_edge);
+    end
+      $display("rst_n low at edges %0d to %0d: NODE_ID write accepted at edge %0d, answered at %0d; readies released at edge %0d; read accepted at edge %0d",
+               first_low, last_low, probe_result.accept_edge, probe_result.response_edge, gate_release_edge,
+               control_read.address_edge);
+    if (probe_result.abandoned || probe_result.response != RESP_OKAY) begin
+        bench_fail("the NODE_ID write in flight at rst_n was not answered");
+    end
       // A read accepted before the core reset may return the value from before it.
       if (control_read.abandoned || control_read.data > 32'h1 || control_read.response != RESP_OKAY
           || params_read.data != params_value() || params_read.response != RESP_OKAY) begin
         bench_fail("AXI reads presented during the core reset failed");
-      end
-
-      wait_cycles(rng.range(10, 40));
-      bring_up(8'(rng.next()), 8'hFF);
     end
 
-    writer_on = 1'b0;
+      // the write lands once: cleared with the core if accepted by edge e + 1, else after the reset
+      expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
+    expect_register(ADDR_CONTROL, 32'h0);
+    wait_cycles(rng.range(10, 40));
+    bring_up(8'(rng.next()), 8'hFF);
+    end
+
     traffic_on = 1'b0;
-    while (write_channel_busy) begin
-      @(negedge clk);
-    end
     quiesce();
     check_registers();
-    write_register(ADDR_DIM_ENABLE, 32'hFF);
     check_output_credits_full();
     check_registers();
   endtask
 
   // AXI RESET
   task automatic axi_reset_pulse(input int length);
-      axi_result_t write_result;
+    axi_result_t write_result;
     axi_result_t read_result;
     logic [31:0] node_id;
     node_id = model.register_value(ADDR_NODE_ID);
@@ -1489,8 +1525,8 @@ module router_tb;
     read_channel_busy = 1'b1;
     fork
       axi_write(ADDR_NODE_ID, node_id, 4'hF, 0, write_result);
-      axi_read(ADDR_DIM_ENABLE, read_result);
-      begin
+    axi_read(ADDR_DIM_ENABLE, read_result);
+    begin
         wait_cycles(rng.range(1, 5));
         while (!is_aclk_edge(cycle + 1)) begin
           @(negedge clk);
@@ -1504,7 +1540,7 @@ module router_tb;
     // transfers raised in the first cycle after the reset
     fork
       axi_write(ADDR_NODE_ID, node_id, 4'hF, 0, write_result);
-      axi_read(ADDR_NODE_ID, read_result);
+    axi_read(ADDR_NODE_ID, read_result);
     join
     write_channel_busy = 1'b0;
     read_channel_busy = 1'b0;
@@ -1516,7 +1552,7 @@ module router_tb;
   endtask
 
   task automatic test_axi_reset();
-      bring_up(8'hC3, 8'h7F);
+    bring_up(8'hC3, 8'h7F);
     traffic_defaults();
     traffic_max_length = 32;
     for (int port = 0; port < port_count; port++) begin
@@ -1564,7 +1600,7 @@ module router_tb;
 
   // PROTOCOL ERRORS
   task automatic test_protocol_errors();
-      int full_link_tag;
+    int full_link_tag;
     int full_local_tag;
     int tag;
     int stable;
@@ -1578,8 +1614,8 @@ module router_tb;
     credits_before = rx_credit_total;
     for (int index = 0; index < DEPTH; index++) begin
       void'(send_packet(2, full_link_tag, dest_toward(rng.range(0, 8)), 0));
-      void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(rng.range(0, 8)), 0));
-      void'(send_packet(6, link_tag(4, 1), dest_toward(0), 0));
+    void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(rng.range(0, 8)), 0));
+    void'(send_packet(6, link_tag(4, 1), dest_toward(0), 0));
     end
     for (int index = 0; index < 3; index++) begin
       void'(send_packet(2, link_tag(1, 0), dest_toward(6), 4));
@@ -1601,10 +1637,10 @@ module router_tb;
     // illegal tags with one virtual channel per class
     if (VCS == 1) begin
       void'(send_packet(4, 6, dest_toward(2), 5));
-      void'(send_packet(4, 3, dest_toward(2), 0, 0, 1'b1));
-      void'(send_packet(4, 7, dest_toward(2), 2, 0, 1'b1));
-      void'(send_packet(LOCAL_PORT, 15, dest_toward(3), 0, 0, 1'b1));
-      void'(send_packet(4, 6, dest_toward(2), 3));
+    void'(send_packet(4, 3, dest_toward(2), 0, 0, 1'b1));
+    void'(send_packet(4, 7, dest_toward(2), 2, 0, 1'b1));
+    void'(send_packet(LOCAL_PORT, 15, dest_toward(3), 0, 0, 1'b1));
+    void'(send_packet(4, 6, dest_toward(2), 3));
     end
     wait_sent(2);
     wait_sent(4);
@@ -1632,7 +1668,7 @@ module router_tb;
     stable = 0;
     while (stable < 40) begin
       @(negedge clk);
-      if (pending_flits[5] == 0 && model.sender_credit[5][tag] > 0) begin
+    if (pending_flits[5] == 0 && model.sender_credit[5][tag] > 0) begin
         void'(send_packet(5, tag, dest_toward(3), 0));
         stable = 0;
       end else if (model.sender_credit[5][tag] == 0) begin
@@ -1664,7 +1700,7 @@ module router_tb;
 
   // LOCAL TAGS, UNROUTABLE PACKETS AND ROUTE_ENABLE
   task automatic test_local_tags();
-      longint tx_before;
+    longint tx_before;
     longint credits_before;
     logic [7:0] node_id;
     node_id = 8'h34;
@@ -1683,8 +1719,8 @@ module router_tb;
     void'(send_packet(LOCAL_PORT, 14, node_id ^ 8'h0C, 0));
     if (VCS == 2) begin
       void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'h04, 4));
-      void'(send_packet(LOCAL_PORT, 15, node_id, 0));
-      void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'hC0, 63));
+    void'(send_packet(LOCAL_PORT, 15, node_id, 0));
+    void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'hC0, 63));
     end
     void'(send_packet(LOCAL_PORT, link_tag(1, 1), node_id ^ 8'h80, 5));
     void'(send_packet(1, link_tag(7, 0), node_id, 4));
@@ -1746,7 +1782,7 @@ module router_tb;
 
   // CONFIGURATION CHANGES IN TRAFFIC
   task automatic test_config_change();
-      logic [7:0] old_id;
+    logic [7:0] old_id;
     logic [7:0] new_id;
     bring_up(8'h11, 8'hFF);
     traffic_defaults();
@@ -1755,17 +1791,17 @@ module router_tb;
     for (int port = 0; port < port_count; port++) begin
       send_shuffle[port] = 1'b1;
       send_gap[port] = rng.range(0, 30);
-      credit_delay[port] = rng.range(0, 3);
+    credit_delay[port] = rng.range(0, 3);
     end
     traffic_on = 1'b1;
     for (int change = 0; change < 14; change++) begin
       wait_cycles(rng.range(80, 220));
-      case (rng.range(0, 3))
+    case (rng.range(0, 3))
         0: write_register(ADDR_NODE_ID, {24'h0, 8'(rng.next())});
         1: write_register(ADDR_DIM_ENABLE, {24'h0, 8'(rng.next())});
         2: write_register(ADDR_DIM_ENABLE, {24'h0, 8'h1 << rng.range(0, 7)});
         default: write_register(ADDR_DIM_ENABLE, 32'hFF);
-      endcase
+    endcase
     end
     traffic_on = 1'b0;
     quiesce();
@@ -1776,12 +1812,12 @@ module router_tb;
     for (int trial = 0; trial < 4; trial++) begin
       old_id = model.node_id;
       new_id = old_id ^ (8'h1 << rng.range(0, 7));
-      write_register(ADDR_NODE_ID, {24'h0, new_id});
-      wait_cycles(CONFIG_SETTLE);
-      for (int port = 0; port < port_count; port++) begin
+    write_register(ADDR_NODE_ID, {24'h0, new_id});
+    wait_cycles(CONFIG_SETTLE);
+    for (int port = 0; port < port_count; port++) begin
         void'(send_packet(port, link_tag(rng.range(0, 6), rng.range(0, 1)), trial % 2 == 0 ? new_id : old_id,
                           rng.range(0, 5)));
-      end
+    end
       quiesce();
     end
     check_registers();
@@ -1792,7 +1828,7 @@ module router_tb;
   // cycle at a time. Only the trial in which both fall in one cycle loses the increment and reads
   // 0x0A64; every other trial reads 0x0A65.
   task automatic collision_sweep(input int kind, input int port);
-      axi_result_t result;
+    axi_result_t result;
     logic [31:0] value;
     longint write_edge;
     longint event_edge;
@@ -1803,32 +1839,32 @@ module router_tb;
     source = port == 0 ? 1 : 0;
     for (int shift = -14; shift <= 14; shift++) begin
       write_register(counter_address(kind, port), 32'd100);
-      wait_cycles(4);
-      while (!is_aclk_edge(cycle + 1)) begin
+    wait_cycles(4);
+    while (!is_aclk_edge(cycle + 1)) begin
         @(negedge clk);
-      end
+    end
       write_edge = cycle + 1;
       event_edge = write_edge + 20 + shift;
       if (kind == COUNT_RX) begin
         id = send_packet(port, link_tag(2, 0), dest_toward(5), 0, event_edge);
-      end else if (kind == COUNT_TX) begin
+    end else if (kind == COUNT_TX) begin
         id = send_packet(source, link_tag(2, 0), dest_toward(port), 0, event_edge - 6);
-      end else begin
+    end else begin
         id = send_packet(port, link_tag(7, 0), model.node_id ^ 8'h01, 0, event_edge);
-      end
+    end
       wait_cycles(16);
-      axi_write(counter_address(kind, port), 32'h0000_0A00, 4'b0010, 0, result);
-      quiesce();
-      read_register(counter_address(kind, port), value);
-      if (value != 32'h0A64 && value != 32'h0A65) begin
+    axi_write(counter_address(kind, port), 32'h0000_0A00, 4'b0010, 0, result);
+    quiesce();
+    read_register(counter_address(kind, port), value);
+    if (value != 32'h0A64 && value != 32'h0A65) begin
         bench_fail($sformatf("counter %0d of port %0d read %08h after a partial write met an increment", kind, port,
                              value));
-      end
+    end
       if (value == 32'h0A64) begin
         hits++;
         $display("counter %0d of port %0d: the increment of packet %0d (head in at edge %0d) met the write accepted at edge %0d",
                  kind, port, id, model.packets[id].head_rx_edge, result.accept_edge);
-      end
+    end
       model.counter[kind][port] = value;
     end
     if (hits != 1) begin
@@ -1838,7 +1874,7 @@ module router_tb;
   endtask
 
   task automatic test_axi_collisions();
-      axi_result_t write_result;
+    axi_result_t write_result;
     axi_result_t read_result;
     logic [31:0] value;
     logic [31:0] old_value;
@@ -1866,18 +1902,18 @@ module router_tb;
     // address bits 1:0 are ignored
     for (int offset = 1; offset < 4; offset++) begin
       expect_register(ADDR_NODE_ID | 12'(offset), model.register_value(ADDR_NODE_ID));
-      write_register(counter_address(COUNT_ERRORS, offset) | 12'(offset), 32'(offset * 1111));
+    write_register(counter_address(COUNT_ERRORS, offset) | 12'(offset), 32'(offset * 1111));
     end
 
     // byte strobes
     write_register(counter_address(COUNT_TX, 3), 32'h1122_3344);
     for (int strobe = 0; strobe < 16; strobe++) begin
       write_register(counter_address(COUNT_TX, 3), 32'hA5C3_E10F ^ 32'(strobe * 32'h0101_0101), 4'(strobe));
-      expect_register(counter_address(COUNT_TX, 3), model.register_value(counter_address(COUNT_TX, 3)));
+    expect_register(counter_address(COUNT_TX, 3), model.register_value(counter_address(COUNT_TX, 3)));
     end
     for (int strobe = 0; strobe < 16; strobe++) begin
       write_register(ADDR_NODE_ID, 32'h1234_5600 | 32'(strobe * 16 + 3), 4'(strobe));
-      expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
+    expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
     end
     write_register(ADDR_NODE_ID, 32'h77);
 
@@ -1898,7 +1934,7 @@ module router_tb;
     foreach (unmapped[index]) begin
       if (index % 3 == 0) begin
         write_register(unmapped[index], 32'hFFFF_FFFF);
-      end
+    end
     end
     check_registers();
 
@@ -1907,13 +1943,13 @@ module router_tb;
     for (int trial = 0; trial < 6; trial++) begin
       address = collided[trial % 3];
       old_value = model.register_value(address);
-      value = address == 12'h150 ? 32'hDEAD_0000 + 32'(trial) : {24'h0, 8'(rng.next()) | 8'h01};
+    value = address == 12'h150 ? 32'hDEAD_0000 + 32'(trial) : {24'h0, 8'(rng.next()) | 8'h01};
       fork
         axi_write(address, value, 4'hF, 0, write_result);
         axi_read(address, read_result);
-      join
+    join
       track_write(address, value, 4'hF, write_result);
-      if (write_result.accept_edge == read_result.address_edge) begin
+    if (write_result.accept_edge == read_result.address_edge) begin
         together++;
         if (read_result.data != old_value) begin
           bench_fail($sformatf("read of %03h accepted with a write at edge %0d returned %08h, not the old %08h",
@@ -2040,7 +2076,7 @@ module router_tb;
     wait_cycles(2);
     if (!test_known) begin
       bench_fail($sformatf("unknown test %s", test_name));
-      finish_bench();
+    finish_bench();
     end
   end
 
