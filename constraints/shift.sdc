@@ -14,7 +14,10 @@ source [file join $constraints environment.sdc]
 source [file join $constraints derates.sdc]
 
 # PORT BUDGETS
+# Each budget counts from the mean clock arrival at the registers, which is measured once here.
 source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set axi_outside [at_mean_arrival s_axi_aclk]
 set link_budget 10.0
 set local_budget 10.0
 set axi_budget 10.0
