@@ -218,11 +218,11 @@ module router_tb;
     high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
     forever begin
       #(period_ns - high_ns);
-    cycle = cycle + 1;
+      cycle = cycle + 1;
       clk = 1'b1;
       s_axi_aclk = ~s_axi_aclk;
       #(high_ns);
-    clk = 1'b0;
+      clk = 1'b0;
     end
   end
 
@@ -260,8 +260,8 @@ module router_tb;
 
     if (reset_now && !reset_prev) begin
       model.core_reset(cycle - RESET_DELAY, cycle, keep_from_id);
-    clear_links();
-    checks_armed = 1'b1;
+      clear_links();
+      checks_armed = 1'b1;
     end
     if (reset_prev && !reset_now) begin
       core_release_edge = cycle;
@@ -277,7 +277,7 @@ module router_tb;
 
     for (int port = 0; port < port_count; port++) begin
       receive_step(port);
-    send_step(port);
+      send_step(port);
     end
 
     for (int kind = 0; kind < NUM_COUNTER_KINDS; kind++) begin
@@ -292,7 +292,7 @@ module router_tb;
 
     if (cycle > CYCLE_LIMIT) begin
       bench_fail("watchdog: the run did not finish");
-    finish_bench();
+      finish_bench();
     end
   end
 
@@ -347,7 +347,7 @@ module router_tb;
       end
       if (backpressure[port] > 0 && rng.chance(backpressure[port])) begin
         hold_until[port][rng.range(0, NUM_TAGS - 1)] = cycle + rng.range(1, 60);
-    end
+      end
       for (int index = 0; index < tag_count; index++) begin
         if (credit_due[slot(port, index)].size() > 0 && credit_due[slot(port, index)][0] <= cycle
             && !credit_hold[port][index] && hold_until[port][index] <= cycle && !reset_next) begin
@@ -382,12 +382,12 @@ module router_tb;
     if (checks_armed && reset_next && inject_in_reset[port]) begin
       // These flits reach the router while its core is in reset and must leave no trace.
       tag = rng.range(0, NUM_TAGS - 1);
-    id = model.create_packet(port, tag, 8'(rng.next()), 0);
-    model.forbidden_flit(id, cycle + 1);
-    rx_valid[port] <= 1'b1;
+      id = model.create_packet(port, tag, 8'(rng.next()), 0);
+      model.forbidden_flit(id, cycle + 1);
+      rx_valid[port] <= 1'b1;
       rx_vc[port] <= 4'(tag);
-    rx_flit[port] <= model.flit_of(id, 0);
-    return;
+      rx_flit[port] <= model.flit_of(id, 0);
+      return;
     end
     if (checks_armed && !reset_next && !(send_gap[port] > 0 && rng.chance(send_gap[port]))) begin
       tag = pick_tag(port, cycle + 1);
@@ -395,8 +395,8 @@ module router_tb;
     if (tag < 0) begin
       rx_valid[port] <= 1'b0;
       rx_vc[port] <= 4'(rng.next());
-    rx_flit[port] <= rng.next();
-    return;
+      rx_flit[port] <= rng.next();
+      return;
     end
 
     id = send_queue[slot(port, tag)][0];
@@ -413,7 +413,7 @@ module router_tb;
     send_pointer[port] = (tag + 1) % NUM_TAGS;
     if (index == model.packets[id].body_count) begin
       void'(send_queue[slot(port, tag)].pop_front());
-    send_index[port][tag] = 0;
+      send_index[port][tag] = 0;
     end else begin
       send_index[port][tag] = index + 1;
     end
@@ -455,7 +455,7 @@ module router_tb;
     if (axi_armed && axi_reset_prev) begin
       if (readies || s_axi_bvalid || s_axi_rvalid) begin
         bench_fail("AXI ready or valid high while the slave is in reset");
-    end
+      end
     end
     if (axi_armed && checks_armed && ready_gate && readies) begin
       bench_fail("AXI ready high after rst_n was sampled low and before the core left reset");
@@ -477,7 +477,7 @@ module router_tb;
       axi_reset_prev = 1'b0;
       if (axi_armed) begin
         axi_protocol(address_handshake, data_handshake, read_handshake);
-    end
+      end
     end
 
     if (!rst_sample) begin
@@ -591,7 +591,7 @@ module router_tb;
     waited = 0;
     while (!(address_done && data_done)) begin
       @(posedge s_axi_aclk);
-    if (!s_axi_aresetn) begin
+      if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
@@ -613,7 +613,7 @@ module router_tb;
       end
       waited++;
       @(negedge clk);
-    if (address_taken) begin
+      if (address_taken) begin
         s_axi_awvalid = 1'b0;
       end
       if (data_taken) begin
@@ -641,7 +641,7 @@ module router_tb;
     waited = 0;
     forever begin
       @(posedge s_axi_aclk);
-    if (!s_axi_aresetn) begin
+      if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_bready = 1'b1;
         result.abandoned = 1'b1;
@@ -680,7 +680,7 @@ module router_tb;
     waited = 0;
     forever begin
       @(posedge s_axi_aclk);
-    if (!s_axi_aresetn) begin
+      if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_arvalid = 1'b0;
         s_axi_rready = 1'b1;
@@ -705,7 +705,7 @@ module router_tb;
     waited = 0;
     forever begin
       @(posedge s_axi_aclk);
-    if (!s_axi_aresetn) begin
+      if (!s_axi_aresetn) begin
         @(negedge clk);
         s_axi_rready = 1'b1;
         result.abandoned = 1'b1;
@@ -737,11 +737,11 @@ module router_tb;
     axi_result_t result;
     forever begin
       @(negedge clk);
-    if (write_requests.size() > 0) begin
+      if (write_requests.size() > 0) begin
         request = write_requests.pop_front();
         run_write(request, result);
         write_results.push_back(result);
-    end
+      end
     end
   end
 
@@ -750,11 +750,11 @@ module router_tb;
     axi_result_t result;
     forever begin
       @(negedge clk);
-    if (read_requests.size() > 0) begin
+      if (read_requests.size() > 0) begin
         address = read_requests.pop_front();
         run_read(address, result);
         read_results.push_back(result);
-    end
+      end
     end
   end
 
@@ -763,7 +763,7 @@ module router_tb;
   // later rst_n pulse was cleared by that reset.
   function automatic void track_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
                                       axi_result_t result);
-    int kind;
+      int kind;
     int port;
     register_e register;
     if (result.abandoned) begin
@@ -781,7 +781,7 @@ module router_tb;
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                 input logic [3:0] strobe = 4'hF);
-    axi_result_t result;
+      axi_result_t result;
     while (write_channel_busy) begin
       @(negedge clk);
     end
@@ -834,7 +834,7 @@ module router_tb;
       for (int port = 0; port < port_count; port++) begin
         expect_register(counter_address(kind, port), model.counter[kind][port],
                         kind == COUNT_DROPPED ? model.dropped_slack[port] : 0);
-    end
+      end
     end
   endtask
 
@@ -884,7 +884,7 @@ module router_tb;
     int tag;
     for (int attempt = 0; attempt < 64; attempt++) begin
       tag = rng.range(0, NUM_TAGS - 1);
-    if (VCS == 1) begin
+      if (VCS == 1) begin
         tag = tag & 14;
       end
       if (traffic_tag[tag] && !model.tag_undefined[port][tag]) begin
@@ -911,7 +911,7 @@ module router_tb;
     int tag;
     forever begin
       @(negedge clk);
-    if (!traffic_on) begin
+      if (!traffic_on) begin
         continue;
       end
       for (int port = 0; port < port_count; port++) begin
@@ -964,7 +964,7 @@ module router_tb;
     start = cycle;
     while (quiet < 40) begin
       @(negedge clk);
-    if (links_busy() || cycle - last_activity < 2) begin
+      if (links_busy() || cycle - last_activity < 2) begin
         quiet = 0;
       end else begin
         quiet++;
@@ -973,7 +973,7 @@ module router_tb;
         bench_fail("traffic did not drain");
         report_stuck();
         finish_bench();
-    end
+      end
     end
     model.resolve(cycle);
   endtask
@@ -1035,7 +1035,7 @@ module router_tb;
   endfunction
 
   task automatic finish_bench();
-      $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE cycles %0d", cycle);
     if (model.error_count + bench_errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1063,13 +1063,13 @@ module router_tb;
       if (port < 7) begin
         stream_out[port] = port + 1;
         stream_tag[port] = link_tag(port, port % 2);
-    end else if (port == 7) begin
+      end else if (port == 7) begin
         stream_out[port] = LOCAL_PORT;
         stream_tag[port] = link_tag(6, 1);
-    end else begin
+      end else begin
         stream_out[port] = 0;
         stream_tag[port] = link_tag(4, 1);
-    end
+      end
     end
 
     feeding = 1'b1;
@@ -1166,16 +1166,16 @@ module router_tb;
     bring_up(8'(rng.next()), dim_enable);
     for (int port = 0; port < port_count; port++) begin
       credit_delay[port] = rng.range(0, 8);
-    credit_jitter[port] = rng.range(0, 4);
-    send_gap[port] = rng.range(0, 40);
-    send_shuffle[port] = 1'b1;
+      credit_jitter[port] = rng.range(0, 4);
+      send_gap[port] = rng.range(0, 40);
+      send_shuffle[port] = 1'b1;
       backpressure[port] = seed % 2 == 0 ? 2 : 0;
     end
     traffic_defaults();
     traffic_on = 1'b1;
     repeat (50) begin
       wait_cycles(rng.range(60, 140));
-    read_counter_in_traffic(rng.chance(50) ? COUNT_TX : COUNT_RX, rng.range(0, NUM_PORTS - 1));
+      read_counter_in_traffic(rng.chance(50) ? COUNT_TX : COUNT_RX, rng.range(0, NUM_PORTS - 1));
     end
     traffic_on = 1'b0;
     for (int port = 0; port < port_count; port++) begin
@@ -1189,7 +1189,7 @@ module router_tb;
   // A backlog is built with ROUTE_ENABLE low and then released at once.
   task automatic stream_case(input string label, input int in_port, input int tag, input int out_port,
                              input int length, input int count, input bit backlog, output int idle);
-    int flits;
+      int flits;
     longint start;
     if (backlog) begin
       write_register(ADDR_CONTROL, 32'h0);
@@ -1202,8 +1202,8 @@ module router_tb;
     end
     if (backlog) begin
       wait_sent(in_port);
-    wait_cycles(8);
-    write_register(ADDR_CONTROL, 32'h1);
+      wait_cycles(8);
+      write_register(ADDR_CONTROL, 32'h1);
     end
     quiesce();
     idle = idle_cycles(out_port, start, cycle, flits);
@@ -1340,9 +1340,9 @@ module router_tb;
     while (writer_on) begin
       if (rng.chance(50)) begin
         write_register(ADDR_NODE_ID, {24'h0, 8'(rng.next())});
-    end else begin
+      end else begin
         write_register(ADDR_DIM_ENABLE, {24'h0, 8'(rng.next()) | 8'h01});
-    end
+      end
       wait_cycles(rng.range(1, 12));
     end
   endtask
@@ -1412,15 +1412,15 @@ module router_tb;
     for (int port = 0; port < port_count; port++) begin
       source = port == 0 ? LOCAL_PORT : port == LOCAL_PORT ? 7 : port - 1;
       tag = source == LOCAL_PORT ? link_tag(5, 1) : link_tag(3, 0);
-    void'(send_packet(source, tag, dest_toward(port), 63));
-    void'(send_packet(source, tag, dest_toward(port), 0));
+      void'(send_packet(source, tag, dest_toward(port), 63));
+      void'(send_packet(source, tag, dest_toward(port), 0));
     end
     wait_cycles(250);
     for (int port = 0; port < port_count; port++) begin
       if (tx_total[port] - start_total[port] != DEPTH) begin
         bench_fail($sformatf("output %0d sent %0d flits on %0d credits", port, tx_total[port] - start_total[port],
                              DEPTH));
-    end
+      end
       for (int index = 0; index < tag_count; index++) begin
         credit_hold[port][index] = 1'b0;
       end
@@ -1443,7 +1443,7 @@ module router_tb;
     traffic_max_length = 40;
     for (int port = 0; port < port_count; port++) begin
       credit_delay[port] = rng.range(0, 4);
-    send_shuffle[port] = 1'b1;
+      send_shuffle[port] = 1'b1;
     end
     traffic_on = 1'b1;
 
@@ -1458,8 +1458,8 @@ module router_tb;
 
       // a flit and AXI transfers in the first permitted cycle
       first_ids.delete();
-    first_ids.push_back(send_packet(2, link_tag(1, 1), 8'(rng.next()), 5, last_low + RESET_DELAY + 1));
-    first_ids.push_back(send_packet(LOCAL_PORT, link_tag(6, 0), 8'(rng.next()), 0, last_low + RESET_DELAY + 1));
+      first_ids.push_back(send_packet(2, link_tag(1, 1), 8'(rng.next()), 5, last_low + RESET_DELAY + 1));
+      first_ids.push_back(send_packet(LOCAL_PORT, link_tag(6, 0), 8'(rng.next()), 0, last_low + RESET_DELAY + 1));
     fork
         begin
           while (read_channel_busy) @(negedge clk);
@@ -1501,8 +1501,8 @@ module router_tb;
       // the write lands once: cleared with the core if accepted by edge e + 1, else after the reset
       expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
     expect_register(ADDR_CONTROL, 32'h0);
-    wait_cycles(rng.range(10, 40));
-    bring_up(8'(rng.next()), 8'hFF);
+      wait_cycles(rng.range(10, 40));
+      bring_up(8'(rng.next()), 8'hFF);
     end
 
     traffic_on = 1'b0;
@@ -1525,8 +1525,8 @@ module router_tb;
     read_channel_busy = 1'b1;
     fork
       axi_write(ADDR_NODE_ID, node_id, 4'hF, 0, write_result);
-    axi_read(ADDR_DIM_ENABLE, read_result);
-    begin
+      axi_read(ADDR_DIM_ENABLE, read_result);
+      begin
         wait_cycles(rng.range(1, 5));
         while (!is_aclk_edge(cycle + 1)) begin
           @(negedge clk);
@@ -1540,7 +1540,7 @@ module router_tb;
     // transfers raised in the first cycle after the reset
     fork
       axi_write(ADDR_NODE_ID, node_id, 4'hF, 0, write_result);
-    axi_read(ADDR_NODE_ID, read_result);
+      axi_read(ADDR_NODE_ID, read_result);
     join
     write_channel_busy = 1'b0;
     read_channel_busy = 1'b0;
@@ -1614,8 +1614,8 @@ module router_tb;
     credits_before = rx_credit_total;
     for (int index = 0; index < DEPTH; index++) begin
       void'(send_packet(2, full_link_tag, dest_toward(rng.range(0, 8)), 0));
-    void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(rng.range(0, 8)), 0));
-    void'(send_packet(6, link_tag(4, 1), dest_toward(0), 0));
+      void'(send_packet(LOCAL_PORT, full_local_tag, dest_toward(rng.range(0, 8)), 0));
+      void'(send_packet(6, link_tag(4, 1), dest_toward(0), 0));
     end
     for (int index = 0; index < 3; index++) begin
       void'(send_packet(2, link_tag(1, 0), dest_toward(6), 4));
@@ -1637,10 +1637,10 @@ module router_tb;
     // illegal tags with one virtual channel per class
     if (VCS == 1) begin
       void'(send_packet(4, 6, dest_toward(2), 5));
-    void'(send_packet(4, 3, dest_toward(2), 0, 0, 1'b1));
-    void'(send_packet(4, 7, dest_toward(2), 2, 0, 1'b1));
-    void'(send_packet(LOCAL_PORT, 15, dest_toward(3), 0, 0, 1'b1));
-    void'(send_packet(4, 6, dest_toward(2), 3));
+      void'(send_packet(4, 3, dest_toward(2), 0, 0, 1'b1));
+      void'(send_packet(4, 7, dest_toward(2), 2, 0, 1'b1));
+      void'(send_packet(LOCAL_PORT, 15, dest_toward(3), 0, 0, 1'b1));
+      void'(send_packet(4, 6, dest_toward(2), 3));
     end
     wait_sent(2);
     wait_sent(4);
@@ -1668,7 +1668,7 @@ module router_tb;
     stable = 0;
     while (stable < 40) begin
       @(negedge clk);
-    if (pending_flits[5] == 0 && model.sender_credit[5][tag] > 0) begin
+      if (pending_flits[5] == 0 && model.sender_credit[5][tag] > 0) begin
         void'(send_packet(5, tag, dest_toward(3), 0));
         stable = 0;
       end else if (model.sender_credit[5][tag] == 0) begin
@@ -1719,8 +1719,8 @@ module router_tb;
     void'(send_packet(LOCAL_PORT, 14, node_id ^ 8'h0C, 0));
     if (VCS == 2) begin
       void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'h04, 4));
-    void'(send_packet(LOCAL_PORT, 15, node_id, 0));
-    void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'hC0, 63));
+      void'(send_packet(LOCAL_PORT, 15, node_id, 0));
+      void'(send_packet(LOCAL_PORT, 15, node_id ^ 8'hC0, 63));
     end
     void'(send_packet(LOCAL_PORT, link_tag(1, 1), node_id ^ 8'h80, 5));
     void'(send_packet(1, link_tag(7, 0), node_id, 4));
@@ -1791,17 +1791,17 @@ module router_tb;
     for (int port = 0; port < port_count; port++) begin
       send_shuffle[port] = 1'b1;
       send_gap[port] = rng.range(0, 30);
-    credit_delay[port] = rng.range(0, 3);
+      credit_delay[port] = rng.range(0, 3);
     end
     traffic_on = 1'b1;
     for (int change = 0; change < 14; change++) begin
       wait_cycles(rng.range(80, 220));
-    case (rng.range(0, 3))
+      case (rng.range(0, 3))
         0: write_register(ADDR_NODE_ID, {24'h0, 8'(rng.next())});
         1: write_register(ADDR_DIM_ENABLE, {24'h0, 8'(rng.next())});
         2: write_register(ADDR_DIM_ENABLE, {24'h0, 8'h1 << rng.range(0, 7)});
         default: write_register(ADDR_DIM_ENABLE, 32'hFF);
-    endcase
+      endcase
     end
     traffic_on = 1'b0;
     quiesce();
@@ -1812,12 +1812,12 @@ module router_tb;
     for (int trial = 0; trial < 4; trial++) begin
       old_id = model.node_id;
       new_id = old_id ^ (8'h1 << rng.range(0, 7));
-    write_register(ADDR_NODE_ID, {24'h0, new_id});
-    wait_cycles(CONFIG_SETTLE);
-    for (int port = 0; port < port_count; port++) begin
+      write_register(ADDR_NODE_ID, {24'h0, new_id});
+      wait_cycles(CONFIG_SETTLE);
+      for (int port = 0; port < port_count; port++) begin
         void'(send_packet(port, link_tag(rng.range(0, 6), rng.range(0, 1)), trial % 2 == 0 ? new_id : old_id,
                           rng.range(0, 5)));
-    end
+      end
       quiesce();
     end
     check_registers();
@@ -1839,32 +1839,32 @@ module router_tb;
     source = port == 0 ? 1 : 0;
     for (int shift = -14; shift <= 14; shift++) begin
       write_register(counter_address(kind, port), 32'd100);
-    wait_cycles(4);
-    while (!is_aclk_edge(cycle + 1)) begin
+      wait_cycles(4);
+      while (!is_aclk_edge(cycle + 1)) begin
         @(negedge clk);
-    end
+      end
       write_edge = cycle + 1;
       event_edge = write_edge + 20 + shift;
       if (kind == COUNT_RX) begin
         id = send_packet(port, link_tag(2, 0), dest_toward(5), 0, event_edge);
-    end else if (kind == COUNT_TX) begin
+      end else if (kind == COUNT_TX) begin
         id = send_packet(source, link_tag(2, 0), dest_toward(port), 0, event_edge - 6);
-    end else begin
+      end else begin
         id = send_packet(port, link_tag(7, 0), model.node_id ^ 8'h01, 0, event_edge);
-    end
+      end
       wait_cycles(16);
-    axi_write(counter_address(kind, port), 32'h0000_0A00, 4'b0010, 0, result);
-    quiesce();
-    read_register(counter_address(kind, port), value);
-    if (value != 32'h0A64 && value != 32'h0A65) begin
+      axi_write(counter_address(kind, port), 32'h0000_0A00, 4'b0010, 0, result);
+      quiesce();
+      read_register(counter_address(kind, port), value);
+      if (value != 32'h0A64 && value != 32'h0A65) begin
         bench_fail($sformatf("counter %0d of port %0d read %08h after a partial write met an increment", kind, port,
                              value));
-    end
+      end
       if (value == 32'h0A64) begin
         hits++;
         $display("counter %0d of port %0d: the increment of packet %0d (head in at edge %0d) met the write accepted at edge %0d",
                  kind, port, id, model.packets[id].head_rx_edge, result.accept_edge);
-    end
+      end
       model.counter[kind][port] = value;
     end
     if (hits != 1) begin
@@ -1902,18 +1902,18 @@ module router_tb;
     // address bits 1:0 are ignored
     for (int offset = 1; offset < 4; offset++) begin
       expect_register(ADDR_NODE_ID | 12'(offset), model.register_value(ADDR_NODE_ID));
-    write_register(counter_address(COUNT_ERRORS, offset) | 12'(offset), 32'(offset * 1111));
+      write_register(counter_address(COUNT_ERRORS, offset) | 12'(offset), 32'(offset * 1111));
     end
 
     // byte strobes
     write_register(counter_address(COUNT_TX, 3), 32'h1122_3344);
     for (int strobe = 0; strobe < 16; strobe++) begin
       write_register(counter_address(COUNT_TX, 3), 32'hA5C3_E10F ^ 32'(strobe * 32'h0101_0101), 4'(strobe));
-    expect_register(counter_address(COUNT_TX, 3), model.register_value(counter_address(COUNT_TX, 3)));
+      expect_register(counter_address(COUNT_TX, 3), model.register_value(counter_address(COUNT_TX, 3)));
     end
     for (int strobe = 0; strobe < 16; strobe++) begin
       write_register(ADDR_NODE_ID, 32'h1234_5600 | 32'(strobe * 16 + 3), 4'(strobe));
-    expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
+      expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
     end
     write_register(ADDR_NODE_ID, 32'h77);
 
@@ -1934,7 +1934,7 @@ module router_tb;
     foreach (unmapped[index]) begin
       if (index % 3 == 0) begin
         write_register(unmapped[index], 32'hFFFF_FFFF);
-    end
+      end
     end
     check_registers();
 
@@ -1943,13 +1943,13 @@ module router_tb;
     for (int trial = 0; trial < 6; trial++) begin
       address = collided[trial % 3];
       old_value = model.register_value(address);
-    value = address == 12'h150 ? 32'hDEAD_0000 + 32'(trial) : {24'h0, 8'(rng.next()) | 8'h01};
+      value = address == 12'h150 ? 32'hDEAD_0000 + 32'(trial) : {24'h0, 8'(rng.next()) | 8'h01};
       fork
         axi_write(address, value, 4'hF, 0, write_result);
         axi_read(address, read_result);
-    join
+      join
       track_write(address, value, 4'hF, write_result);
-    if (write_result.accept_edge == read_result.address_edge) begin
+      if (write_result.accept_edge == read_result.address_edge) begin
         together++;
         if (read_result.data != old_value) begin
           bench_fail($sformatf("read of %03h accepted with a write at edge %0d returned %08h, not the old %08h",
@@ -2006,6 +2006,8 @@ module router_tb;
     test_known = 1'b0;
     keep_from_id = ID_LIMIT;
     feeding = 1'b0;
+    writer_on = 1'b0;
+    probe_done = 1'b0;
 
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
@@ -2076,7 +2078,7 @@ module router_tb;
     wait_cycles(2);
     if (!test_known) begin
       bench_fail($sformatf("unknown test %s", test_name));
-    finish_bench();
+      finish_bench();
     end
   end
 
