@@ -19,24 +19,36 @@ module credit_matrix
       localparam logic [TAG_BITS-1:0]   TAG = tag_of_queue(CHANNEL);
 
       logic [COUNT_BITS-1:0] count;
+      logic                  nonzero;        // count above 0
+      logic                  two_or_more;    // count above 1
       logic                  returned;
       logic                  taken;
 
       assign returned = credit_return[port][TAG];
       assign taken = credit_taken[port] && (credit_channel[port] == CHANNEL);
 
+      // The flags are kept as registers beside the count, so that the VC
+      // allocator and the eligibility of the owner see them without a compare.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           count <= COUNT_BITS'(QUEUE_DEPTH);
-        end else if (taken && !returned) begin
-          count <= count - COUNT_BITS'(1);
-        end else if (returned && !taken) begin
-          count <= count + COUNT_BITS'(1);
+          nonzero <= 1'b1;
+          two_or_more <= 1'b1;
+        end else begin
+          if (taken && !returned) begin
+            count <= count - COUNT_BITS'(1);
+            nonzero <= two_or_more;
+            two_or_more <= count > COUNT_BITS'(2);
+          end else if (returned && !taken) begin
+            count <= count + COUNT_BITS'(1);
+            nonzero <= 1'b1;
+            two_or_more <= nonzero;
+          end
         end
       end
 
-      assign credit_ok_sent[port][channel] = (count > COUNT_BITS'(1)) || ((count == COUNT_BITS'(1)) && returned);
-      assign credit_ok_idle[port][channel] = (count != '0) || returned;
+      assign credit_ok_sent[port][channel] = two_or_more || (nonzero && returned);
+      assign credit_ok_idle[port][channel] = nonzero || returned;
     end
   end
 

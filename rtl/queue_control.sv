@@ -127,6 +127,8 @@ module queue_control
     logic                                     own_ok_sent;
     logic                                     own_ok_idle;
     logic                                     own_blocked;
+    logic [COUNT_BITS-1:0]                    occupancy_idle;
+    logic [COUNT_BITS-1:0]                    occupancy_sent;
     logic                                     flit_after_send;
     logic                                     flit_if_idle;
     logic                                     drop_start;
@@ -199,6 +201,9 @@ module queue_control
     assign handover = owner && route_enable && next_valid && next_fits && !own_blocked;
 
     // ELIGIBILITY, ONE GRANT AHEAD
+    // Both outcomes of the grant are prepared, and the grant only selects.
+    assign occupancy_idle = occupancy + COUNT_BITS'(written);
+    assign occupancy_sent = occupancy_idle - COUNT_BITS'(1);
     assign flit_after_send = (occupancy > COUNT_BITS'(1)) || ((occupancy == COUNT_BITS'(1)) && written);
     assign flit_if_idle = (occupancy != '0) || written;
     assign drop_start = !owner && !dropping && front_valid && front_drop && route_enable;
@@ -232,7 +237,7 @@ module queue_control
         front <= 1'b0;
         eligible_q <= 1'b0;
       end else begin
-        occupancy <= occupancy + COUNT_BITS'(written) - COUNT_BITS'(grant[queue]);
+        occupancy <= grant[queue] ? occupancy_sent : occupancy_idle;
         heads_in_ram <= heads_in_ram + COUNT_BITS'(head_stored) - COUNT_BITS'(refilled);
         refill_pending <= (refill_pending && !refilled) || refill_commit[queue];
         entry_valid <= entry_valid_next;

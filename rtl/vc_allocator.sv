@@ -52,19 +52,11 @@ module vc_allocator
     logic [REQUESTERS-1:0]                   wants;
     logic [REQUESTERS-1:0][NUM_LINKS-1:0]    mask;
     logic [REQUESTERS-1:0]                   usable;
+    logic [REQUESTERS-1:0][NUM_LINKS-1:0]    choice;
+    logic [NUM_LINKS-1:0]                    link_vc;
     logic [NUM_LINKS-1:0][VCS_PER_CLASS-1:0] available;
     logic [NUM_LINKS-1:0]                    link_available;
-    logic [NUM_LINKS-1:0]                    winner_links;
     logic                                    waiting;
-
-    for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_map
-      localparam int PORT = (hop_class == 0) ? LOCAL_PORT : requester / VCS_PER_CLASS;
-      localparam int QUEUE = (hop_class == 0) ? requester : (hop_class - 1) * VCS_PER_CLASS + requester % VCS_PER_CLASS;
-
-      assign wants[requester] = request[PORT][QUEUE] && !request_eject[PORT][QUEUE];
-      assign mask[requester] = request_mask[PORT][QUEUE];
-      assign usable[requester] = wants[requester] && ((mask[requester] & link_available) != '0);
-    end
 
     for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
       for (genvar vc = 0; vc < VCS_PER_CLASS; vc++) begin : g_vc
@@ -83,11 +75,40 @@ module vc_allocator
       end
 
       assign link_available[link] = available[link] != '0;
+      assign link_vc[link] = (VCS_PER_CLASS == 2) && !available[link][0];
+    end
+
+    // EACH REQUESTER PICKS A LINK, FROM ITS OWN STARTING POINT
+    // The choice is made beside the requester arbitration rather than after
+    // it, to keep the allocation within one cycle.
+    for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_requester
+      localparam int PORT = (hop_class == 0) ? LOCAL_PORT : requester / VCS_PER_CLASS;
+      localparam int QUEUE = (hop_class == 0) ? requester : (hop_class - 1) * VCS_PER_CLASS + requester % VCS_PER_CLASS;
+      localparam int START = requester % NUM_LINKS;
+
+      logic [NUM_LINKS-1:0] candidates;
+      logic [NUM_LINKS-1:0] rotated;
+      logic [NUM_LINKS-1:0] rotated_choice;
+
+      assign wants[requester] = request[PORT][QUEUE] && !request_eject[PORT][QUEUE];
+      assign mask[requester] = request_mask[PORT][QUEUE];
+      assign candidates = mask[requester] & link_available;
+      assign usable[requester] = wants[requester] && (candidates != '0);
+
+      for (genvar position = 0; position < NUM_LINKS; position++) begin : g_rotate
+        assign rotated[position] = candidates[(position + START) % NUM_LINKS];
+        assign choice[requester][(position + START) % NUM_LINKS] = rotated_choice[position];
+      end
+
+      first_one #(.WIDTH(NUM_LINKS)) u_choice (
+        .request (rotated),
+        .grant   (rotated_choice)
+      );
     end
 
     assign waiting = wants != '0;
 
-    // REQUESTER, THEN ITS LINK, THEN THE LOWEST FREE CHANNEL
+    // ONE REQUESTER OF THE CLASS WINS
     round_robin_arbiter #(.WIDTH(REQUESTERS)) u_requester_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
@@ -97,26 +118,13 @@ module vc_allocator
     );
 
     always_comb begin
-      winner_links = '0;
+      class_link[hop_class] = '0;
       for (int requester = 0; requester < REQUESTERS; requester++) begin
-        winner_links = winner_links | (mask[requester] & {NUM_LINKS{class_winner[hop_class][requester]}});
+        class_link[hop_class] = class_link[hop_class] | (choice[requester] & {NUM_LINKS{class_winner[hop_class][requester]}});
       end
     end
 
-    round_robin_arbiter #(.WIDTH(NUM_LINKS)) u_link_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (winner_links & link_available),
-      .advance (1'b1),
-      .grant   (class_link[hop_class])
-    );
-
-    always_comb begin
-      class_vc[hop_class] = 1'b0;
-      for (int link = 0; link < NUM_LINKS; link++) begin
-        class_vc[hop_class] = class_vc[hop_class] || (class_link[hop_class][link] && !available[link][0]);
-      end
-    end
+    assign class_vc[hop_class] = (class_link[hop_class] & link_vc) != '0;
   end
 
   // EJECTION CHANNELS
