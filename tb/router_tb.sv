@@ -1164,12 +1164,14 @@ module router_tb;
     logic [7:0] dim_enable;
     dim_enable = seed % 2 == 1 ? 8'hFF : ~(8'h1 << rng.range(0, 7));
     bring_up(8'(rng.next()), dim_enable);
+    // Even seeds add receiver back-pressure and slow credit returns, which run output channels
+    // out of credit.
     for (int port = 0; port < port_count; port++) begin
-      credit_delay[port] = rng.range(0, 8);
+      credit_delay[port] = seed % 2 == 0 ? rng.range(0, 40) : rng.range(0, 8);
       credit_jitter[port] = rng.range(0, 4);
       send_gap[port] = rng.range(0, 40);
       send_shuffle[port] = 1'b1;
-      backpressure[port] = seed % 2 == 0 ? 2 : 0;
+      backpressure[port] = seed % 2 == 0 ? 5 : 0;
     end
     traffic_defaults();
     traffic_on = 1'b1;
