@@ -45,12 +45,14 @@ if {[llength $loop_cells] > 0} {
 
 # GLOBAL ROUTE ESTIMATE
 # Layer adjustments are set here, after placement, so that the placer does
-# not swell cells for them.
+# not swell cells for them. The router keeps to the tracks: where it may
+# route upper layers off them, it does so on some runs and not on others,
+# and the overflow of two runs cannot be compared.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set start [clock seconds]
-global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -keep_to_tracks -verbose
 set route_seconds [expr {[clock seconds] - $start}]
 estimate_parasitics -global_routing
 
