@@ -312,8 +312,8 @@ module queue_control
   end
 
   // READ PORT
-  // The input stage's pick drives the address before the output stage decides, so
-  // a pick that loses reads a word nobody uses.
+  // The input stage's pick drives the address before the output stage decides,
+  // so the word read for a pick that loses its output is dropped.
   logic                     pick_body;
   logic                     pick_refill;
   logic                     pick_reads;
