@@ -78,22 +78,28 @@ module input_unit
   end
 
   // WRITE SIDE
-  logic [NUM_QUEUES-1:0]                head_expected;
   logic [NUM_QUEUES-1:0][SLOT_BITS-1:0] write_pointer;
+  logic [NUM_QUEUES-1:0][BODY_BITS-1:0] write_left;     // body flits still to come on the write side
   logic [QUEUE_BITS-1:0]                queue;
   logic                                 legal_tag;
   logic                                 accept;
   logic                                 is_head;
   logic                                 capture;
+  logic [SLOT_BITS-1:0]                 pointer_next;
+  logic [BODY_BITS-1:0]                 left_next;
 
   assign queue = queue_of_tag(in_tag);
   assign legal_tag = (VCS_PER_CLASS == 2) || !in_tag[0];
   assign accept = in_valid && legal_tag && has_space[queue];
-  assign is_head = head_expected[queue];
+  assign is_head = write_left[queue] == '0;
+
+  // One queue is written per cycle, so its next pointer and count are made once.
+  assign pointer_next = write_pointer[queue] + SLOT_BITS'(1);
+  assign left_next = is_head ? in_flit[13:8] : write_left[queue] - BODY_BITS'(1);
 
   for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_queue
     logic [SLOT_BITS-1:0]  pointer;
-    logic [BODY_BITS-1:0]  write_left;     // body flits still to come on the write side
+    logic [BODY_BITS-1:0]  left;
     logic                  written;
 
     assign written = accept && (queue == QUEUE_BITS'(index));
@@ -101,15 +107,15 @@ module input_unit
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pointer <= '0;
-        write_left <= '0;
+        left <= '0;
       end else if (written) begin
-        pointer <= pointer + SLOT_BITS'(1);
-        write_left <= (write_left == '0) ? in_flit[13:8] : write_left - BODY_BITS'(1);
+        pointer <= pointer_next;
+        left <= left_next;
       end
     end
 
     assign write_pointer[index] = pointer;
-    assign head_expected[index] = write_left == '0;
+    assign write_left[index] = left;
   end
 
   assign write_valid = accept;

@@ -76,6 +76,10 @@ module queue_control
   logic [NUM_QUEUES-1:0]                 head_next;
   logic [NUM_QUEUES-1:0]                 front_entry;
   logic [NUM_QUEUES-1:0]                 refill_commit;
+  logic [SLOT_BITS-1:0]                  scan_next;
+
+  // One entry loads per cycle, so the next scan pointer is made once.
+  assign scan_next = head_slot[load_queue] + SLOT_BITS'(load_body) + SLOT_BITS'(1);
   logic                                  return_valid_1;
   logic [QUEUE_BITS-1:0]                 return_queue_1;
   logic                                  return_valid_2;
@@ -244,7 +248,7 @@ module queue_control
         eligible_q <= grant[queue] ? eligible_if_granted : eligible_if_idle;
 
         if (loaded) begin
-          scan_pointer <= scan_pointer + SLOT_BITS'(load_body) + SLOT_BITS'(1);
+          scan_pointer <= scan_next;
         end
 
         if (grant[queue]) begin
