@@ -104,16 +104,34 @@ single placements differ by about as much as the densities between 0.62
 and 0.68 do. We kept 0.62, since both of its seeds stayed under the 6.3% of
 0.68.
 
+The router of the global route estimate may route the upper layers off the
+tracks where they overflow. It did so on every run above but the one at
+0.65, whose capacity came out 9% lower and whose overflow is therefore not
+comparable. The flow now keeps the estimate to the tracks. Kept so, on the
+next netlist (127,667 cells after the allocator paths were shortened), the
+densities compare as follows.
+
+========  ==========  ==========  ======  ============
+density   placed      routes      over    overflow
+========  ==========  ==========  ======  ============
+0.68      +0.491 ns   -3.132 ns   23.3%   109,225
+0.62      +0.415 ns   +0.060 ns   16.8%   66,445
+0.58      +0.526 ns   +0.048 ns   17.9%   61,362
+========  ==========  ==========  ======  ============
+
+Holding the flops within two gates of each SRAM's read data in a band above
+the SRAM made it worse on that netlist (21.9% over, -0.787 ns on the routes),
+so the flow leaves them to the placer.
+
 Open
 ----
 
 - The floorplan check fails on the scan chains: 24 scan ports give chains of
   1,223 flops, above the planned 1,000. About 30 chains fit the present
   register count.
-- The read registers and head entries of each input (about 1,070 flops
-  within two gates of ``dout1``) are not held beside their SRAM, so the
-  half-cycle read path keeps only 0.075 ns. A region above each SRAM would
-  hold them there, at the cost of logic in the channels.
+- The read registers are not held beside their SRAM, so the half-cycle read
+  path keeps only 0.075 ns on the routes. Holding them there made the
+  congestion worse, as above.
 - No clock tree, detailed route or hold repair has run, so hold, the clock
   trunk's layers and the router's view of the pin conflicts are unchecked.
 - The IR estimate takes a uniform activity of 0.2, not the workload's.
