@@ -190,6 +190,9 @@ module router_tb;
   bit     feeding;
   bit     probe_done;
   axi_result_t probe_result;
+  axi_result_t probe_read;
+  bit     probe_read_done;
+  logic [31:0] dim_before_reset;
   axi_result_t control_read;
   axi_result_t params_read;
   int     keep_from_id;               // packets queued during a reset pulse survive it
@@ -1349,18 +1352,22 @@ module router_tb;
     end
   endtask
 
-  // Pulses rst_n for length cycles around a write of NODE_ID. The write is presented so that it
-  // would be accepted at an s_axi_aclk edge A, and rst_n is first sampled low at edge A - offset.
-  // A negative data_lead presents the address that many s_axi_aclk cycles before the data.
+  // Pulses rst_n for length cycles around a write of NODE_ID and a read of DIM_ENABLE. Both are
+  // presented so that they would be accepted at an s_axi_aclk edge A, and rst_n is first sampled
+  // low at edge A - offset. A negative data_lead presents the write address that many
+  // s_axi_aclk cycles before its data.
   task automatic probe_reset(input int offset, input int length, input int data_lead, input bit junk,
                              input logic [7:0] probe_value, output longint first_low, output longint last_low);
     longint accept_edge;
     writer_on = 1'b0;
-    while (write_channel_busy) begin
+    while (write_channel_busy || read_channel_busy) begin
       @(negedge clk);
     end
     write_channel_busy = 1'b1;
+    read_channel_busy = 1'b1;
     probe_done = 1'b0;
+    probe_read_done = 1'b0;
+    dim_before_reset = model.register_value(ADDR_DIM_ENABLE);
     accept_edge = cycle + 12;
     if (!is_aclk_edge(accept_edge)) begin
       accept_edge++;
@@ -1369,13 +1376,18 @@ module router_tb;
     last_low = first_low + length - 1;
     while (cycle < accept_edge - 3 || cycle < first_low - 1) begin
       @(negedge clk);
-    if (cycle == accept_edge - 3) begin
+      if (cycle == accept_edge - 3) begin
         fork
           begin
             axi_write(ADDR_NODE_ID, {24'h0, probe_value}, 4'hF, data_lead, probe_result);
             track_write(ADDR_NODE_ID, {24'h0, probe_value}, 4'hF, probe_result);
             probe_done = 1'b1;
             write_channel_busy = 1'b0;
+          end
+          begin
+            axi_read(ADDR_DIM_ENABLE, probe_read);
+            probe_read_done = 1'b1;
+            read_channel_busy = 1'b0;
           end
         join_none
       end
@@ -1453,16 +1465,16 @@ module router_tb;
       writer_on = 1'b1;
       fork
         config_writer();
-    join_none
+      join_none
       wait_cycles(rng.range(120, 200));
-    probe_value = 8'h80 | 8'(pulse);
-    probe_reset(offsets[pulse], lengths[pulse], leads[pulse], junk[pulse], probe_value, first_low, last_low);
+      probe_value = 8'h80 | 8'(pulse);
+      probe_reset(offsets[pulse], lengths[pulse], leads[pulse], junk[pulse], probe_value, first_low, last_low);
 
       // a flit and AXI transfers in the first permitted cycle
       first_ids.delete();
       first_ids.push_back(send_packet(2, link_tag(1, 1), 8'(rng.next()), 5, last_low + RESET_DELAY + 1));
       first_ids.push_back(send_packet(LOCAL_PORT, link_tag(6, 0), 8'(rng.next()), 0, last_low + RESET_DELAY + 1));
-    fork
+      fork
         begin
           while (read_channel_busy) @(negedge clk);
           read_channel_busy = 1'b1;
@@ -1473,7 +1485,7 @@ module router_tb;
       join_none
       while (cycle < last_low + RESET_DELAY + 1) begin
         @(negedge clk);
-    end
+      end
       keep_from_id = ID_LIMIT;
       for (int port = 0; port < port_count; port++) begin
         inject_in_reset[port] = 1'b0;
@@ -1485,24 +1497,30 @@ module router_tb;
                                model.describe(first_ids[index]), model.packets[first_ids[index]].head_rx_edge));
         end
       end
-      while (read_channel_busy || !probe_done) begin
+      while (read_channel_busy || !probe_done || !probe_read_done) begin
         @(negedge clk);
-    end
-      $display("rst_n low at edges %0d to %0d: NODE_ID write accepted at edge %0d, answered at %0d; readies released at edge %0d; read accepted at edge %0d",
-               first_low, last_low, probe_result.accept_edge, probe_result.response_edge, gate_release_edge,
-               control_read.address_edge);
-    if (probe_result.abandoned || probe_result.response != RESP_OKAY) begin
+      end
+      $display("rst_n low at edges %0d to %0d: NODE_ID written at edge %0d, answered at %0d; DIM_ENABLE read at edge %0d, answered at %0d; readies released at edge %0d; CONTROL read at edge %0d",
+               first_low, last_low, probe_result.accept_edge, probe_result.response_edge, probe_read.address_edge,
+               probe_read.response_edge, gate_release_edge, control_read.address_edge);
+      if (probe_result.abandoned || probe_result.response != RESP_OKAY) begin
         bench_fail("the NODE_ID write in flight at rst_n was not answered");
-    end
-      // A read accepted before the core reset may return the value from before it.
+      end
+
+      // A read in flight at the core reset returns the value from before it or the reset value.
+      if (probe_read.abandoned || probe_read.response != RESP_OKAY
+          || (probe_read.data != dim_before_reset && probe_read.data != 32'hFF)) begin
+        bench_fail($sformatf("DIM_ENABLE read across the core reset returned %08h, not %08h or the reset value",
+                             probe_read.data, dim_before_reset));
+      end
       if (control_read.abandoned || control_read.data > 32'h1 || control_read.response != RESP_OKAY
           || params_read.data != params_value() || params_read.response != RESP_OKAY) begin
         bench_fail("AXI reads presented during the core reset failed");
-    end
+      end
 
       // the write lands once: cleared with the core if accepted by edge e + 1, else after the reset
       expect_register(ADDR_NODE_ID, model.register_value(ADDR_NODE_ID));
-    expect_register(ADDR_CONTROL, 32'h0);
+      expect_register(ADDR_CONTROL, 32'h0);
       wait_cycles(rng.range(10, 40));
       bring_up(8'(rng.next()), 8'hFF);
     end
@@ -2010,6 +2028,7 @@ module router_tb;
     feeding = 1'b0;
     writer_on = 1'b0;
     probe_done = 1'b0;
+    probe_read_done = 1'b0;
 
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
