@@ -3,6 +3,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/layout.mk
 include mk/synth.mk
 -include $(wildcard model/*.mk)
 

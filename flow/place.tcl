@@ -45,14 +45,12 @@ if {[llength $loop_cells] > 0} {
 
 # GLOBAL ROUTE ESTIMATE
 # Layer adjustments are set here, after placement, so that the placer does
-# not swell cells for them. The router keeps to the tracks: where it may
-# route upper layers off them, it does so on some runs and not on others,
-# and the overflow of two runs cannot be compared.
+# not swell cells for them.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set start [clock seconds]
-global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -keep_to_tracks -verbose
+global_route -congestion_report_file $reports_dir/congestion.rpt -allow_congestion -verbose {*}$global_route_options
 set route_seconds [expr {[clock seconds] - $start}]
 estimate_parasitics -global_routing
 
@@ -64,7 +62,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $reports_dir/congestion.rpt -allow_congestion {*}$global_route_options
 estimate_parasitics -global_routing
 
 # REPORTS
@@ -151,8 +149,8 @@ foreach net [$block getNets] {
 set gap_height [expr {[microns [$core dy]] - 4.0 * $sram_height}]
 set gap_tracks [expr {int($gap_height / 0.68) + int($gap_height / 0.34 * 6.0 / 8.0)}]
 
-# Static IR drop of the grid, fed over its met5 pins as sign-off feeds it, at
-# a uniform activity and the specification's power for each SRAM
+# Static IR drop of the grid at a uniform activity and the specification's
+# power for each SRAM
 set_power_activity -global -activity $ir_activity
 set_power_activity -input -activity $ir_activity
 foreach inst [sram_instances] {
@@ -160,8 +158,8 @@ foreach inst [sram_instances] {
 }
 set_pdnsim_net_voltage -net $power_net -voltage $supply_voltage
 set_pdnsim_net_voltage -net $ground_net -voltage 0.0
-analyze_power_grid -net $power_net -fed_at_ports -voltage_file $reports_dir/ir_power.csv
-analyze_power_grid -net $ground_net -fed_at_ports -voltage_file $reports_dir/ir_ground.csv
+analyze_power_grid -net $power_net -voltage_file $reports_dir/ir_power.csv {*}$power_grid_options
+analyze_power_grid -net $ground_net -voltage_file $reports_dir/ir_ground.csv {*}$power_grid_options
 set worst_drop(power) 0.0
 set worst_drop(ground) 0.0
 foreach rail {power ground} {

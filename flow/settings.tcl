@@ -83,4 +83,11 @@ set chain_strip_height 40.0    ;# serpentine strip within a chain's band
 set place_density 0.62
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set report_path_count 20
+
+# Options of the place-and-route tool's own, from the tools' settings
+set global_route_options {}
+set power_grid_options {}
+if {[info exists ::env(LAYOUT_OPTIONS)]} {
+  source $::env(LAYOUT_OPTIONS)
+}
 set loop_cell_pattern *switch_alloc*
