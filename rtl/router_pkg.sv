@@ -4,7 +4,7 @@ package router_pkg;
 `ifdef ROUTER_VCS_PER_CLASS
   localparam int VCS_PER_CLASS = `ROUTER_VCS_PER_CLASS;
 `else
-  localparam int VCS_PER_CLASS = 2;
+  localparam int VCS_PER_CLASS = 1;
 `endif
 
   // PORTS
@@ -31,7 +31,7 @@ package router_pkg;
   localparam int ADDRESS_BITS = 9;
 
   // TEST AND RESET
-  localparam int SCAN_CHAINS = 24;
+  localparam int SCAN_CHAINS = 17;
   localparam int RESET_DELAY = 4;
 
   // TAG MAPPING
