@@ -2,6 +2,9 @@ include = "signoff/router.limits.toml"
 design = "design.json"
 patience = 2
 
+# s_axi_aclk is clk divided by two outside the block, with its rising edges on those of clk.
+related_clocks = [["clk", "s_axi_aclk"]]
+
 [files]
 synth = "build/synth/router.v"
 def = "build/flow/final.def"
@@ -31,3 +34,8 @@ reason = "scan flops are swapped in and stitched into chains by the layout flow,
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
 reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, which no cell of the kit drives; the SDC's design-wide limit holds them instead"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the register map holds aligned 32-bit words only, so the two byte-address bits of each AXI address are not read"
