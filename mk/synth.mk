@@ -7,9 +7,9 @@ SRAM_LEF := $(SRAM_VIEWS)/$(SRAM).lef
 ROUTER_RTL := rtl/router_pkg.sv $(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
-.PHONY: synth synth-vcs1 sram-views
+.PHONY: synth synth-vcs2 sram-views
 synth: $(SYNTH_DIR)/router.v
-synth-vcs1: $(SYNTH_DIR)/vcs1/router.v
+synth-vcs2: $(SYNTH_DIR)/vcs2/router.v
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
 
 # SRAM VIEWS
@@ -30,10 +30,10 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 	mv $@.part $@
 
 # NETLIST
-# VCS_PER_CLASS = 1 is built beside the planned size, for its cell count.
+# The planned VCS_PER_CLASS of 2 is built beside the package's value, for its cell count.
 $(SYNTH_DIR)/router.v: SYNTH_DEFINES :=
-$(SYNTH_DIR)/vcs1/router.v: SYNTH_DEFINES := ROUTER_VCS_PER_CLASS=1
-$(SYNTH_DIR)/router.v $(SYNTH_DIR)/vcs1/router.v: $(ROUTER_RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(SYNTH_DIR)/vcs2/router.v: SYNTH_DEFINES := ROUTER_VCS_PER_CLASS=2
+$(SYNTH_DIR)/router.v $(SYNTH_DIR)/vcs2/router.v: $(ROUTER_RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_OUT=$(@D) SYNTH_RTL="$(ROUTER_RTL)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC=constraints/func.sdc \
