@@ -1273,6 +1273,67 @@ module router_tb;
     end
   endtask
 
+  // Several sources stream packets at once into a shared resource: output channels, an input's
+  // read port or an output port. Round-robin arbitration must give every source a turn
+  // while all of them wait, so no source sees many packets of the others leave between two of its
+  // own.
+  task automatic check_fair_share(input string label, input int ports [$], input int tags [$], input int outputs [$],
+                                  input int count = 24, input int body_count = 3, input bit backlog = 1'b0,
+                                  input int limit = 8);
+    int owner [longint];
+    int remaining [$];
+    int since [$];
+    int ids [$];
+    int worst;
+    int source;
+    bit all_waiting;
+    if (backlog) begin
+      write_register(ADDR_CONTROL, 32'h0);
+    end
+    for (int index = 0; index < count; index++) begin
+      foreach (ports[which]) begin
+        ids.push_back(send_packet(ports[which], tags[which], dest_toward(outputs[which]), body_count));
+      end
+    end
+    if (backlog) begin
+      foreach (ports[which]) begin
+        wait_sent(ports[which]);
+      end
+      wait_cycles(8);
+      write_register(ADDR_CONTROL, 32'h1);
+    end
+    quiesce();
+    foreach (ids[index]) begin
+      owner[model.packets[ids[index]].head_tx_edge * 16 + index % ports.size()] = index % ports.size();
+    end
+    foreach (ports[which]) begin
+      remaining.push_back(count);
+      since.push_back(0);
+    end
+    worst = 0;
+    foreach (owner[key]) begin
+      all_waiting = 1'b1;
+      foreach (remaining[which]) begin
+        all_waiting = all_waiting && remaining[which] > 0;
+      end
+      if (!all_waiting) begin
+        break;
+      end
+      source = owner[key];
+      remaining[source]--;
+      foreach (since[which]) begin
+        since[which] = which == source ? 0 : since[which] + 1;
+        if (since[which] > worst) begin
+          worst = since[which];
+        end
+      end
+    end
+    $display("%s: at most %0d packets of other sources between two of one source", label, worst);
+    if (worst > limit) begin
+      bench_fail($sformatf("%s: a source waited while %0d packets of others left", label, worst));
+    end
+  endtask
+
   task automatic test_blocked_output();
     int tag;
     int blockers [$];
@@ -1337,6 +1398,16 @@ module router_tb;
     check_full_rate("link 5 held by other inputs", 5, blocked_until + 12);
     log_tx[5] = 1'b0;
     log_tx[LOCAL_PORT] = 1'b0;
+
+    // arbitration among sources that want the same channels, read port or output port
+    check_fair_share("links 0 to 2 sharing the channels of link 5", '{0, 1, 2}, '{link_tag(2, 1), link_tag(2, 1), link_tag(2, 1)},
+                     '{5, 5, 5});
+    check_fair_share("links 4 to 6 sharing one ejection channel", '{4, 5, 6}, '{link_tag(5, 0), link_tag(5, 0), link_tag(5, 0)},
+                     '{LOCAL_PORT, LOCAL_PORT, LOCAL_PORT});
+    check_fair_share("two full queues of link 3 sharing its read port", '{3, 3}, '{link_tag(1, 0), link_tag(4, 0)},
+                     '{5, 6}, DEPTH / 3, 2, 1'b1, 4);
+    check_fair_share("links 0 and 7 sharing output link 4 on two classes", '{0, 7}, '{link_tag(2, 0), link_tag(3, 0)},
+                     '{4, 4});
     check_registers();
   endtask
 
