@@ -4,7 +4,7 @@ EQUIV_NETLIST ?= $(firstword $(wildcard $(FLOW_NETLIST)) $(SYNTH_DIR)/router.v)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 
 # EQUIVALENCE
-# The last netlist, the layout's if there is one, against the RTL at the planned size.
+# The last netlist, the layout's if there is one, against the RTL at the package's sizes.
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SRAM_LIB)
 	EQUIV_RTL="$(ROUTER_RTL)" EQUIV_DEFINES="" SRAM_LIB=$(SRAM_LIB) \
