@@ -41,6 +41,14 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+  // ONE ADDRESS ON BOTH PORTS
+  // The macro does not define a read of the word being written in the same
+  // cycle, and the router promises never to ask for one.
+  always_ff @(posedge clk0) begin
+    assert (csb0 || web0 || csb1 || (addr0 != addr1))
+      else $error("SRAM %m: address %0d written and read in one cycle", addr0);
+  end
+
   // PORT 1
   always_ff @(posedge clk1) begin
     read1 <= ~csb1;
