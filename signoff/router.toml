@@ -39,3 +39,7 @@ reason = "the SRAM view limits its address and mask pins to 0.04 ns of slew, whi
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the register map holds aligned 32-bit words only, so the two byte-address bits of each AXI address are not read"
+
+[[fault]]
+patch = "tests/faults/sram_read_on_write_address.patch"
+fails = "bench"
