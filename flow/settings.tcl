@@ -66,7 +66,7 @@ set tap_distance 14.0
 # POWER GRID
 set rail_width 0.48
 set strap4_width 1.6
-set strap4_pitch_tracks 16     ;# in reserved-track pitches, 58.88 um
+set strap4_pitch_tracks 24     ;# in reserved-track pitches, 88.32 um
 set strap5_width 1.6
 set strap5_pitch 27.2
 set supply_voltage 1.60        ;# slow corner
