@@ -231,14 +231,9 @@ package router_model;
     longint reset_first_low;  // first low rst_n sample of the last reset
     longint reset_edge;       // first core reset edge of the last reset
     int error_count;
-    int max_latency;
-    int latency_samples;
-    string name;
 
     function new();
       error_count = 0;
-      max_latency = 0;
-      latency_samples = 0;
       reset_first_low = -1;
       reset_edge = -1;
       core_reset(0, 0, 0);
@@ -502,10 +497,6 @@ package router_model;
       packets[id].out_tag = tag;
       packets[id].head_tx_edge = edge_number;
       packets[id].flits_received = 1;
-      if (edge_number - packets[id].head_rx_edge > max_latency) begin
-        max_latency = int'(edge_number - packets[id].head_rx_edge);
-      end
-      latency_samples++;
       if (packets[id].body_count == 0) begin
         packets[id].fate = FATE_DELIVERED;
         packets[id].tail_tx_edge = edge_number;

@@ -156,15 +156,12 @@ module router_tb;
   bit     reset_prev;
   bit     checks_armed;
   longint last_low_edge;
-  longint pulse_first_low;
-  longint core_release_edge;
 
   // AXI monitor
   bit     ready_gate;
   longint gate_release_edge;
   bit     axi_reset_prev;
   bit     axi_armed;
-  int     writes_open;
   int     addresses_open;
   int     data_open;
   int     reads_open;
@@ -255,9 +252,6 @@ module router_tb;
     reset_now = !rst_samples[RESET_DELAY];
     reset_next = !rst_samples[RESET_DELAY-1];
     if (!rst_sample) begin
-      if (rst_samples[1]) begin
-        pulse_first_low = cycle;
-      end
       last_low_edge = cycle;
     end
 
@@ -265,9 +259,6 @@ module router_tb;
       model.core_reset(cycle - RESET_DELAY, cycle, keep_from_id);
       clear_links();
       checks_armed = 1'b1;
-    end
-    if (reset_prev && !reset_now) begin
-      core_release_edge = cycle;
     end
 
     if (checks_armed && reset_prev) begin
@@ -470,7 +461,6 @@ module router_tb;
     if (!s_axi_aresetn) begin
       axi_reset_prev = 1'b1;
       axi_armed = 1'b1;
-      writes_open = 0;
       addresses_open = 0;
       data_open = 0;
       reads_open = 0;
@@ -2110,8 +2100,6 @@ module router_tb;
     axi_armed = 1'b0;
     ready_gate = 1'b0;
     last_low_edge = -100;
-    pulse_first_low = -100;
-    core_release_edge = -1;
     gate_release_edge = -1;
     last_activity = 0;
     rx_credit_total = 0;
