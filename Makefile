@@ -14,7 +14,7 @@ SDC ?= constraints/func.sdc
 PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
-.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan clean-flow FORCE
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow FORCE
 all: place picture check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -57,6 +57,9 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 check-floorplan: $(FLOW_DIR)/6_place.odb
 	$(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+signoff-early: $(FLOW_DIR)/6_place.odb
+	signoff run signoff/router.toml --early $(FLOW_DIR)/6_place.def
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
