@@ -28,7 +28,7 @@ picture: $(FLOW_DIR)/6_place.png
 # LAYOUT STAGES
 # A stage is redone when the content of its inputs changes: the list of their
 # hashes is rewritten only then, and each checkpoint depends on that list.
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_OPTIONS)
 inputs_1_floorplan = $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) flow/floorplan.tcl flow/rules.tcl $(FLOW_COMMON)
 inputs_2_scan = $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
 inputs_3_pins = $(FLOW_DIR)/2_scan.odb flow/pins.tcl flow/pin_order.tcl $(FLOW_COMMON)
