@@ -63,3 +63,6 @@ signoff-early: $(FLOW_DIR)/6_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# LATER STAGES
+-include mk/route.mk
