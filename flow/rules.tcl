@@ -20,6 +20,9 @@ if {[$block findNonDefaultRule $clock_trunk_rule] eq "NULL"} {
 # RESERVED MET4 TRACKS
 # A routing obstruction of the track's wire width over the die height, cut
 # at the SRAM footprints. Made once, after the macros are placed.
+# The cut reaches one met4 spacing beyond each SRAM edge. An SRAM pin on a
+# reserved track is then reached by a met4 jog along the edge inside the
+# footprint, and the gap is too short to hold a wire of its own.
 set reserved [$tech findLayer $reserved_layer]
 set reserved_made 0
 foreach obstruction [$block getObstructions] {
@@ -31,6 +34,7 @@ foreach obstruction [$block getObstructions] {
 if {!$reserved_made} {
   set die [$block getDieArea]
   set half_width [expr {[$reserved getWidth] / 2}]
+  set edge_clearance [$reserved getSpacing]
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -49,7 +53,7 @@ if {!$reserved_made} {
     foreach box $macro_boxes {
       lassign $box box_x_low box_y_low box_x_high box_y_high
       if {$x_high > $box_x_low && $x_low < $box_x_high} {
-        lappend cuts [list $box_y_low $box_y_high]
+        lappend cuts [list [expr {$box_y_low - $edge_clearance}] [expr {$box_y_high + $edge_clearance}]]
       }
     }
     set y [$die yMin]
