@@ -5,3 +5,14 @@ set global_route_options {-keep_to_tracks}
 
 # The grid is fed over its met5 pins, as sign-off feeds a block.
 set power_grid_options {-fed_at_ports}
+
+# The tree builder spends skew on timing unless it is bounded. The bound keeps
+# the registers on port paths near the mean clock arrival.
+set tree_options {-no_timing -max_skew 0.2}
+
+# Layer ranges of single nets. The clock range of set_routing_layers does not
+# reach the trunk nets, which were seen on met3, and detailed routing lifted
+# a few signal nets onto met5 beside the SRAMs.
+proc route_nets_on {layers nets} {
+  set_net_routing -layers $layers $nets
+}
