@@ -1,0 +1,66 @@
+# CLOCK TREE, ROUTING AND FINAL LAYOUT
+# The stages go on from the placement with the same hash stamps as the
+# stages before them.
+.PHONY: cts route final gds layout views view-lef view-liberty view-sdc view-spef check-rules picture-route
+
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_DIR)/9_final.odb
+gds: $(FLOW_DIR)/final.gds
+layout: final gds check-rules
+
+inputs_7_cts = $(FLOW_DIR)/6_place.odb flow/cts.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+inputs_8_route = $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+inputs_9_final = $(FLOW_DIR)/8_route.odb flow/final.tcl $(FLOW_COMMON)
+
+export NUM_CORES
+
+# The final stage writes the sign-off DEF, database and netlist beside its
+# checkpoint.
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/9_final.odb
+	test -s $@
+
+# GDS
+# The KLayout merge of the routed DEF with the kit's cell and SRAM layouts
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/final_gds.py $(SRAM_LEF)
+	$(PYTHON_EXE) flow/final_gds.py $< $@.part 2>&1 | tee $(FLOW_DIR)/logs/final_gds.log
+	mv $@.part $@
+
+# RULE CHECK
+# The technology rules and layer use, on the routed database
+check-rules: $(FLOW_DIR)/9_final.odb
+	CHECK_DB=$< $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_rules.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/check_rules.log
+
+# PICTURE
+picture-route: $(FLOW_DIR)/9_final.png
+
+# HAND-OFF VIEWS
+# One session for each view and corner: with several corners loaded, a view
+# can take the slow corner's delays for the fast one.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typical fast
+views: view-lef view-liberty view-sdc view-spef
+view-lef: $(VIEWS_DIR)/router.lef
+view-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/router_$(corner).lib)
+view-sdc: $(VIEWS_DIR)/router.sdc
+view-spef: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/router_$(corner).spef)
+
+$(VIEWS_DIR)/router.lef: $(FLOW_DIR)/9_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=lef VIEW_CORNER=slow $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/views.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/view_lef.log
+
+$(VIEWS_DIR)/router.sdc $(VIEWS_DIR)/router_undriven.sdc &: $(FLOW_DIR)/9_final.odb flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	VIEW=sdc VIEW_CORNER=slow $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/views.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/view_sdc.log
+
+$(VIEWS_DIR)/router_%.spef: $(FLOW_DIR)/9_final.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=spef VIEW_CORNER=$* $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/views.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/view_spef_$*.log
+
+$(VIEWS_DIR)/router_%.lib: $(VIEWS_DIR)/router_%.spef $(VIEWS_DIR)/router_undriven.sdc flow/views.tcl
+	VIEW=liberty VIEW_CORNER=$* $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/views.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/logs/view_liberty_$*.log
