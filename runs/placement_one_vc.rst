@@ -63,7 +63,10 @@ Strips, channels and SRAM edges are clear, and no signal uses met5. The
 input units sit on the centre side of their columns and above the top SRAMs,
 and the strips are nearly empty. The floorplan check
 passes, and the early sign-off run on the placed DEF passes its tap,
-constraint and exception checks.
+constraint and exception checks. ``make picture`` draws the placement, the
+units' registers and the congested gcells of the estimate into
+``6_place.png``, ``6_place_units.png`` and ``6_place_congestion.png`` in the
+flow's build folder.
 
 Open
 ----
