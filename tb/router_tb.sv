@@ -140,6 +140,7 @@ module router_tb;
   int     credit_delay  [NUM_PORTS];
   int     credit_jitter [NUM_PORTS];
   int     backpressure  [NUM_PORTS];   // percent chance per cycle of withholding one tag's credits
+  int     credit_trickle [NUM_PORTS];  // cycles between two credits of one tag, 0 for no limit
   bit     credit_hold   [NUM_PORTS][NUM_TAGS];
   longint hold_until    [NUM_PORTS][NUM_TAGS];
   longint credit_due    [256][$];   // by slot(port, tag)
@@ -348,6 +349,9 @@ module router_tb;
           credit_bits[index] = 1'b1;
           void'(credit_due[slot(port, index)].pop_front());
           model.receiver_credit(port, index);
+          if (credit_trickle[port] > 0) begin
+            hold_until[port][index] = cycle + credit_trickle[port];
+          end
         end
       end
     end
@@ -1209,6 +1213,36 @@ module router_tb;
     $display("%s: %0d flits, %0d idle cycles", label, flits, idle);
   endtask
 
+  // Each queue gets packets of 1, 2 and 4 flits with ejecting and forwarded destinations in a
+  // rotating order, so that both head entries and their refill from the SRAM serve every queue.
+  task automatic every_queue(input bit backlog);
+    int kind;
+    int lengths [3] = '{1, 2, 4};
+    if (backlog) begin
+      write_register(ADDR_CONTROL, 32'h0);
+    end
+    for (int port = 0; port < port_count; port++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (!tag_is_legal(tag)) begin
+          continue;
+        end
+        for (int index = 0; index < 3; index++) begin
+          kind = (index + tag + port) % 3;
+          void'(send_packet(port, tag, kind == 0 ? dest_toward(LOCAL_PORT) : dest_toward((port + tag + kind) % 8),
+                            lengths[(index + tag) % 3] - 1));
+        end
+      end
+    end
+    if (backlog) begin
+      for (int port = 0; port < port_count; port++) begin
+        wait_sent(port);
+      end
+      wait_cycles(8);
+      write_register(ADDR_CONTROL, 32'h1);
+    end
+    quiesce();
+  endtask
+
   task automatic test_back_to_back();
     int idle;
     bring_up(8'h96, 8'hFF);
@@ -1235,6 +1269,10 @@ module router_tb;
     if (idle != 0) bench_fail("link 0 to link 7 from a backlog, 3 flits: idle output cycles");
     stream_case("local to link 4 from a backlog, 4 flits", LOCAL_PORT, link_tag(6, 0), 4, 4, DEPTH / 4, 1'b1, idle);
     if (idle != 0) bench_fail("local to link 4 from a backlog, 4 flits: idle output cycles");
+
+    // three short packets in every queue of every input, first held back and then streaming
+    every_queue(1'b1);
+    every_queue(1'b0);
 
     // one and two flits: measured only, a known limit of the design
     stream_case("link 5 ejecting, 1 flit", 5, link_tag(4, 0), LOCAL_PORT, 1, 48, 1'b0, idle);
@@ -1324,6 +1362,40 @@ module router_tb;
     end
   endtask
 
+  // Every input sends on one tag toward the ejection channel of that tag and toward a link
+  // channel, more flits than a channel holds, while the receivers withhold their credits. Then
+  // the credits come back one at a time, a few cycles apart, so that each transmit counter
+  // moves between 0 and 1 while its channel owner waits.
+  task automatic starve_channels(input int tag);
+    for (int port = 0; port < port_count; port++) begin
+      for (int index = 0; index < tag_count; index++) begin
+        credit_hold[port][index] = 1'b1;
+      end
+    end
+    for (int port = 0; port < port_count; port++) begin
+      for (int index = 0; index < 9; index++) begin
+        if (port == LOCAL_PORT) begin
+          void'(send_packet(port, tag, dest_toward(0), 7));
+        end else if (tag / 2 < 7) begin
+          void'(send_packet(port, tag, dest_toward((port + 1) % 8), 7));
+        end
+      end
+      void'(send_packet(port, tag, dest_toward(LOCAL_PORT), 7));
+    end
+    wait_cycles(3 * DEPTH);
+    for (int port = 0; port < port_count; port++) begin
+      credit_trickle[port] = 3;
+      for (int index = 0; index < tag_count; index++) begin
+        credit_hold[port][index] = 1'b0;
+      end
+    end
+    wait_cycles(90);
+    for (int port = 0; port < port_count; port++) begin
+      credit_trickle[port] = 0;
+    end
+    quiesce();
+  endtask
+
   task automatic test_blocked_output();
     int tag;
     int blockers [$];
@@ -1398,6 +1470,13 @@ module router_tb;
                      '{5, 6}, DEPTH / 3, 2, 1'b1, 4);
     check_fair_share("links 0 and 7 sharing output link 4 on two classes", '{0, 7}, '{link_tag(2, 0), link_tag(3, 0)},
                      '{4, 4});
+
+    // every output channel run dry and then fed one credit at a time
+    for (int tag = 0; tag < tag_count; tag++) begin
+      if (tag_is_legal(tag)) begin
+        starve_channels(tag);
+      end
+    end
     check_registers();
   endtask
 
@@ -2057,6 +2136,22 @@ module router_tb;
     r_ready_delay = 0;
     check_registers();
 
+    // every bit of every counter written both ways
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int kind = 0; kind < NUM_COUNTER_KINDS; kind++) begin
+        for (int port = 0; port < port_count; port++) begin
+          value = 32'h5A3C_96E1 ^ {16'(kind * 9 + port), 16'(kind * 9 + port)} ^ {32{pattern[0]}};
+          write_register(counter_address(kind, port), value);
+          expect_register(counter_address(kind, port), value);
+        end
+      end
+    end
+    write_register(ADDR_NODE_ID, 32'hAA);
+    expect_register(ADDR_NODE_ID, 32'hAA);
+    write_register(ADDR_DIM_ENABLE, 32'h55);
+    expect_register(ADDR_DIM_ENABLE, 32'h55);
+    write_register(ADDR_NODE_ID, 32'h77);
+
     // writes against counter increments
     write_register(ADDR_DIM_ENABLE, 32'hFF);
     collision_sweep(COUNT_RX, 4);
@@ -2133,6 +2228,7 @@ module router_tb;
       credit_delay[port] = 1;
       credit_jitter[port] = 0;
       backpressure[port] = 0;
+      credit_trickle[port] = 0;
       tx_total[port] = 0;
       log_tx[port] = 1'b0;
       for (int tag = 0; tag < tag_count; tag++) begin
