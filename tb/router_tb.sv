@@ -1243,6 +1243,58 @@ module router_tb;
     quiesce();
   endtask
 
+  // In each round every input streams short packets from one queue to an output of its own, the
+  // queue changing from round to round, and no output may idle between its first and last flit.
+  // With backlog set every queue is first filled to QUEUE_DEPTH while ROUTE_ENABLE is low.
+  task automatic stream_every_queue(input bit backlog);
+    int hop_class;
+    int ejector;
+    int tags [NUM_PORTS];
+    int outputs [NUM_PORTS];
+    int flits;
+    int idle;
+    longint start;
+    for (int round = 0; round < 8; round++) begin
+      ejector = (15 - round) % 8;
+      for (int port = 0; port < LOCAL_PORT; port++) begin
+        hop_class = (port + round) % 8;
+        tags[port] = link_tag(hop_class, round % 2);
+        outputs[port] = port == ejector ? LOCAL_PORT : (port + 1) % 8;
+      end
+      tags[LOCAL_PORT] = link_tag(round, 1);
+      outputs[LOCAL_PORT] = (ejector + 1) % 8;
+      if (backlog) begin
+        write_register(ADDR_CONTROL, 32'h0);
+      end
+      for (int port = 0; port < port_count; port++) begin
+        log_tx[outputs[port]] = 1'b1;
+        tx_log[4'(outputs[port])].delete();
+      end
+      start = cycle;
+      for (int port = 0; port < port_count; port++) begin
+        for (int index = 0; index < (backlog ? DEPTH / 4 : 12); index++) begin
+          void'(send_packet(port, tags[port], dest_toward(outputs[port]), backlog ? 3 : 2 + index % 2));
+        end
+      end
+      if (backlog) begin
+        for (int port = 0; port < port_count; port++) begin
+          wait_sent(port);
+        end
+        wait_cycles(8);
+        write_register(ADDR_CONTROL, 32'h1);
+      end
+      quiesce();
+      for (int port = 0; port < port_count; port++) begin
+        idle = idle_cycles(outputs[port], start, cycle, flits);
+        log_tx[outputs[port]] = 1'b0;
+        if (idle != 0) begin
+          bench_fail($sformatf("input %0d tag %0d to output %0d%s: %0d idle output cycles in %0d flits", port,
+                               tags[port], outputs[port], backlog ? " from a full queue" : "", idle, flits));
+        end
+      end
+    end
+  endtask
+
   task automatic test_back_to_back();
     int idle;
     bring_up(8'h96, 8'hFF);
@@ -1269,6 +1321,10 @@ module router_tb;
     if (idle != 0) bench_fail("link 0 to link 7 from a backlog, 3 flits: idle output cycles");
     stream_case("local to link 4 from a backlog, 4 flits", LOCAL_PORT, link_tag(6, 0), 4, 4, DEPTH / 4, 1'b1, idle);
     if (idle != 0) bench_fail("local to link 4 from a backlog, 4 flits: idle output cycles");
+
+    // three and four flits from every queue of every input, streaming and from a full queue
+    stream_every_queue(1'b0);
+    stream_every_queue(1'b1);
 
     // three short packets in every queue of every input, first held back and then streaming
     every_queue(1'b1);
@@ -1396,6 +1452,53 @@ module router_tb;
     quiesce();
   endtask
 
+  // Each source sends one packet of QUEUE_DEPTH - 1 flits to its own output channel while the
+  // receivers withhold every credit, which leaves one credit on the channel. After an idle wait a
+  // second packet follows, and only its head may leave.
+  task automatic single_credit(input int sources [$], input int tags [$], input int outputs [$]);
+    int out_tag [$];
+    int first_ids [$];
+    bit delivered;
+    longint start;
+    for (int port = 0; port < port_count; port++) begin
+      for (int index = 0; index < tag_count; index++) begin
+        credit_hold[port][index] = 1'b1;
+      end
+    end
+    foreach (sources[which]) begin
+      first_ids.push_back(send_packet(sources[which], tags[which], dest_toward(outputs[which]), DEPTH - 2));
+      out_tag.push_back(outputs[which] == LOCAL_PORT ? tags[which]
+                        : sources[which] == LOCAL_PORT ? 0 : tags[which] + 2);
+    end
+    start = cycle;
+    delivered = 1'b0;
+    while (!delivered && cycle - start < 20 * DEPTH) begin
+      @(negedge clk);
+      delivered = 1'b1;
+      foreach (first_ids[which]) begin
+        delivered = delivered && model.packets[first_ids[which]].fate == FATE_DELIVERED;
+      end
+    end
+    wait_cycles(20);
+    foreach (sources[which]) begin
+      void'(send_packet(sources[which], tags[which], dest_toward(outputs[which]), 3));
+    end
+    wait_cycles(60);
+    // With two channels per class the second packet may take the other channel.
+    foreach (sources[which]) begin
+      if (VCS == 1 && model.receiver_occupancy[outputs[which]][out_tag[which]] != DEPTH) begin
+        bench_fail($sformatf("output %0d tag %0d took %0d flits on %0d credits", outputs[which], out_tag[which],
+                             model.receiver_occupancy[outputs[which]][out_tag[which]], DEPTH));
+      end
+    end
+    for (int port = 0; port < port_count; port++) begin
+      for (int index = 0; index < tag_count; index++) begin
+        credit_hold[port][index] = 1'b0;
+      end
+    end
+    quiesce();
+  endtask
+
   task automatic test_blocked_output();
     int tag;
     int blockers [$];
@@ -1470,6 +1573,26 @@ module router_tb;
                      '{5, 6}, DEPTH / 3, 2, 1'b1, 4);
     check_fair_share("links 0 and 7 sharing output link 4 on two classes", '{0, 7}, '{link_tag(2, 0), link_tag(3, 0)},
                      '{4, 4});
+
+    // one credit left on every output channel, with every input queue as its owner once
+    for (int round = 0; round < 8; round++) begin
+      single_credit('{0, 1, 2, 3, 4, 5, 6, 7}, '{link_tag(round, 0), link_tag((1 + round) % 8, 0), link_tag((2 + round) % 8, 0),
+                    link_tag((3 + round) % 8, 0), link_tag((4 + round) % 8, 0), link_tag((5 + round) % 8, 0),
+                    link_tag((6 + round) % 8, 0), link_tag((7 + round) % 8, 0)},
+                    '{LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT});
+    end
+    single_credit('{LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT},
+                  '{link_tag(0, 0), link_tag(1, 0), link_tag(2, 0), link_tag(3, 0), link_tag(4, 0), link_tag(5, 0),
+                    link_tag(6, 0), link_tag(7, 0)},
+                  '{LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT});
+    for (int round = 0; round < 7; round++) begin
+      single_credit('{0, 1, 2, 3, 4, 5, 6, 7}, '{link_tag(round, 0), link_tag(round, 0), link_tag(round, 0),
+                    link_tag(round, 0), link_tag(round, 0), link_tag(round, 0), link_tag(round, 0), link_tag(round, 0)},
+                    '{1, 2, 3, 4, 5, 6, 7, 0});
+    end
+    single_credit('{LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT},
+                  '{link_tag(0, 0), link_tag(1, 0), link_tag(2, 0), link_tag(3, 0), link_tag(4, 0), link_tag(5, 0),
+                    link_tag(6, 0), link_tag(7, 0)}, '{0, 1, 2, 3, 4, 5, 6, 7});
 
     // every output channel run dry and then fed one credit at a time
     for (int tag = 0; tag < tag_count; tag++) begin
