@@ -21,6 +21,10 @@ set_dont_use $dont_use_cells
 source $flow_dir/rules.tcl
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# PORT BUFFERS
+# Every data port meets a buffer of its own before any logic.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # CLOCK TRUNK
 # Each clock port feeds a root buffer beside it. The root of clk drives an
 # H-tree from the core centre to the middles of the west and east halves, the
@@ -245,7 +249,7 @@ foreach tap $tap_insts {
     set buffer [odb::dbInst_create $block $delay_master clock_delay_${name}_$stages]
     $buffer setLocation $tap_x $tap_y
     $buffer setPlacementStatus PLACED
-    set delayed_net [trunk_net clock_delay_${name}_$stages]
+    set delayed_net [trunk_net clock_delay_${name}_${stages}_out]
     $input disconnect
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $delayed_net

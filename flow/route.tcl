@@ -209,12 +209,42 @@ proc violation_count {file_name} {
   close $handle
   return $count
 }
-set router_violations [violation_count $violations_file]
+
+# ANTENNAS ON THE ROUTES
+# Diodes and bridges for the nets that the detailed routes leave over the
+# limit, then a detailed route of what changed. Nets and cells under
+# dont_touch (the clock trunk) are released for this, so that the trunk's
+# long wires get diodes too.
 set antenna_violations [check_antennas -report_file $reports_dir/route_antennas.rpt]
+set antenna_first $antenna_violations
+set held_insts {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held_insts [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held_nets [$net getName]
+  }
+}
+for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  unset_dont_touch $held_insts
+  unset_dont_touch $held_nets
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  set_dont_touch $held_insts
+  set_dont_touch $held_nets
+  check_placement -verbose
+  detailed_route -output_drc $violations_file -verbose 1
+  set antenna_violations [check_antennas -report_file $reports_dir/route_antennas.rpt]
+}
+set router_violations [violation_count $violations_file]
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
-if {$router_violations > 0} {
+set route_clean [expr {$router_violations == 0 && $antenna_violations == 0}]
+if {!$route_clean} {
   write_db $results_dir/8_route_failed.odb
   write_def $results_dir/8_route_failed.def
 } else {
@@ -222,21 +252,27 @@ if {$router_violations > 0} {
 }
 
 # TIMING ON EXTRACTED PARASITICS
-# Maximum RC rules at the slow corner, minimum at the fast one
+# Maximum RC rules at the slow corner, minimum at the fast one. A layout
+# with shorts cannot be extracted, and the stage stops there.
 set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {slow max fast min} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  write_spef $results_dir/8_route_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/8_route_$corner.spef
+set extracted [expr {![catch {
+  foreach {corner rules} {slow max fast min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $results_dir/8_route_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results_dir/8_route_$corner.spef
+  }
+} extraction_message]}]
+if {!$extracted} {
+  error "extraction failed: $extraction_message; $router_violations router violations, see $violations_file"
 }
 set routed_slacks [corner_slacks]
 
 set report [open $reports_dir/route.rpt w]
 puts $report [format "overflowed gcell edges       %d at the global route" $global_overflow]
 puts $report [format "router violations            %d" $router_violations]
-puts $report [format "antenna violations           %d" $antenna_violations]
+puts $report [format "antenna violations           %d (%d after the first detailed route)" $antenna_violations $antenna_first]
 puts $report "global route:"
 puts $report [slack_lines $global_slacks]
 puts $report "detailed route, extracted:"
@@ -253,6 +289,6 @@ foreach corner {slow fast} {
 }
 puts [exec cat $reports_dir/route.rpt]
 
-if {$router_violations > 0} {
-  error "$router_violations router violations left; see $violations_file"
+if {!$route_clean} {
+  error "$router_violations router violations and $antenna_violations antenna violations left; see $violations_file"
 }
