@@ -1,7 +1,8 @@
 # CLOCK TREE, ROUTING AND FINAL LAYOUT
 # The stages go on from the placement with the same hash stamps as the
 # stages before them.
-.PHONY: cts route final gds layout views view-lef view-liberty view-sdc view-spef check-rules picture-route
+.PHONY: cts route final gds layout views view-lef view-liberty view-sdc view-spef check-rules check-rules-selftest \
+  picture-route
 
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
@@ -32,8 +33,30 @@ check-rules: $(FLOW_DIR)/9_final.odb
 	CHECK_DB=$< $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_rules.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/logs/check_rules.log
 
+# The rule check must fail on a copy of the database that breaks each rule
+# once more, and count one more fault in each of its four checks.
+RULE_CHECKS := "reserved met4 tracks" "clock trunk layers" "signal layers" "placement padding"
+check-rules-selftest: $(FLOW_DIR)/9_final.odb
+	CHECK_DB=$< MUTANT_DB=$(FLOW_DIR)/rules_mutant.odb $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit \
+	  scripts/check_rules_mutant.tcl 2>&1 | tee $(FLOW_DIR)/logs/rules_mutant.log
+	CHECK_DB=$< $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_rules.tcl \
+	  > $(FLOW_DIR)/logs/check_rules_base.log 2>&1 || true
+	if CHECK_DB=$(FLOW_DIR)/rules_mutant.odb $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_rules.tcl \
+	  > $(FLOW_DIR)/logs/check_rules_mutant.log 2>&1; then \
+	  echo "the rule check passed a database that breaks every rule"; exit 1; fi
+	for check in $(RULE_CHECKS); do \
+	  base=$$(sed -n "s/^\(ok\|FAIL\) *$$check *\([0-9]*\) .*/\2/p" $(FLOW_DIR)/logs/check_rules_base.log); \
+	  mutant=$$(sed -n "s/^\(ok\|FAIL\) *$$check *\([0-9]*\) .*/\2/p" $(FLOW_DIR)/logs/check_rules_mutant.log); \
+	  echo "$$check: $$base before, $$mutant on the copy"; \
+	  test -n "$$base" && test -n "$$mutant" && test "$$mutant" -gt "$$base" || exit 1; \
+	done
+
 # PICTURE
-picture-route: $(FLOW_DIR)/9_final.png
+# The routed layout's metal from the GDS, for the documents
+picture-route: $(FLOW_DIR)/views/router.png
+$(FLOW_DIR)/views/router.png: $(FLOW_DIR)/final.gds flow/views_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/views_picture.py $< $@ 900
 
 # HAND-OFF VIEWS
 # One session for each view and corner: with several corners loaded, a view
