@@ -1213,8 +1213,9 @@ module router_tb;
     $display("%s: %0d flits, %0d idle cycles", label, flits, idle);
   endtask
 
-  // Each queue gets packets of 1, 2 and 4 flits with ejecting and forwarded destinations in a
-  // rotating order, so that both head entries and their refill from the SRAM serve every queue.
+  // Each queue gets six packets of 1, 2 and 4 flits with ejecting and forwarded destinations in a
+  // rotating order, so that both head entries and their refill from the SRAM serve every queue,
+  // and many queues of one input wait for a refill at once.
   task automatic every_queue(input bit backlog);
     int kind;
     int lengths [3] = '{1, 2, 4};
@@ -1226,7 +1227,7 @@ module router_tb;
         if (!tag_is_legal(tag)) begin
           continue;
         end
-        for (int index = 0; index < 3; index++) begin
+        for (int index = 0; index < 6; index++) begin
           kind = (index + tag + port) % 3;
           void'(send_packet(port, tag, kind == 0 ? dest_toward(LOCAL_PORT) : dest_toward((port + tag + kind) % 8),
                             lengths[(index + tag) % 3] - 1));
@@ -1295,6 +1296,30 @@ module router_tb;
     end
   endtask
 
+  // One-flit packets need no body read, so after a release from a backlog the read port serves
+  // refills of several queues of one input at once. Only the tags first_tag to last_tag take part.
+  task automatic one_flit_flood(input int first_tag = 0, input int last_tag = NUM_TAGS - 1);
+    int out_port;
+    write_register(ADDR_CONTROL, 32'h0);
+    for (int port = 0; port < port_count; port++) begin
+      for (int tag = first_tag; tag <= last_tag; tag++) begin
+        if (!tag_is_legal(tag)) begin
+          continue;
+        end
+        out_port = port != LOCAL_PORT && tag / 2 == 7 ? LOCAL_PORT : (port + tag) % NUM_PORTS;
+        for (int index = 0; index < 6; index++) begin
+          void'(send_packet(port, tag, dest_toward(out_port), 0));
+        end
+      end
+    end
+    for (int port = 0; port < port_count; port++) begin
+      wait_sent(port);
+    end
+    wait_cycles(8);
+    write_register(ADDR_CONTROL, 32'h1);
+    quiesce();
+  endtask
+
   task automatic test_back_to_back();
     int idle;
     bring_up(8'h96, 8'hFF);
@@ -1326,9 +1351,15 @@ module router_tb;
     stream_every_queue(1'b0);
     stream_every_queue(1'b1);
 
-    // three short packets in every queue of every input, first held back and then streaming
+    // six short packets in every queue of every input, first held back and then streaming
     every_queue(1'b1);
     every_queue(1'b0);
+    one_flit_flood();
+
+    // two neighbouring queues at a time, so that the refill arbiter sees them alone
+    for (int tag = 0; tag + 3 - VCS < NUM_TAGS; tag += 3 - VCS) begin
+      one_flit_flood(tag, tag + 3 - VCS);
+    end
 
     // one and two flits: measured only, a known limit of the design
     stream_case("link 5 ejecting, 1 flit", 5, link_tag(4, 0), LOCAL_PORT, 1, 48, 1'b0, idle);
