@@ -105,12 +105,22 @@ jogs drawn as wire before detailed routing         184
 the same jogs as special wiring of each net        545
 wires allowed off the tracks                       137
 reservation cut 0.6 um past the edge               10          257 shapes
+reservation cut 1.0 um past the edge               0           376 shapes
 =================================================  ==========  =====================
 
 The jogs drawn beforehand are not taken as the way into the pin, so the
-router still reaches for the pin on the track. A gap of 0.6 um nearly closes
-the route, but only because wires then run up to 0.2 um onto the reserved
-track outside the footprint, which the rule forbids.
+router still reaches for the pin on the track. With the reservation cut
+1.0 um past each SRAM edge the route closes, but only because vias and
+wires then run onto the reserved tracks outside the footprint, every one of
+them within 0.49 um of an SRAM edge, which the rule forbids.
+
+A pad bus on such a track already has to stop one met4 spacing (0.3 um)
+short of the SRAM, whose pin sits on the track, and it has to leave the
+track to pass the SRAM in any case. The access wires take at most 0.49 um
+more of a track that is cut there. We propose that the rule reserve the
+tracks from 1 um beyond each SRAM edge. The layout stages would then route
+clean with the reservation cut at 1 um and the rule check's footprints grown
+by the same margin.
 
 Antennas
 --------
@@ -176,9 +186,11 @@ Open
 ----
 
 - The SRAM pins on reserved tracks need a decision outside the layout
-  stages: a reservation that starts a set distance beyond each SRAM edge,
-  jogs inside the footprint drawn by a tool that can make them, or an SRAM
-  placement that keeps those pins unused.
+  stages: a reservation that starts 1 um beyond each SRAM edge (routes
+  clean, as above), or jogs inside the footprint drawn by a tool that can
+  make them. The 1 um run was a single detailed route on the stage's global
+  route, without the layer ranges and padding of the stage, so its trunk and
+  padding figures do not count.
 - The final stage, GDS, DRC, LVS, antenna and IR sign-off have not run on a
   clean route. The GDS of the routed database streams (249 cell layouts, pin
   shapes copied to datatype 20) but has not been through the decks.
