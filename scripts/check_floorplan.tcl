@@ -221,13 +221,17 @@ foreach x [reserved_tracks [microns [$die xMin]] [microns [$die xMax]]] {
   }
   incr tracks
   set expected [$die dy]
+  set edges 0
   foreach port [array names sram_box] {
     set sram $sram_box($port)
     if {$centre + [$reserved getWidth] / 2 > [$sram xMin] && $centre - [$reserved getWidth] / 2 < [$sram xMax]} {
       set expected [expr {$expected - [$sram dy]}]
+      incr edges 2
     }
   }
-  if {![info exists covered($centre)] || $covered($centre) != $expected} {
+  # The cut may reach one met4 spacing beyond each SRAM edge, for pin access
+  if {![info exists covered($centre)] || $covered($centre) > $expected ||
+      $covered($centre) < $expected - $edges * [$reserved getSpacing]} {
     incr track_faults
   }
 }
