@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/layout.mk
 include mk/synth.mk
+include mk/equiv.mk
 -include $(wildcard model/*.mk)
 
 NUM_CORES ?= 8
@@ -14,7 +15,7 @@ SDC ?= constraints/func.sdc
 PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
-.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow FORCE
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function FORCE
 all: place picture check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -60,6 +61,17 @@ check-floorplan: $(FLOW_DIR)/6_place.odb
 
 signoff-early: $(FLOW_DIR)/6_place.odb
 	signoff run signoff/router.toml --early $(FLOW_DIR)/6_place.def
+
+# CONTINUOUS INTEGRATION
+# The function checks on the RTL, the flow at full size as far as it goes,
+# the early sign-off on the placed design, the floorplan and scan targets,
+# and the last netlist against the RTL.
+signoff-function:
+	signoff run signoff/router.toml --only lock,design,bench,mutants --out build/signoff_function
+
+ci: signoff-function
+	$(MAKE) place picture check-floorplan signoff-early
+	$(MAKE) equiv
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

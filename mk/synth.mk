@@ -33,7 +33,16 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM).lef
 # The planned VCS_PER_CLASS of 2 is built beside the package's value, for its cell count.
 $(SYNTH_DIR)/router.v: SYNTH_DEFINES :=
 $(SYNTH_DIR)/vcs2/router.v: SYNTH_DEFINES := ROUTER_VCS_PER_CLASS=2
-$(SYNTH_DIR)/router.v $(SYNTH_DIR)/vcs2/router.v: $(ROUTER_RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+# Each netlist is remade when the content of its inputs changes, not their dates.
+SYNTH_INPUTS := $(ROUTER_RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
+$(SYNTH_DIR)/router.inputs $(SYNTH_DIR)/vcs2/router.inputs: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/router.v: $(SYNTH_DIR)/router.inputs
+$(SYNTH_DIR)/vcs2/router.v: $(SYNTH_DIR)/vcs2/router.inputs
+$(SYNTH_DIR)/router.v $(SYNTH_DIR)/vcs2/router.v:
 	rm -rf $(@D)/stages
 	mkdir -p $(@D)
 	SYNTH_OUT=$(@D) SYNTH_RTL="$(ROUTER_RTL)" SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_SDC=constraints/func.sdc \
