@@ -68,5 +68,7 @@ for layer_number in (67, 68, 69, 70, 71, 72):
 if copied == 0:
     sys.exit("no pin shapes on datatype 16 in the top cell")
 
-layout.write(gds_file)
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file}: {len(placed)} cell layouts, {copied} pin shapes copied to datatype 20")
