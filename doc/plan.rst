@@ -11,19 +11,19 @@ next hop.
 
 The block runs at 105 MHz in sky130hd and is built flat, as one level. It
 holds nine 512x32 SRAM macros (``sky130_sram_2kbyte_1rw1r_32x512_8``), one
-per input, and about 75,000 standard cells, a figure to be measured at the
-first synthesis. What is seen at the pins and registers is specified in the
-interface document. This document covers how the block is built and why it
-meets its targets.
+per input, and the standard cells whose count is given under Size below.
+What is seen at the pins and registers is specified in the interface
+document. This document covers how the block is built and why it meets its
+targets.
 
 
 Data flow
 ---------
 
 A flit is captured by the input register at its pins and written into the
-SRAM of its input. Each input has 16 queues (eight hop classes by two
-virtual channels) of 32 slots, each in its own region of the SRAM. The head
-of a packet is also held in a head entry of its input unit, while the
+SRAM of its input. Each input has ``NUM_QUEUES`` queues, one per hop class
+and virtual channel, each in its own region of the SRAM. The head of a
+packet is also held in a head entry of its input unit, while the
 routing state of that entry lives in the center with the rest of the
 allocation state. An allocated flit is read from the SRAM once, or taken
 from its head entry, into the read register. It then passes the 9x9
@@ -40,8 +40,8 @@ crossbar and leaves from the output register at the pins of its output.
    * - ``input_unit``
      - 9
      - beside its SRAM
-     - input register, route computation, write pointers and free counts,
-       SRAM write port, head data, read register, credit return
+     - input register, route computation, write pointers, SRAM write
+       port, head data, read register, credit return
    * - ``queue_ram``
      - 9
      - macro
@@ -49,17 +49,19 @@ crossbar and leaves from the output register at the pins of its output.
    * - ``queue_control``
      - 9
      - center
-     - per queue a read pointer, occupancy, the routing state of its two
-       head entries and registered eligibility
+     - per queue a read pointer, a scan pointer, occupancy, the owned
+       output channel, the routing state of its two head entries,
+       registered eligibility and the free count of the write side
    * - ``vc_allocator``
      - 1
      - center
-     - separable, split by output hop class
+     - split by output hop class, one grant per link class and per
+       ejection channel in each cycle
    * - ``credit_matrix``
      - 1
      - center
-     - one counter per downstream queue, 9 x 16 counters of 0 to
-       ``QUEUE_DEPTH``
+     - one counter per downstream queue, 9 x ``NUM_QUEUES`` counters of
+       0 to ``QUEUE_DEPTH``
    * - ``switch_allocator``
      - 1
      - center
@@ -86,7 +88,7 @@ crossbar and leaves from the output register at the pins of its output.
      - south
      - registered ``rst_n`` for the core
    * - ``clock_gate``
-     - many
+     - one per head entry in each of two units
      - with its registers
      - wrapper of ``sky130_fd_sc_hd__sdlclkp_1``, test enable from
        ``scan_en``
@@ -104,6 +106,44 @@ zero difference means ejection. The rules for drops, classes and the
 ``ROUTE_ENABLE`` bit are those of the interface document.
 
 
+Size
+----
+
+``VCS_PER_CLASS`` is 1 in the package, because that setting comes nearest
+the planned 75,000 cells. A value of 2 stays accepted, and the testbench
+runs at both. The cell and register counts below come from our synthesis at
+``ss_100C_1v60``, and the other rows follow from the parameters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``VCS_PER_CLASS`` = 1
+     - ``VCS_PER_CLASS`` = 2
+   * - queues per input (``NUM_QUEUES``)
+     - 8
+     - 16
+   * - slots per queue (``QUEUE_DEPTH``)
+     - 64
+     - 32
+   * - head entries
+     - 144
+     - 288
+   * - clock gates
+     - 288
+     - 576
+   * - synthesized cells
+     - 65,278
+     - 120,465
+   * - registers
+     - 15,489
+     - 27,046
+
+Every head entry has one clock gate for its head data in the input unit
+and one for its routing state in queue control.
+
+
 Head entries
 ------------
 
@@ -114,17 +154,26 @@ input, and those can be the packets that would free the output. One entry
 per queue can be overwritten while its head still waits. Two per queue hold
 the front packet and the next one.
 
-* An entry holds the whole 32-bit head flit, its SRAM slot and its routing
-  state.
-* A head is captured from the input register into a free entry when every
-  older packet of its queue already has an entry. Otherwise it is read from
-  the SRAM once into an entry as soon as one frees, with the read port
-  granted like a body read.
+* An entry holds the whole 32-bit head flit in the input unit and its
+  routing state (ejection, mask, body count) in queue control. It does not
+  store the head's SRAM slot. The read pointer locates the packet being
+  sent, and a scan pointer per queue locates the oldest head that waits in
+  the SRAM without an entry.
+* A head is captured from the input register when no older head of its
+  queue waits in the SRAM and an entry of the queue is free at the start of
+  the cycle. An entry that is popped at an edge is not loaded at that edge.
+* Otherwise the head stays in the SRAM and is read back once into an entry
+  after one frees. The refill read goes out with the pick of the queue's
+  front head, or alone in a cycle in which the read port is free. It lands
+  three cycles after it is issued, and each queue has at most one refill in
+  flight. A head that arrives while a refilled head is being loaded also
+  stays in the SRAM, because the input has one bus into its entries.
 * A head is always sent from its entry, and its SRAM slot is passed without
   a read. Body flits are read from the SRAM at their grant, exactly once.
-* An entry frees when the tail of its packet is granted.
+* An entry frees when its head is granted.
 
-The storage is large next to the rest of the queue state.
+The storage is large next to the rest of the queue state. The table counts
+it from the RTL with one virtual channel per class.
 
 .. list-table::
    :header-rows: 1
@@ -134,46 +183,72 @@ The storage is large next to the rest of the queue state.
      - Cells
      - Cell used
      - Area (mm²)
-   * - head data in the input units, 9 x 16 x 2 entries of 32 bits
-     - 9,216
+   * - head data in the input units, 9 x 8 x 2 entries of 32 bits
+     - 4,608
      - ``sdfxtp_1``, 26.28 um²
-     - 0.242
-   * - entry state in ``queue_control``, 13 bits each (slot 5, output 4,
-       VC 1, valid, routed, drop)
-     - 3,744
+     - 0.121
+   * - routing state in ``queue_control``, 16 bits each (mask 8, ejection,
+       body count 6, valid)
+     - 2,304
      - ``sdfxtp_1``
-     - 0.098
-   * - one clock gate per entry
+     - 0.061
+   * - clock gates, one per entry in each unit
      - 288
      - ``sdlclkp_1``, 18.77 um²
      - 0.005
-   * - source select, input register or read data, per input
+   * - entry bus select, input register or read data, per input
      - 288
      - ``mux2_1``, 11.26 um²
      - 0.003
-   * - read-out of 32 entries, 32 bits per input
-     - 3,168
-     - ``mux4_1``, ``mux2_1``
-     - 0.079
+   * - read-out of 16 entries, 32 bits per input
+     - 1,440
+     - ``mux4_1``, 26.28 um²
+     - 0.038
    * - total
-     - about 16,700
+     - about 8,900
      -
-     - 0.43
+     - 0.23
 
-The estimate of about 75,000 cells does not itemize the head data. The
-outline is therefore derived below both with and without this 0.43 mm².
-The head data and its read-out come to about 0.036 mm² of cells per input,
-0.063 mm² placed at 58%, which is more than one channel beside the macro.
-They spread from the channels toward the inner edge of the column.
+The head data, its select and its read-out come to about 0.018 mm² of
+cells per input, 0.031 mm² placed at 58%, about half of one channel beside
+the macro. The placer puts the input units on the centre side of their
+columns.
 
-A backed-up queue of one- and two-flit packets cannot stream one flit per
-cycle. Refilling an entry from the SRAM takes about four cycles (read
-request, SRAM read, entry load, route), and with two entries a queue of
-such short packets runs out of routed heads before the refill completes.
-Packets of three or more flits stream at one flit per cycle, because the
-body reads of the front packet cover the refill of the next head. This is
-a known limit of the design and stays open. The testbench run
-``back_to_back`` measures it.
+Short packets do not stream at one flit per cycle. An entry frees only
+at its head's grant, about three cycles after the head was captured, and a
+head can only be captured into an entry that was free at the start of the
+cycle. A stream of one-flit packets therefore fills both entries of its
+queue, and every further head goes to the SRAM and waits for a refill,
+which takes about four cycles (read request, SRAM read, entry load,
+route). One-flit packets fall short of full rate even when their queue is
+not backed up. Two-flit packets stream at full rate until the queue backs
+up. Packets of three or more flits stream at one flit per cycle in either
+case, because the body reads of the front packet cover the refill of the
+next head. The testbench run ``back_to_back`` measures the short packets
+and fails on any idle output cycle in streams of three and four flits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Packet length
+     - Streaming (flits per cycle)
+     - From a backlog, one VC per class
+     - From a backlog, two VCs per class
+   * - 1 flit
+     - 0.340
+     - 0.340
+     - 0.348
+   * - 2 flits
+     - 1.000
+     - 0.681
+     - 0.696
+   * - 3 or 4 flits
+     - no idle cycle
+     - no idle cycle
+     - no idle cycle
+
+This is a known limit of the design and stays open.
 
 
 Allocation
@@ -188,13 +263,22 @@ class c + 1 on a link, so each output class has its own small allocator.
 
 * Output class k (1 to 7) is asked for only by the link queues of class
   k - 1, which are 8 x ``VCS_PER_CLASS`` queues for 8 x ``VCS_PER_CLASS``
-  link VCs, a 16 by 16 allocator.
-* Output class 0 is asked for only by the 16 local queues, again 16 by 16.
-* An ejection VC keeps the queue's tag, so ejection tag t is asked for only
-  by queue t of the nine inputs, sixteen 9:1 arbiters.
+  link VCs.
+* Output class 0 is asked for only by the ``NUM_QUEUES`` local queues.
+* An ejection VC keeps the queue's tag, so the ejection channel of a queue
+  index is asked for only by that queue of the nine inputs, one 9:1
+  arbiter per channel.
 
-A unified allocator would arbitrate 144 queues against 144 output VCs. We
-keep one unified 9x9 crossbar.
+Each class allocator grants at most one requester per cycle, chosen
+round-robin among the requesters that can use a free channel with a
+credit. A requester's link is the first usable link of its mask, counted
+from a starting link that differs between requesters, and with two VCs per
+class VC 0 is taken before VC 1. A full separable allocator per class was
+about 23,600 cells and the slowest path of the block, so we accept that two
+heads of one class that arrive together get their channels one cycle
+apart. Each ejection arbiter also grants one queue per cycle. A unified
+allocator would arbitrate all queues of the nine inputs against every
+output VC. We keep one unified 9x9 crossbar.
 
 The switch allocator closes one loop per cycle, so that a queue streams one
 flit per cycle. A queue requests when it owns an output VC, holds a flit
@@ -208,10 +292,25 @@ address directly, and the output stage's grant only qualifies the read
 data.
 
 The tail grant releases the output VC. When the next packet of the same
-queue is routed to allow that output and no other queue waits for the VC,
-the VC passes to it at the tail grant without VC allocation. Without this
+queue is routed to allow that output, the VC passes to it at the tail
+grant without VC allocation, unless the hand-over is blocked. Without this
 hand-over every ejection stream, and every stream with one VC per class,
 would lose a cycle per packet.
+
+* An ejection channel is blocked when another queue requests it.
+* A link channel is blocked when any head of the same output class waits
+  for VC allocation and the link has no other channel of that class that is
+  free with a credit. With one VC per class that is whenever such a head
+  waits. The test looks at the whole class rather than at the waiting
+  heads' masks, which keeps it out of the allocator's critical path. A
+  blocked hand-over releases the VC, which is legal but costs the idle
+  cycle.
+
+The input unit writes a flit only when its queue has a free slot. Queue
+control makes that free count from the occupancy and the grants of the
+last three cycles, whose credit bits have not yet reached the sender, so a
+queue counts as full exactly when a sender that keeps the credit rule has
+no credit left.
 
 
 Pipeline
@@ -282,11 +381,25 @@ timed against the clock they arrive with.
 ``rst_n`` is machine-wide and passes ``RESET_DELAY`` flops in
 ``reset_delay`` before it resets the core synchronously. The core reset net
 reaches every core flop, so it is buffered as a tree and timed as a normal
-data path from the last stage. The AXI slave drops its readies from the
-first ``s_axi_aclk`` edge that sees ``rst_n`` low and raises them when the
-core has left reset, which keeps every AXI transfer out of a register file
-in reset. ``s_axi_aresetn`` resets only the AXI slave. The cycle-exact
-behaviour is in the interface document.
+data path from the last stage. ``s_axi_aresetn`` resets only the AXI slave.
+The cycle-exact behaviour is in the interface document.
+
+The AXI slave passes each write and each read to the register file as a
+request that the register file acknowledges (``wr_request`` and
+``wr_done``, ``rd_request`` and ``rd_done``). A request stays high until it
+is acknowledged, and a new one waits until the acknowledge has fallen, so
+neither reset alone can make the register file take a transfer twice or
+take one that was never requested. The error bit of the response is
+registered when the register file takes the request. A write costs three
+``s_axi_aclk`` cycles, which is the slave's write throughput.
+
+The slave drops its readies from the first ``s_axi_aclk`` edge that samples
+``rst_n`` low and raises them when the core has left reset. A one-cycle
+pulse sampled at a ``clk`` edge between two ``s_axi_aclk`` edges is not
+seen by the slave. A write accepted at the last ``s_axi_aclk`` edge before
+the core reset then keeps its request up through the reset and lands once,
+after the core has left it. Either way no transfer lands in a register file
+that is in reset.
 
 Gating the AXI readies from the ``rst_n`` pin directly would leave 9.523 -
 3.8 - 8.6 - 0.3 = -3.18 ns of slack. This is why the pin is registered and
