@@ -414,20 +414,42 @@ Outline
 
 The outline is a rectangle with width 1.3 times height, at 58% utilization
 of cells and macros over the core. Padding is not counted as cell area. The
-core sits 10 um inside the die on every side.
+core is at least 10 um inside the die on every side. The vertical margin is
+chosen so that the top edge of every SRAM lies just above a boundary of the
+global router's grid, where its pins route cleanly.
 
-* Macro area is 9 x 683.1 um x 416.54 um = 2.561 mm², from the macro's LEF.
-* Cell area is estimated at 0.80 mm² for about 75,000 cells (10.7 um² on
-  average, flop-heavy).
-* Core area is (0.80 + 2.561) / 0.58 = 5.795 mm².
-* With the 20 um of margin in each direction, the die is about 2,768 um by
-  2,129 um, 5.89 mm².
-* If the head data comes on top of the estimate, cells are 1.23 mm², the
-  core 6.54 mm² and the die about 2,938 um by 2,260 um, 6.64 mm².
-* The 7 mm² cap (3,017 um by 2,321 um) allows up to 1.44 mm² of cells.
+* Macro area A_m is 9 x 683.1 um x 416.54 um = 2.561 mm², from the macro's
+  LEF.
+* Cell area A_c is the synthesized netlist's.
+* Core area is (A_c + A_m) / 0.58.
+* The die height h solves (1.3 h - 2 m_x)(h - 2 m_y) = (A_c + A_m) / 0.58,
+  with the margins m_x and m_y, and is rounded up to whole rows. The width
+  is rounded to whole sites.
+* The 7 mm² cap (3,017 um by 2,321 um) allows up to about 1.41 mm² of
+  cells.
 
-These figures are estimates. The outline is fixed at RTL freeze from the
-cell area that synthesis measures.
+The figures below are the current ones, from the first placement of the
+netlist with one VC per class. The outline is fixed at RTL freeze, which
+has not been declared, from the cell area that synthesis measures then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - First placement
+   * - cell area A_c
+     - 626,995 um²
+   * - core
+     - 2688.70 um x 2045.44 um
+   * - die
+     - 2708.94 um x 2083.52 um, 5.644 mm²
+   * - utilization at floorplan, padding not counted
+     - 57.97%
+   * - channels between the SRAMs of a column
+     - 94.06 um
+   * - halo around each SRAM, kept free of cells
+     - 12 um
 
 Placement
 ~~~~~~~~~
@@ -455,13 +477,12 @@ Placement
   south pins.
 * An edge strip of about 60 um between each column and its die edge holds
   the input and output registers next to their pins.
-* A column holds 4 x 416.54 = 1,666 um of macros in a core height of 2,109
-  um. The remaining 443 um are split into gaps below, between and above the
-  macros, about 88 um each if equal, with channels of at least 60 um. Each
-  channel carries the read data of the SRAM below it and the write data of
-  the SRAM above it. The bottom macro keeps a gap below it, because its
-  write port faces south and needs room for about 40 wires.
-* The center is about 1,256 um wide between the columns. All allocation
+* A column holds 4 x 416.54 = 1,666 um of macros in the core height. The
+  rest, 379.28 um, goes to the three channels and a gap above the top
+  macro, and the bottom macro sits on the core's lower edge. Channels must
+  be at least 60 um. Each channel carries the read data of the SRAM below
+  it and the write data of the SRAM above it.
+* The center is about 1,219 um wide between the columns. All allocation
   state sits there, the routing state of the head entries included, so the
   switch allocator loop stays short. Only the data path stays beside the
   SRAMs.
@@ -488,15 +509,15 @@ Pins
      - 424
    * - south
      - local port (106), AXI4-Lite (108), ``clk``, ``rst_n``,
-       ``scan_en``, 24 scan inputs and 24 outputs
-     - 265
+       ``scan_en``, 17 scan inputs and 17 outputs
+     - 251
    * - north
      - none
      - 0
 
 Each link's 106 pins stand beside its own SRAM, about 400 um of edge, so
 they are 3.8 um apart against a met3 pitch of 0.68 um. The south edge has
-10.4 um per pin. Side pins are on met3 and south pins on met2. The two
+about 10.8 um per pin. Side pins are on met3 and south pins on met2. The two
 clock pins are on met4, off the reserved tracks.
 
 Crossings
@@ -504,86 +525,86 @@ Crossings
 
 Every east-west wire between a strip and the center passes the gaps of its
 SRAM column, because the macros block met1 to met4. The horizontal layers
-there are met1 (0.34 um pitch) and met3 (0.68 um pitch). In the 443 um of
-gaps that is 1,302 met1 and 651 met3 tracks. The rails take two met1 tracks
-of every eight, and the channels hold cells at low density only, so we
-count 976 met1 and 651 met3 tracks, 1,627 per column.
+there are met1 (0.34 um pitch) and met3 (0.68 um pitch). The 379.28 um of
+gaps hold 557 met3 tracks and 1,115 met1 tracks, of which the rails take
+two in every eight, so we count 836 met1 and 1,393 tracks in all per
+column.
 
-We count the wires at the boundaries of the input and output units in the
-RTL, since the input unit sits beside its macro and the output unit in the
-strip.
+The placement stage counts the nets with cells or pins on both sides of
+each column. The limit at the first placement is 70% of the tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 30 35 35
 
-   * - Wires per link
-     - Count
-   * - head capture and refill fields to ``queue_control`` (write, queue,
-       mask, ejection, body count)
-     - 43
-   * - entry state back to the input unit (free entry and entry slot per
-       queue)
-     - 32
-   * - SRAM read address and enable
-     - 10
-   * - send control (queue, entry, head, drop, output port, tag, refill
-       landing)
-     - 27
-   * - read register to the crossbar (valid, output port, tag, flit)
-     - 46
-   * - crossbar output to the output register (valid, tag, flit)
-     - 37
-   * - credit receive to the credit matrix
-     - 16
-   * - counter events
-     - 4
-   * - total
-     - 215
+   * - Column
+     - Crossing nets
+     - Share of 1,393 tracks
+   * - west
+     - 206
+     - 15%
+   * - east
+     - 234
+     - 17%
 
-Four links make 860 wires. With the node ID, the dimension enables, the
-resets, scan enable and chain links, about 880 cross each column, 54% of the
-tracks. The limit at the first placement is 70%. Write pointers, free
-counts and the credit return stay beside each macro to keep it there. If
-the first placement shows more, the per-queue vectors and one-hot ports at
-the unit boundary are encoded first (about 30 wires per link), and then the
-top macro of each column moves inward to the north side of the center.
+Write pointers and the credit return stay beside each macro to keep the
+count low. If a later placement needs more, the per-queue vectors and
+one-hot ports at the unit boundary are encoded first, and then the top
+macro of each column moves inward to the north side of the center.
 
 Reserved tracks and macro offsets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The met4 pitch is 0.92 um with its first track at 0.46 um, so every fourth
-track lies at x = 0.46 + 3.68 k um from the die origin, about 752 tracks
-across the die. Each is a routing obstruction over the full die height, cut
-at the SRAM footprints.
+track lies at x = 0.46 + 3.68 k um from the die origin, 737 tracks across
+the present die. Each is a routing obstruction over the full die height,
+cut at the SRAM footprints. The cut stops one met4 spacing (0.3 um) short
+of each SRAM edge, so that a wire into a pin beside the track keeps its
+spacing to the obstruction.
 
 The macro has 75 met4 signal pins that we use (``din0``, ``dout1`` and
 control), 0.38 um wide, 40 on the bottom edge and 35 on the top. The 32
 ``dout0`` pins stay unconnected. A 0.3 um access wire needs its center 0.6
-um from a reserved track center. Shifting the wire within its pin, we
-counted the pins that no straight met4 drop can reach, for every macro x
-offset modulo 3.68 um in 0.01 um steps.
+um from a reserved track center. The floorplan stage places each macro at
+the x shift, modulo 3.68 um, that leaves the fewest wired met4 pins with
+their center within 0.6 um of a reserved track. No shift leaves fewer than
+17 per macro.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 25 20 30 25
 
-   * - Orientation
-     - Offset (x mod 3.68)
-     - Pins without a straight drop
-   * - R0
-     - 2.87 um
-     - 15 (13 only at the single points 2.83 and 2.91)
-   * - MY
-     - 3.11 um
-     - 15 (13 only at 3.07 and 3.15)
+   * - SRAMs
+     - Orientation
+     - Shift (x mod 3.68)
+     - Pins within 0.6 um
+   * - west column
+     - R0
+     - 3.195 um
+     - 17
+   * - east column
+     - MY
+     - 2.790 um
+     - 17
+   * - local
+     - R0
+     - 3.190 um
+     - 17
 
-We take the middle of each plateau, which keeps 0.03 um of tolerance either
-way, instead of the two exact minima. The local SRAM is R0 and takes the R0
-offset. The worst offsets block 28 pins. The
-remaining pins get their access shown by detailed routing before RTL
-freeze, and the project's rule check confirms that no wire uses a reserved
-track.
+Five of these pins (``din0[12]``, ``din0[15]``, ``din0[17]``,
+``din0[22]``, ``dout1[3]``) lie within 0.26 um of a track at every shift
+and in both orientations. No straight met4 drop from outside the footprint
+reaches them without touching the reserved track, so the reservation
+cannot be kept at these pins by a straight drop. The only legal way in is
+a met4 jog of about 1.5 um inside the 0.62 um strip between the SRAM edge
+and the pin, against the preferred direction, and the router makes no
+such jog. The first detailed routing at full size met setup and hold but
+left router violations at exactly these pins and their neighbours. A
+reservation cut 1.0 um past each SRAM edge routes clean, but only because
+wires then run onto the reserved tracks outside the footprint, which the
+rule forbids, so we do not use it. Access to these pins is open and must
+be settled before RTL freeze. The project's rule check confirms that no
+wire uses a reserved track.
 
 
 Technology rules
@@ -739,11 +760,11 @@ Full scan with clock gating. Chains are separate per clock, about 1,000
 flops long, stitched by placement. ``scan_en`` is buffered as a tree and
 drives the test enable of every clock gate.
 
-We expect about 23,000 flops on ``clk`` (13,000 of them in head entries,
-the rest in pointers, credit counters, VC ownership, port registers and
-counters) and about 150 on ``s_axi_aclk``. That is 23 chains on ``clk`` and
-one on ``s_axi_aclk``, 24 in all. The count is set again from the
-synthesized flop count. A chain of 1,000 flops shifts in 40 us.
+The synthesized netlist with one VC per class has 15,385 flops on ``clk``
+and 104 on ``s_axi_aclk``. That makes 16 chains on ``clk`` of 961 or 962
+flops and one chain on ``s_axi_aclk``, so ``SCAN_CHAINS`` is 17. The count
+is set again from the synthesized flop count whenever the design changes.
+A chain of 962 flops shifts in 38.5 us.
 
 
 Verification
