@@ -781,39 +781,113 @@ by someone other than the RTL's author.
   window.
 * A directed uncontended run prints ``FIGURE head_latency_cycles``, the
   largest head latency seen.
-* The same testbench also runs with ``VCS_PER_CLASS`` at 1.
+* The same testbench also runs with ``VCS_PER_CLASS`` at 2, the other
+  accepted setting, in a simulation of the project's own.
+
+The testbench has twelve runs, named by their ``+test=`` plusarg. All
+twelve pass at both settings. The two figures with a target are the same
+at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Run
+     - Figure
+     - Target
+     - Measured
+   * - ``workload``
+     - throughput
+     - at least 30.0 Gb/s
+     - 30.24 Gb/s
+   * - ``latency``
+     - head latency
+     - at most 7 cycles
+     - 6 cycles
 
 Model checking
 ~~~~~~~~~~~~~~
 
 The credit protocol and the allocator pipeline are checked in two Murphi
-models before their RTL is written. ``make model`` compiles and runs both
-with Rumur, outside CI. Each runs at the smallest size at which requests
-collide, and every counterexample becomes a directed test of the
-testbench.
+models. ``make model`` translates each with Rumur 2025.02.02 (the Debian
+package), compiles the C with ``-O2 -mcx16`` and runs it on four threads,
+outside CI. A model that finds an error, gives no verdict or runs past five
+minutes fails the target. ``make model-faults`` applies each fault patch in
+``tests/faults/`` to a copy of the models and passes only when the model
+then fails. Both models were seen to fail on their planted faults (a
+channel granted to a second owner, and a reset delay one stage short).
 
-* The credit model has two routers joined by one link in each direction,
-  two queues per input, a queue depth of two and packets of one and two
-  flits. Flits and credits are messages, and a message that a state does
-  not expect is an error. It checks that every output VC has at most one
-  owner and changes owner only after a tail (ownership), that credits,
-  queued flits and flits in flight always add up to the queue depth
-  (data), that a packet's flits stay in order and together on their tag
-  (order), and that traffic always drains (deadlock).
-* The pipeline model follows one input and two outputs cycle by cycle,
-  with the head entries, the registered eligibility, both allocators and
-  the VC hand-over, and only the stalls and bypasses that this document
-  states. It checks that the registered eligibility always equals the
-  eligibility computed afresh, that no flit is sent without credit, that
-  every flit takes the read port once and no head entry is overwritten
-  while it waits, and that no state is stuck.
+The credit model has one link with two tags and a queue depth of two, two
+sources of two packets each of one or two flits, an in-order link with any
+latency, and four reset delay stages at each end. A message that the
+receiving state does not expect is an error: a flit at a full queue, a body
+flit taken as a head, a head taken as a body, a credit above the depth, and
+a flit of a packet that a reset cut short. It checks that every channel has
+one owner, that credits, flits in flight and queued flits add up to the
+depth, that nothing is lost once the link has drained, and that the link
+always drains. Its writer had to decide the following:
 
-The models leave out payload values, adaptivity over more than two
-outputs, the AXI side and the configuration registers.
+* Clock edges are modelled only inside a reset sequence. Outside it the
+  model has no clock, and flits and credits advance in any interleaving.
+* A flit or credit sent between two edges sits in the sender's output
+  register until the next edge.
+* A core does nothing from the edge at which its last delay stage goes low.
+* A receiver reset drops what is on the wire and its own fresh credits. A
+  sender reset drops its fresh flits and the credits it samples.
+* One reset happens per run.
+
+The model shows that the neighbour rule is necessary. Every router and the
+local interface must apply the same reset delay, and a mismatch of one
+stage fails either way. With a receiver delay of three, a stale flit
+arrives after the receiver has left reset and a body flit is taken as a
+head. With a sender delay of three, a credit arrives at a counter that is
+already full.
+
+The pipeline model follows two inputs of one queue each and one output
+with two VCs, cycle by cycle. It holds the eligibility registered one grant
+ahead, VC allocation gated by credit, the hand-over at the tail, and the
+head entries filled by capture or by refill, with a refill going out with
+the head's pick or alone when the read port is free, at most one in flight,
+landing three cycles after issue. It checks that every channel has one
+owner, that the registered eligibility equals the ideal one in every cycle,
+that the entries hold the oldest waiting heads in order, that the count of
+heads in the SRAM matches, that heads leave from their entry in order, that
+no packets interleave on an output channel, that credits are conserved,
+that a tail never releases a channel its next packet could keep (R1), and
+that a queue that can move is granted within seven cycles.
+
+The pipeline model is cut down to run within five minutes. Two outputs or
+a queue depth of four ran past that limit, so it has one output, a depth of
+three, packets of one or three flits and no packet numbers. It also leaves
+out the following:
+
+* the adaptive choice between outputs and the mask condition of the
+  hand-over
+* the 16:1 input arbiter and the entry bus that an input's queues share
+* drops, ejection tags and ``ROUTE_ENABLE``
+* one VC per class
+* the streaming of three-flit packets from a backed-up queue, which the
+  testbench run ``back_to_back`` checks instead
+
+Its credits may return in the cycle after a grant, which is faster than
+any real link.
 
 Model results
 ~~~~~~~~~~~~~
 
-``make model`` prints the number of states explored and the run time of
-each model. A model that runs past five minutes is cut down, and what it
-then leaves out is added to the list above.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - ``credit_protocol``
+     - 5,977,205
+     - 130 s
+     - no error
+   * - ``allocator_pipeline``
+     - 2,391,496
+     - 246 s
+     - no error
