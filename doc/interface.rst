@@ -26,8 +26,8 @@ none of its own.
      - Value
      - Meaning
    * - ``VCS_PER_CLASS``
-     - 2
-     - virtual channels per hop class (1 is also supported)
+     - 1
+     - virtual channels per hop class (2 is also supported)
    * - ``NUM_PORTS``
      - 9
      - port index 0 to 7 is link dimension d, 8 is the local port
@@ -35,21 +35,22 @@ none of its own.
      - 16
      - tags per port
    * - ``NUM_QUEUES``
-     - 16
-     - queues per input, ``8 * VCS_PER_CLASS``
+     - 8
+     - queues per input, ``8 * VCS_PER_CLASS`` (16 with two VCs per class)
    * - ``QUEUE_DEPTH``
-     - 32
-     - flits per queue, ``512 / NUM_QUEUES`` (64 with one VC per class)
+     - 64
+     - flits per queue, ``512 / NUM_QUEUES`` (32 with two VCs per class)
    * - ``RESET_DELAY``
      - 4
      - ``clk`` stages between the ``rst_n`` pin and the core
    * - ``SCAN_CHAINS``
-     - 24
-     - scan chains, set again from the synthesized flop count
+     - 17
+     - scan chains, 16 on ``clk`` and one on ``s_axi_aclk``
 
-The project's own simulation with one virtual channel per class defines
+The project's own simulation with two virtual channels per class defines
 ``ROUTER_VCS_PER_CLASS`` on the command line, which overrides
-``VCS_PER_CLASS``.
+``VCS_PER_CLASS``. Every value in this document that depends on the
+setting is given for both.
 
 
 Ports
@@ -273,7 +274,8 @@ rule on every transmit port, and expects it of every neighbour and of the
 local interface.
 
 On the receive side, ``*_rx_credit[t]`` is high for one cycle for each slot
-of queue t that is freed, and several bits can be high in one cycle. A slot
+that is freed in the queue of tag t, and several bits can be high in one
+cycle. With one virtual channel per class only the even bits are used. A slot
 is freed when its flit leaves the queue, either into the crossbar path or
 as part of a dropped packet. Credits of one queue are returned in slot
 order.
@@ -346,16 +348,19 @@ Latency and throughput
 A head sampled on a receive port at edge 0 is on the transmit port in cycle
 6 (sampled by the neighbour at edge 6) when nothing contends for it. That
 means ``ROUTE_ENABLE`` is set, its queue is empty, no other packet waits for
-the output virtual channel it takes or its output port, and that channel
-has a credit. The limit is 7 cycles.
+the output virtual channel it takes or its output port, that channel has a
+credit, and, when it leaves on a link, no other head waits for a link
+channel of the same hop class. The limit is 7 cycles.
 
 Each port moves one flit per cycle in each direction. Nine inputs streaming
 to nine distinct outputs, each stream held in one queue and one of them
 ejecting, deliver at least 30.0 Gb/s.
 
-A queue that is backed up streams packets of three or more flits at one
-flit per cycle. Packets of one or two flits in a backed-up queue do not
-reach that rate, and this is a known limit of the design.
+A queue streams packets of three or more flits at one flit per cycle,
+also when it is backed up. Shorter packets do not always reach that rate,
+and this is a known limit of the design. One-flit packets fall short of
+one flit per cycle even in a queue that is not backed up, and two-flit
+packets fall short in a backed-up queue.
 
 
 Resets
@@ -516,11 +521,19 @@ resource is listed here.
        credit bit, so a queue that was full rejects the flit.
    * - Tail of a packet is sent while the same queue's next packet is
        routed to allow the same output virtual channel
-     - When no other queue waits for that channel, it passes to the next
-       packet with no idle cycle. Otherwise it is released and allocated
-       again, and which requester gets it is free.
+     - An ejection channel passes to the next packet with no idle cycle
+       when no other queue waits for it. A link channel passes when no
+       head of the same output hop class waits for a link channel at any
+       input, or when the link has another channel of that class that is
+       free and has a credit. Otherwise the channel is released and
+       allocated again, and which requester gets it is free.
    * - Two queues request one output virtual channel or one output port
      - Round-robin, the winner is free.
+   * - Two heads of one output hop class wait for link channels in the
+       same cycle, at the same or different inputs
+     - They get their channels in different cycles, one per cycle, in an
+       order that is free. Ejection channels are allocated apart from
+       each other.
    * - AXI write and a counter increment on one counter in one cycle
      - The write wins and that increment is lost. This holds for any
        write to the counter, whatever its strobes.
