@@ -5,8 +5,9 @@ Broadway-RTR is handed to the node chip as one flat hard block in sky130hd,
 with its nine SRAM macros inside. It has pins on the west, east and south
 edges and none on the north edge. The chip's processor-to-pad buses cross
 it from north to south on reserved met4 tracks. The outline is derived in
-the specification (section Floorplan) and is an estimate until RTL freeze,
-when it is fixed from the measured cell area.
+the specification (section Floorplan). Its present size comes from the
+first placement, and it is fixed at RTL freeze from the cell area measured
+then.
 
 What has been signed off, and what has not, is kept in the README. These
 notes describe the block as designed.
@@ -94,8 +95,14 @@ Resets
 * The router delays ``rst_n`` by ``RESET_DELAY`` cycles before its core
   is reset. Every neighbour and the local interface must apply the same
   delay to their own credit counters and send nothing before the core
-  leaves reset. The cycle-exact rule is in the interface document
+  leaves reset. A mismatch of one stage loses framing or overflows a
+  credit counter. The cycle-exact rule is in the interface document
   (section Resets).
+* A one-cycle ``rst_n`` pulse that falls between two ``s_axi_aclk`` edges
+  is not seen by the AXI slave, so its readies stay high. A write that the
+  slave accepts at its last edge before the core reset lands once, after the core has
+  left reset, and is answered normally. Software that writes during a
+  machine reset must therefore expect the write to survive it.
 * ``s_axi_aresetn`` resets only the AXI slave and can be used alone.
 * Both resets must be applied after power-up.
 * Every ``rst_n`` clears ``CONTROL.ROUTE_ENABLE`` and sets the node ID to 0.
@@ -126,10 +133,13 @@ power strap on them. The chip must place the block with its origin on a
 multiple of 3.68 um in its own met4 track grid, so that the tracks line up.
 
 The SRAMs block met4 over almost their full width, so the reserved tracks
-are cut at the SRAM footprints. At the current outline estimate, 194 of the
-752 tracks run across the full height of the block, in the two edge strips
+are cut at the SRAM footprints. At the present outline, 179 of the 737
+tracks run across the full height of the block, in the two edge strips
 and in the center beside the local SRAM. Another 186 run from the north
-edge down to the local SRAM. The rest end at the SRAM columns.
+edge down to the local SRAM. The rest end at the SRAM columns. Five met4
+pins of each SRAM lie within 0.26 um of a reserved track, and how they are
+reached without a wire on the track is still open (specification, section Reserved tracks
+and macro offsets).
 
 
 Scan
@@ -137,8 +147,9 @@ Scan
 
 ``scan_en`` selects shift mode. ``scan_in[SCAN_CHAINS-1:0]`` and
 ``scan_out[SCAN_CHAINS-1:0]`` are one pair per chain. Each chain holds the
-flops of one clock only and is about 1,000 flops long. The flow's stitching
-report lists every chain with its clock and length. In functional mode
+flops of one clock only. Sixteen chains on ``clk`` hold 961 or 962 flops
+each and one chain on ``s_axi_aclk`` holds 104. The flow's stitching report
+lists every chain with its clock and length. In functional mode
 ``scan_en`` must be held at 0.
 
 
