@@ -6,8 +6,9 @@ plan alone, by working concrete cases through it and recomputing its
 budgets. A second round worked through the interface decisions that
 followed. Each row below is a fault shown by a failing case. The plan was
 changed as the fix column says, and no requirement was eased. Testbench
-runs are named by their ``+test=`` plusarg, and layout runs by their record
-in ``runs/``.
+runs are named by their ``+test=`` plusarg, and layout runs by the title of
+their record in ``runs/``. Every testbench run named here passes with one
+and with two VCs per class.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +27,10 @@ in ``runs/``.
        30 Gb/s.
      - serious
      - At the tail grant the VC passes straight to the same queue's next
-       packet when it may use that output and no other queue waits for
-       it.
-     - ``workload``, ``back_to_back``, both also with one VC per class
+       packet when it may use that output and the hand-over is not
+       blocked by another requester, as the specification defines.
+     - ``workload``, ``back_to_back``, and the ``allocator_pipeline``
+       model
    * - R2
      - An output is held by another input while 4-flit packets keep
        arriving. The third head is not captured, so it is read once for
@@ -58,7 +60,8 @@ in ``runs/``.
      - ``rst_n`` is machine-wide, at every router and local interface in
        the same cycle, because the links carry no reset handshake.
      - ``core_reset`` in mid-traffic, with the link models reset by
-       ``rst_n`` and every credit count checked full on both sides
+       ``rst_n`` and every credit count checked full on both sides, and
+       the ``credit_protocol`` model
    * - R5
      - The switch allocator loop has about 23 gate levels plus clock to
        output, setup and 1 mm of wire, 9.5 to 11.4 ns at the slow corner
@@ -68,25 +71,28 @@ in ``runs/``.
        arbiters and a select in the loop. The input stage's choice drives
        the SRAM address. A register beside each macro, at a head latency
        of seven, is the fallback.
-     - slow-corner timing of the trial placement, with the loop's worst
-       path in the first placement run, and ``latency``
+     - the loop's slack in *Placement with one virtual channel per
+       class*, slow-corner sign-off timing in *First clock tree and
+       routing at full size*, and ``latency``
    * - R6
      - The macros block met1 to met4, so every strip-to-center wire passes
        about 444 um of gaps per column, 652 met3 tracks. Four links need
        about 480 wires before clock, scan and reset.
      - serious
      - Crossings are counted against the met1 and met3 tracks of the gaps
-       and kept under 70% at the first placement. Write pointers and free
-       counts stay beside each macro. Above 70%, the top macro of each
+       and kept under 70% at the first placement. Write pointers and the
+       credit return stay beside each macro. Above 70%, the top macro of each
        column moves inward.
-     - crossing count and overflow map of the first placement run
+     - crossing count and overflow map in *Placement with one virtual
+       channel per class*
    * - R7
      - A flit sent without credit to a full queue puts one address on both
        SRAM ports in one cycle. The read races the write, the occupancy
        reads 33 and framing is lost.
      - minor
-     - A free count per queue on the write side. A flit at a full queue,
-       or on an illegal tag, is not written and is counted as an error.
+     - A free count per queue, checked before each write. A flit at a
+       full queue, or on an illegal tag, is not written and is counted as
+       an error.
      - ``protocol_errors``, with the testbench's assertion that no
        address is on both ports
    * - R8
@@ -101,27 +107,33 @@ in ``runs/``.
        budgeted. It still closes at about 5.2 ns.
      - minor
      - The budget is 4.1 mm and 5.2 ns.
-     - slow-corner timing of the first placement run
+     - slow-corner sign-off timing in *First clock tree and routing at
+       full size*
    * - R10
-     - The macro's met4 pins are 0.38 um wide and an access wire needs 0.6
-       um from a reserved track. At any x offset at least 13 pins per
-       macro cannot be reached by a straight met4 drop.
-     - minor
-     - Each macro is placed at the x offset modulo 3.68 um with the fewest
-       blocked pins, and access to the rest is shown by routing before
-       RTL freeze.
-     - detailed routing of the first full run with no violation at the
-       macro pins, and the project's rule check of the routed database
+     - Five met4 pins of every SRAM (``din0[12]``, ``din0[15]``,
+       ``din0[17]``, ``din0[22]``, ``dout1[3]``) lie within 0.26 um of a
+       reserved track at every x shift and in both orientations, so no
+       straight met4 drop reaches them. The router makes no jog inside the
+       0.62 um strip at the SRAM edge, and detailed routing leaves 71
+       violations at these pins and their neighbours.
+     - serious
+     - Each macro is placed at the x shift modulo 3.68 um with the fewest
+       blocked pins, and the reservation stops one met4 spacing short of
+       each SRAM edge. Still open: the five pins need a jog inside the
+       footprint, which the router does not make, before RTL freeze.
+     - detailed routing in *First clock tree and routing at full size*,
+       and the project's rule check of the routed database
    * - C1
-     - A backed-up queue of one- and two-flit packets cannot send one flit
-       per cycle, because refilling a head entry from the SRAM takes about
-       four cycles.
+     - A queue of one-flit packets cannot send one flit per cycle even
+       when it is not backed up, and a backed-up queue of two-flit packets
+       cannot either. A head is captured only into an entry that was free
+       at the start of the cycle, and refilling an entry from the SRAM
+       takes about four cycles.
      - minor
-     - None, stated as a limit and left open. Packets of three or more
-       flits stream at full rate, and a third entry per queue would add
-       about 0.2 mm² of cells without reaching full rate for one-flit
-       packets.
-     - ``back_to_back`` measures the rate
+     - None, stated as a limit in the specification and still open.
+       Packets of three or more flits stream at full rate.
+     - ``back_to_back`` measures the short-packet rates and fails on any
+       idle cycle with three or four flits
    * - C2
      - The number of head registers was open. One per input deadlocks a
        ring of routers, and one per queue can be overwritten by the next
@@ -129,15 +141,16 @@ in ``runs/``.
      - serious
      - Two head entries per queue, each holding one route, never shared
        between queues.
-     - ``blocked_output``, ``random`` with seeds 1 and 2, and the pipeline
-       model
+     - ``blocked_output``, ``random`` with seeds 1 and 2, and the
+       ``allocator_pipeline`` model
    * - C3
      - The SRAM has a typical view only. A 10% derate does not cover the
        slow corner, where the kit's cells are up to 1.93 times slower.
      - serious
      - The macro's access and setup times at the slow corner are scaled
        by the slow-to-typical ratio measured on the kit's cells, 1.93.
-     - slow-corner timing of the first placement run
+     - slow-corner sign-off timing in *First clock tree and routing at
+       full size*
    * - C4
      - The local interface ignores the reset delay. A flit in the first
        cycle after release is lost, and a short pulse leaves credit counts
@@ -145,7 +158,8 @@ in ``runs/``.
      - serious
      - Every neighbour and the local interface apply the same reset delay
        as the router, as the interface document states.
-     - ``core_reset`` with a two-cycle pulse
+     - ``core_reset`` with a two-cycle pulse, and the ``credit_protocol``
+       model, which fails with a delay one stage short at either end
    * - C5
      - After reset every node's ID is 0, so routers that software has not
        configured yet misroute the first packets.
