@@ -65,8 +65,8 @@ crossbar and leaves from the output register at the pins of its output.
    * - ``switch_allocator``
      - 1
      - center
-     - separable, 16:1 round-robin per input, then 9:1 round-robin per
-       output
+     - separable, ``NUM_QUEUES``:1 round-robin per input, then 9:1
+       round-robin per output
    * - ``crossbar``
      - 1
      - center
@@ -97,8 +97,8 @@ Queue q of an input occupies SRAM words ``q * QUEUE_DEPTH`` onward. Every
 flit is written to the SRAM, including a head that goes straight into an
 entry. The SRAM never sees one address on both ports in one cycle. A slot is
 read only after it was written, rewritten only after its credit has been
-returned, and a flit without credit is never written. The testbench asserts
-this at the macro wrapper.
+returned, and a flit without credit is never written. The project's
+simulation model of the SRAM asserts this.
 
 Routing is done per queue from the head in its entry. The profitable
 dimension mask is ``(destination ^ node_id) & dimension_enable``, and a
@@ -285,8 +285,8 @@ flit per cycle. A queue requests when it owns an output VC, holds a flit
 and that VC has a credit. Each queue owns at most one output VC and each VC
 has at most one owner, so a queue's next eligibility depends only on its
 own grant. We register eligibility with one grant of lookahead (eligible if
-granted, eligible if not). The loop is then the 16:1 input arbiter, the 9:1
-output arbiter and a final select of the next pointer, occupancy, credit
+granted, eligible if not). The loop is then the input arbiter over the
+``NUM_QUEUES`` queues of an input, the 9:1 output arbiter and a final select of the next pointer, occupancy, credit
 count and eligibility. The input stage's choice drives the SRAM read
 address directly, and the output stage's grant only qualifies the read
 data.
@@ -301,10 +301,8 @@ would lose a cycle per packet.
 * A link channel is blocked when any head of the same output class waits
   for VC allocation and the link has no other channel of that class that is
   free with a credit. With one VC per class that is whenever such a head
-  waits. The test looks at the whole class rather than at the waiting
-  heads' masks, which keeps it out of the allocator's critical path. A
-  blocked hand-over releases the VC, which is legal but costs the idle
-  cycle.
+  waits. This test is coarser than one per channel. A blocked hand-over
+  releases the VC, which is legal at the pins but costs the idle cycle.
 
 The input unit writes a flit only when its queue has a free slot. Queue
 control makes that free count from the occupancy and the grants of the
@@ -390,8 +388,8 @@ request that the register file acknowledges (``wr_request`` and
 is acknowledged, and a new one waits until the acknowledge has fallen, so
 neither reset alone can make the register file take a transfer twice or
 take one that was never requested. The error bit of the response is
-registered when the register file takes the request. A write costs three
-``s_axi_aclk`` cycles, which is the slave's write throughput.
+registered when the register file takes the request. The slave takes one
+write every three ``s_axi_aclk`` cycles.
 
 The slave drops its readies from the first ``s_axi_aclk`` edge that samples
 ``rst_n`` low and raises them when the core has left reset. A one-cycle
@@ -539,7 +537,7 @@ each column. The limit at the first placement is 70% of the tracks.
 
    * - Column
      - Crossing nets
-     - Share of 1,393 tracks
+     - Share of the tracks
    * - west
      - 206
      - 15%
@@ -745,7 +743,11 @@ The nand2_1 at the slow corner takes 0.385 ns at 0.3 ns slew and 20 fF,
 which is where the 0.34 to 0.42 ns per level comes from. Without the
 lookahead the loop had about 23 levels, 9.5 to 11.4 ns. Placed timing at the
 slow corner, with scan flops, clock gates, OCV and uncertainty, must come
-within 5% of the period before the trial netlist is accepted.
+within 5% of the period before the trial netlist is accepted. The arbiter
+figures are for two VCs per class. With one, the input arbiter is 8:1 and
+shorter. After the first detailed routing of the one-VC netlist the worst
+setup slack is +0.347 ns at the slow corner and the worst hold slack
++0.079 ns at the fast corner, on the SRAM's scaled view.
 
 The input delays have a minimum of 0, so every input register needs hold
 delay equal to its clock insertion delay at the fast corner. The clock
