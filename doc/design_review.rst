@@ -119,8 +119,8 @@ and with two VCs per class.
      - serious
      - Each macro is placed at the x shift modulo 3.68 um with the fewest
        blocked pins, and the reservation stops one met4 spacing short of
-       each SRAM edge. Still open: the five pins need a jog inside the
-       footprint, which the router does not make, before RTL freeze.
+       each SRAM edge. Access to the five pins is still open, since it
+       needs a jog inside the footprint that the router does not make.
      - detailed routing in *First clock tree and routing at full size*,
        and the project's rule check of the routed database
    * - C1

@@ -286,10 +286,10 @@ and that VC has a credit. Each queue owns at most one output VC and each VC
 has at most one owner, so a queue's next eligibility depends only on its
 own grant. We register eligibility with one grant of lookahead (eligible if
 granted, eligible if not). The loop is then the input arbiter over the
-``NUM_QUEUES`` queues of an input, the 9:1 output arbiter and a final select of the next pointer, occupancy, credit
-count and eligibility. The input stage's choice drives the SRAM read
-address directly, and the output stage's grant only qualifies the read
-data.
+``NUM_QUEUES`` queues of an input, the 9:1 output arbiter and a final
+select of the next pointer, occupancy, credit count and eligibility. The
+input stage's choice drives the SRAM read address directly, and the output
+stage's grant only qualifies the read data.
 
 The tail grant releases the output VC. When the next packet of the same
 queue is routed to allow that output, the VC passes to it at the tail
@@ -865,7 +865,8 @@ out the following:
 
 * the adaptive choice between outputs and the mask condition of the
   hand-over
-* the 16:1 input arbiter and the entry bus that an input's queues share
+* the input arbiter over an input's queues and the entry bus that they
+  share
 * drops, ejection tags and ``ROUTE_ENABLE``
 * one VC per class
 * the streaming of three-flit packets from a backed-up queue, which the
