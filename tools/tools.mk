@@ -9,3 +9,6 @@ SIMULATE = poppy
 
 # EQUIVALENCE
 EQUIVALENCE = tools/eqcheck.sh
+
+# FOUR-STATE RESET CHECK
+FOUR_STATE = tools/four_state.sh
