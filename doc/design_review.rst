@@ -81,8 +81,8 @@ and with two VCs per class.
      - serious
      - Crossings are counted against the met1 and met3 tracks of the gaps
        and kept under 70% at the first placement. Write pointers and the
-       credit return stay beside each macro. Above 70%, the top macro of each
-       column moves inward.
+       credit return stay beside each macro. Above 70%, the top macro of
+       each column moves inward.
      - crossing count and overflow map in *Placement with one virtual
        channel per class*
    * - R7

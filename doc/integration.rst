@@ -100,9 +100,9 @@ Resets
   (section Resets).
 * A one-cycle ``rst_n`` pulse that falls between two ``s_axi_aclk`` edges
   is not seen by the AXI slave, so its readies stay high. A write that the
-  slave accepts at its last edge before the core reset lands once, after the core has
-  left reset, and is answered normally. Software that writes during a
-  machine reset must therefore expect the write to survive it.
+  slave accepts at its last edge before the core reset lands once, after
+  the core has left reset, and is answered normally. Software that writes
+  during a machine reset must therefore expect the write to survive it.
 * ``s_axi_aresetn`` resets only the AXI slave and can be used alone.
 * Both resets must be applied after power-up.
 * Every ``rst_n`` clears ``CONTROL.ROUTE_ENABLE`` and sets the node ID to 0.
@@ -120,8 +120,8 @@ block, the SRAMs included. The chip connects to the met5 straps.
 
 Each SRAM is taken at 10 mW, 90 mW for the nine. The static IR drop inside
 the block, from its met5 straps to the cells and macros, is designed to
-stay within 3% per rail. The chip's own grid drop to the block adds to this, so the chip's
-budget must leave room for it.
+stay within 3% per rail. The chip's own grid drop to the block adds to
+this, so the chip's budget must leave room for it.
 
 
 Reserved met4 tracks
@@ -138,8 +138,8 @@ tracks run across the full height of the block, in the two edge strips
 and in the center beside the local SRAM. Another 186 run from the north
 edge down to the local SRAM. The rest end at the SRAM columns. Five met4
 pins of each SRAM lie within 0.26 um of a reserved track, and how they are
-reached without a wire on the track is still open (specification, section Reserved tracks
-and macro offsets).
+reached without a wire on the track is still open (specification, section
+Reserved tracks and macro offsets).
 
 
 Scan

@@ -275,9 +275,9 @@ local interface.
 
 On the receive side, ``*_rx_credit[t]`` is high for one cycle for each slot
 that is freed in the queue of tag t, and several bits can be high in one
-cycle. With one virtual channel per class only the even bits are used. A slot
-is freed when its flit leaves the queue, either into the crossbar path or
-as part of a dropped packet. Credits of one queue are returned in slot
+cycle. With one virtual channel per class only the even bits are used. A
+slot is freed when its flit leaves the queue, either into the crossbar path
+or as part of a dropped packet. Credits of one queue are returned in slot
 order.
 
 On the transmit side, ``*_tx_credit[t]`` is counted in every cycle in which
