@@ -15,7 +15,7 @@ SDC ?= constraints/func.sdc
 PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
-.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function FORCE
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function four-state FORCE
 all: place picture check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -61,6 +61,11 @@ check-floorplan: $(FLOW_DIR)/6_place.odb
 
 signoff-early: $(FLOW_DIR)/6_place.odb
 	signoff run signoff/router.toml --early $(FLOW_DIR)/6_place.def
+
+# FOUR-STATE RESET CHECK
+# No control output is unknown once both resets have acted.
+four-state:
+	$(FOUR_STATE)
 
 # CONTINUOUS INTEGRATION
 # The function checks on the RTL, the flow at full size as far as it goes,

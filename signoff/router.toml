@@ -43,3 +43,9 @@ reason = "the register map holds aligned 32-bit words only, so the two byte-addr
 [[fault]]
 patch = "tests/faults/sram_read_on_write_address.patch"
 fails = "bench"
+
+[[fault]]
+name = "transmit_valid_without_reset"
+patch = "tests/faults/tx_valid_without_reset.patch"
+command = "make four-state"
+says = "FOUR-STATE FAIL"

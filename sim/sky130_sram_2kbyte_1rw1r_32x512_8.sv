@@ -43,9 +43,10 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
   // ONE ADDRESS ON BOTH PORTS
   // The macro does not define a read of the word being written in the same
-  // cycle, and the router promises never to ask for one.
+  // cycle, and the router promises never to ask for one. Only a collision
+  // that is certain counts, since the selects are unknown before reset.
   always_ff @(posedge clk0) begin
-    assert (csb0 || web0 || csb1 || (addr0 != addr1))
+    assert (!((csb0 === 1'b0) && (web0 === 1'b0) && (csb1 === 1'b0) && (addr0 === addr1)))
       else $error("SRAM %m: address %0d written and read in one cycle", addr0);
   end
 
