@@ -76,7 +76,7 @@ signoff-function:
 
 ci: signoff-function
 	$(MAKE) place picture check-floorplan signoff-early
-	$(MAKE) equiv
+	$(MAKE) four-state equiv
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
