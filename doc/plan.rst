@@ -152,7 +152,7 @@ One entry per input would deadlock a ring of routers, because a head that
 waits for a busy output then blocks the heads of every other queue of that
 input, and those can be the packets that would free the output. One entry
 per queue can be overwritten while its head still waits. Two per queue hold
-the front packet and the next one.
+the heads of the next two packets that have not been sent.
 
 * An entry holds the whole 32-bit head flit in the input unit and its
   routing state (ejection, mask, body count) in queue control. It does not
