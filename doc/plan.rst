@@ -894,3 +894,7 @@ Model results
      - 2,391,496
      - 246 s
      - no error
+
+The times are wall-clock on four threads and vary with the machine's load
+by 10% or more, so the pipeline model has little margin to the five-minute
+limit.
