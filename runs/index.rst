@@ -1,0 +1,54 @@
+Runs
+====
+
+Each run that decided something has its record beside this table. Slack is
+at the slow corner (ss_100C_1v60) with the 5% derate and the specification's
+uncertainty, hold at the fast corner (ff_n40C_1v95). Before the clock tree
+the slack is on the global route estimate, and hold is not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 13 9 7 9 14 7 10
+
+   * - Record
+     - Netlist
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Die (mm2)
+   * - First placement at full size
+     - ``VCS_PER_CLASS`` 2, 151,545 cells
+     - placement, global route estimate
+     - +0.075
+     - 0
+     - not timed
+     - 26,384 tracks
+     - not run
+     - 6.966
+   * - Placement with one virtual channel per class
+     - ``VCS_PER_CLASS`` 1, 65,278 cells
+     - placement, global route estimate
+     - +0.522
+     - 0
+     - not timed
+     - 3,720 tracks
+     - not run
+     - 5.644
+   * - First clock tree and routing at full size
+     - ``VCS_PER_CLASS`` 1, 65,278 cells
+     - detailed route
+     - +0.347
+     - 0
+     - +0.079
+     - 0
+     - 71
+     - 5.644
+
+The records are ``first_placement.rst``, ``placement_one_vc.rst`` and
+``route_first.rst``. The overflow of the two placement runs is that of the
+estimate inside the placement stage, with the layer adjustments that steer
+the placer. The routing stage keeps back less capacity and routes without
+overflow. None of these layouts is signed off.
