@@ -209,3 +209,4 @@ close $report
 puts [exec cat $reports_dir/place.rpt]
 
 save_stage 6_place
+write_verilog $::results_dir/6_place.v

@@ -1,6 +1,6 @@
 EQUIV_DIR := build/equiv
 FLOW_NETLIST ?= build/flow/final.v
-EQUIV_NETLIST ?= $(firstword $(wildcard $(FLOW_NETLIST)) $(SYNTH_DIR)/router.v)
+EQUIV_NETLIST ?= $(firstword $(wildcard $(FLOW_NETLIST) build/flow/6_place.v) $(SYNTH_DIR)/router.v)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 
 # EQUIVALENCE
