@@ -12,3 +12,6 @@ EQUIVALENCE = tools/eqcheck.sh
 
 # FOUR-STATE RESET CHECK
 FOUR_STATE = tools/four_state.sh
+
+# SCAN SHIFT CHECK
+SCAN_SHIFT = tools/scan_shift.sh
