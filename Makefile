@@ -67,6 +67,14 @@ signoff-early: $(FLOW_DIR)/6_place.odb
 four-state:
 	$(FOUR_STATE)
 
+# SCAN SHIFT CHECK
+# Every chain of the last netlist returns its scan input delayed by exactly
+# the length in the stitching's chain report.
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/6_place.v)
+.PHONY: scan-shift
+scan-shift:
+	$(SCAN_SHIFT) $(SCAN_NETLIST) $(FLOW_DIR)/reports/scan_chains.rpt
+
 # CONTINUOUS INTEGRATION
 # The function checks on the RTL, the flow at full size as far as it goes,
 # the early sign-off on the placed design, the floorplan and scan targets,
