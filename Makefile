@@ -84,7 +84,7 @@ signoff-function:
 
 ci: signoff-function
 	$(MAKE) place picture check-floorplan signoff-early
-	$(MAKE) four-state equiv
+	$(MAKE) four-state scan-shift equiv
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

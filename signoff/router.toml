@@ -49,3 +49,10 @@ name = "transmit_valid_without_reset"
 patch = "tests/faults/tx_valid_without_reset.patch"
 command = "make four-state"
 says = "FOUR-STATE FAIL"
+
+[[fault]]
+name = "scan_chain_short_by_one"
+patch = "tests/faults/scan_chain_short_by_one.patch"
+build = "make place"
+command = "make scan-shift SCAN_NETLIST=build/flow/6_place.v"
+says = "SCAN-SHIFT FAIL"
