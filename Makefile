@@ -15,7 +15,7 @@ SDC ?= constraints/func.sdc
 PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
-.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function four-state FORCE
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function four-state signoff FORCE
 all: place picture check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -85,6 +85,16 @@ signoff-function:
 ci: signoff-function
 	$(MAKE) place picture check-floorplan signoff-early
 	$(MAKE) four-state scan-shift equiv
+
+# SIGN-OFF
+# The whole sign-off on the routed layout, then the project's own checks.
+# Every step runs even after one fails, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) layout views || status=1; \
+	signoff run signoff/router.toml || status=1; \
+	$(MAKE) four-state scan-shift equiv || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
