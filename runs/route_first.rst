@@ -182,6 +182,42 @@ net moved to met3, a signal wire moved to met5 and a flop pushed against its
 neighbour, each of the four checks counts exactly one fault more, and it
 fails when it cannot read its input.
 
+Reservation from 1 um past the SRAM edges
+-----------------------------------------
+
+To show what that change gives, we ran the whole flow once more in a
+scratch copy of the scripts with the reservation cut 1.0 um past each SRAM
+edge and the rule check's SRAM footprints grown by the same 1.0 um. Nothing
+of it is committed.
+
+===========================================  ===============================
+router violations, antenna violations        0, 0
+slow setup, fast hold (extracted)            +0.387 ns, +0.079 ns
+rule check                                   reserved tracks, signal layers
+                                             and padding pass; 259 trunk
+                                             segments below met4
+sign-off placement, grid, macros, antenna,   pass (only their pending rows
+routing, slack, clocks                       are left); 0 router violations
+                                             by sign-off's own checker
+sign-off figures                             setup +0.651 ns (ss), hold
+                                             +0.075 ns (ff), clock skew
+                                             0.55 ns, port skew 0.25 ns,
+                                             wire 5.84 m, 786,595 vias,
+                                             utilization 63.8%
+sign-off electrical                          2 trunk pins over the 0.75 ns
+                                             slew limit (0.778 and 0.760 ns
+                                             at the delay buffers of two
+                                             east taps)
+===========================================  ===============================
+
+The router keeps the trunk nets to met4 and met5 only where it can. In this
+run the quadrant nets of the west and east taps, which stand over the SRAM
+columns and were legalized into the channels, took met1 to met3 for up to
+45 um, and their longer, slower wires are what brought the two east taps over
+the slew limit. Taking the trunk's non-default rule off made it worse (564
+segments). The trunk needs wiring of its own before the detailed route, or
+taps placed in the channels with the quadrant nets along them on met5.
+
 Open
 ----
 
@@ -191,7 +227,10 @@ Open
   make them. The 1 um run was a single detailed route on the stage's global
   route, without the layer ranges and padding of the stage, so its trunk and
   padding figures do not count.
-- The final stage, GDS, DRC, LVS, antenna and IR sign-off have not run on a
-  clean route. The GDS of the routed database streams (249 cell layouts, pin
+- The clock trunk keeps to met4 and met5 only as far as the router chooses:
+  3 short jogs on met3 in the committed flow's run, 259 segments in the 1 um
+  run.
+- The final stage, GDS, DRC, LVS and IR sign-off have not run on a clean
+  route of the committed flow. The GDS of the routed database streams (249 cell layouts, pin
   shapes copied to datatype 20) but has not been through the decks.
 - The SRAM timing is an estimate from its typical view.
