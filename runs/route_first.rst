@@ -179,8 +179,16 @@ checks::
 
 On a copy of the database with one signal wire moved onto a track, a trunk
 net moved to met3, a signal wire moved to met5 and a flop pushed against its
-neighbour, each of the four checks counts exactly one fault more, and it
-fails when it cannot read its input.
+neighbour, each of the four checks counts exactly one fault more
+(``make check-rules-selftest``)::
+
+  reserved met4 tracks: 0 before, 1 on the copy
+  clock trunk layers: 564 before, 565 on the copy
+  signal layers: 0 before, 1 on the copy
+  placement padding: 0 before, 1 on the copy
+
+The check also fails when it cannot read its database, or reads one that is
+not an OpenROAD database.
 
 Reservation from 1 um past the SRAM edges
 -----------------------------------------
