@@ -179,8 +179,8 @@ checks::
 
 On a copy of the database with one signal wire moved onto a track, a trunk
 net moved to met3, a signal wire moved to met5 and a flop pushed against its
-neighbour, each of the four checks counts exactly one fault more
-(``make check-rules-selftest``)::
+neighbour, each of the four checks counts exactly one fault more (the 1 um
+run below, without the trunk's non-default rule, by ``make check-rules-selftest``)::
 
   reserved met4 tracks: 0 before, 1 on the copy
   clock trunk layers: 564 before, 565 on the copy
