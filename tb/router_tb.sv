@@ -1320,8 +1320,80 @@ module router_tb;
     quiesce();
   endtask
 
+  // Every input streams packets of one length from one queue to an output of its own, a new queue
+  // in each round until every queue has served, and each output must reach the specification's
+  // minimum rate between its first and last flit. With backlog set every queue is first filled to
+  // QUEUE_DEPTH while ROUTE_ENABLE is low.
+  task automatic short_packet_rates(input int length, input bit backlog, input int rate_num, input int rate_den,
+                                    output real lowest);
+    int hop_class;
+    int vc;
+    int ejector;
+    int tags [NUM_PORTS];
+    int outputs [NUM_PORTS];
+    int flits;
+    int idle;
+    int count;
+    real rate;
+    longint start;
+    lowest = 1.0;
+    count = backlog ? DEPTH / length : 24;
+    for (int round = 0; round < 8 * VCS; round++) begin
+      vc = round % VCS;
+      ejector = (15 - round / VCS) % 8;
+      for (int port = 0; port < LOCAL_PORT; port++) begin
+        hop_class = (port + round / VCS) % 8;
+        tags[port] = link_tag(hop_class, vc);
+        outputs[port] = port == ejector ? LOCAL_PORT : (port + 1) % 8;
+      end
+      tags[LOCAL_PORT] = link_tag(round / VCS, vc);
+      outputs[LOCAL_PORT] = (ejector + 1) % 8;
+      if (backlog) begin
+        write_register(ADDR_CONTROL, 32'h0);
+      end
+      for (int port = 0; port < port_count; port++) begin
+        log_tx[outputs[port]] = 1'b1;
+        tx_log[4'(outputs[port])].delete();
+      end
+      start = cycle;
+      for (int port = 0; port < port_count; port++) begin
+        for (int index = 0; index < count; index++) begin
+          void'(send_packet(port, tags[port], dest_toward(outputs[port]), length - 1));
+        end
+      end
+      if (backlog) begin
+        for (int port = 0; port < port_count; port++) begin
+          wait_sent(port);
+        end
+        wait_cycles(8);
+        write_register(ADDR_CONTROL, 32'h1);
+      end
+      quiesce();
+      for (int port = 0; port < port_count; port++) begin
+        idle = idle_cycles(outputs[port], start, cycle, flits);
+        log_tx[outputs[port]] = 1'b0;
+        rate = real'(flits) / real'(flits + idle);
+        if (rate < lowest) begin
+          lowest = rate;
+        end
+        // Both first heads wait when the first leaves, so the channel passes on with no idle cycle.
+        if (backlog && length == 1 && flits > 1
+            && tx_log[4'(outputs[port])][1] != tx_log[4'(outputs[port])][0] + 1) begin
+          bench_fail($sformatf("input %0d tag %0d to output %0d: idle cycle between the first two one-flit packets",
+                               port, tags[port], outputs[port]));
+        end
+        if (flits != count * length || flits * rate_den < (flits + idle) * rate_num) begin
+          bench_fail($sformatf("input %0d tag %0d to output %0d, %0d-flit packets%s: %0d flits in %0d cycles",
+                               port, tags[port], outputs[port], length, backlog ? " from a full queue" : "",
+                               flits, flits + idle));
+        end
+      end
+    end
+  endtask
+
   task automatic test_back_to_back();
     int idle;
+    real rate;
     bring_up(8'h96, 8'hFF);
     for (int port = 0; port < port_count; port++) begin
       credit_delay[port] = 0;
@@ -1361,15 +1433,15 @@ module router_tb;
       one_flit_flood(tag, tag + 3 - VCS);
     end
 
-    // one and two flits: measured only, a known limit of the design
-    stream_case("link 5 ejecting, 1 flit", 5, link_tag(4, 0), LOCAL_PORT, 1, 48, 1'b0, idle);
-    $display("FIGURE back_to_back_1flit_stream_flits_per_cycle %.3f", 48.0 / real'(48 + idle));
-    stream_case("link 5 ejecting, 2 flits", 5, link_tag(4, 1), LOCAL_PORT, 2, 40, 1'b0, idle);
-    $display("FIGURE back_to_back_2flit_stream_flits_per_cycle %.3f", 80.0 / real'(80 + idle));
-    stream_case("link 1 to link 3 from a backlog, 1 flit", 1, link_tag(5, 0), 3, 1, DEPTH, 1'b1, idle);
-    $display("FIGURE back_to_back_1flit_backlog_flits_per_cycle %.3f", real'(DEPTH) / real'(DEPTH + idle));
-    stream_case("link 1 to link 3 from a backlog, 2 flits", 1, link_tag(5, 1), 3, 2, DEPTH / 2, 1'b1, idle);
-    $display("FIGURE back_to_back_2flit_backlog_flits_per_cycle %.3f", real'(DEPTH) / real'(DEPTH + idle));
+    // one and two flits from every queue of every input, at the specification's minimum rates
+    short_packet_rates(1, 1'b0, 1, 3, rate);
+    $display("FIGURE back_to_back_1flit_stream_flits_per_cycle %.3f", rate);
+    short_packet_rates(2, 1'b0, 1, 1, rate);
+    $display("FIGURE back_to_back_2flit_stream_flits_per_cycle %.3f", rate);
+    short_packet_rates(1, 1'b1, 1, 3, rate);
+    $display("FIGURE back_to_back_1flit_backlog_flits_per_cycle %.3f", rate);
+    short_packet_rates(2, 1'b1, 2, 3, rate);
+    $display("FIGURE back_to_back_2flit_backlog_flits_per_cycle %.3f", rate);
     check_registers();
   endtask
 
