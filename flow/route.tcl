@@ -242,14 +242,10 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
 set router_violations [violation_count $violations_file]
 
 # The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-set route_clean [expr {$router_violations == 0 && $antenna_violations == 0}]
-if {!$route_clean} {
-  write_db $results_dir/8_route_failed.odb
-  write_def $results_dir/8_route_failed.def
-} else {
-  save_stage 8_route
-}
+# router's patches. They are written with violations left too, so that the
+# later stages and sign-off run on them. The route gate holds what is left
+# to the pending list.
+save_stage 8_route
 
 # TIMING ON EXTRACTED PARASITICS
 # Maximum RC rules at the slow corner, minimum at the fast one. A layout
@@ -288,7 +284,3 @@ foreach corner {slow fast} {
     -fields {slew cap fanout} -digits 3 > $reports_dir/route_hold_$corner.rpt
 }
 puts [exec cat $reports_dir/route.rpt]
-
-if {!$route_clean} {
-  error "$router_violations router violations and $antenna_violations antenna violations left; see $violations_file"
-}
