@@ -89,10 +89,12 @@ ci: signoff-function
 # SIGN-OFF
 # The whole sign-off on the routed layout, then the project's own checks.
 # Every step runs even after one fails, and the target fails if any did.
+# The layout goes on to its views when the rule check fails, hence -k.
+SIGNOFF_OPTIONS ?=
 signoff:
 	status=0; \
-	$(MAKE) layout views || status=1; \
-	signoff run signoff/router.toml || status=1; \
+	$(MAKE) -k layout views || status=1; \
+	signoff run signoff/router.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) four-state scan-shift equiv || status=1; \
 	exit $$status
 
