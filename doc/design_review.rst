@@ -10,6 +10,13 @@ runs are named by their ``+test=`` plusarg, and layout runs by the title of
 their record in ``runs/``. Every testbench run named here passes with one
 and with two VCs per class.
 
+A third round worked through the changes made to the architecture after
+the first: one VC grant per hop class in each cycle, the class-wide block
+of the tail hand-over, and head capture only into an entry that is free at
+the start of the cycle, all at one VC per class. Its rows (A1 to A5) are
+open. Each case was confirmed in a directed simulation of the RTL with the
+testbench, which does not yet hold these cases.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 31 22
@@ -168,3 +175,74 @@ and with two VCs per class.
        until software sets it after writing the node ID and dimension
        enables.
      - ``local_tags`` and ``config_change``
+   * - A1
+     - Links 0 to 6 stream 4-flit packets from their class 0 queues to
+       links 1 to 7, link 7 ejects and the local input sends to link 0.
+       Every tail finds a head of output class 1 waiting, so no hand-over
+       takes place and the seven link streams share one class 1 grant
+       per cycle. Each of those outputs carries 4 flits in 7 cycles, and
+       the router 20.16 Gb/s. Packets of 3, 5 and 6 flits give 16.80,
+       23.52 and 26.88 Gb/s. Seven flits or more reach 30.24 Gb/s.
+     - serious
+     - Open. A link hand-over should be blocked only by a waiting head
+       whose mask includes that link, so that each stream is allocated
+       once. Until then the specification's statement that packets of
+       three or more flits stream at full rate does not hold.
+     - none yet, since ``workload`` keeps each stream in a hop class of
+       its own
+   * - A2
+     - Links 2 to 5 stream 4-flit class 0 packets to links 3 to 6, and a
+       one-flit class 0 packet on link 1 also asks for link 6. Its wait
+       blocks every hand-over of the class, so the four streams ask again
+       in turn, one per cycle. Link 6's channel is free only in the cycle
+       after link 5's tail, when the class arbiter's priority stands just
+       past link 4's queue, so link 5's next packet wins every time. The
+       packet on link 1 was still waiting after 20,000 cycles. With two
+       to four such streams of 2 to 8 flits it starved in 47 of 60 runs
+       that varied the length and its arrival. Hop classes then no longer
+       guarantee delivery.
+     - serious
+     - Open. Each link channel should be arbitrated among the requesters
+       that wait for it, with a priority that stays put while they wait,
+       as in A3. A round-robin over only the requesters that can use a
+       free channel in that cycle is not starvation-free.
+     - none yet, since no run keeps steady streams of one class
+   * - A3
+     - Three class 0 heads are sampled at one edge on links 0 to 2 for
+       free links 1 to 3 with credit. Their queues are empty and they
+       contend for no channel or port, yet they leave after 6, 7 and 8
+       cycles, because the class allocator grants one per cycle. Eight
+       such heads, one of them ejecting, take up to 12. The interface
+       document meets the seven cycles only by counting any waiting head
+       of the class as contention, and with the fallback register beside
+       each macro two such heads would take 8.
+     - serious
+     - Open. Each link channel should have its own arbiter among the
+       requesters whose chosen link it is, as each ejection channel has,
+       so that heads for different links are granted in one cycle. The
+       interface document's clause on heads of one class then goes.
+     - none yet, since ``latency`` sends one packet at a time
+   * - A4
+     - Link 0's class 1 queue holds twelve one-flit packets for link 1
+       that refill from the SRAM. A one-flit head for link 2 on link 0's
+       empty class 2 queue is sampled while a class 1 refill is loaded,
+       so it stays in the SRAM and waits for a refill of its own. It
+       leaves after 9 cycles at one arrival phase in three, and after 6
+       at the others, while every condition of the interface document's
+       latency statement holds.
+     - serious
+     - Open. The arriving head should take the entry bus, and the landing
+       refill should wait in its register for the next cycle without a
+       capture.
+       A refill of another queue is not contention for this head, so the
+       interface document cannot exclude it.
+     - none yet, since ``latency`` sends one packet at a time
+   * - A5
+     - Link 0 streams 4-flit class 0 packets to link 1, which nothing else
+       uses. A class 0 head on link 4 waits for link 3, whose downstream
+       holds back the credits of its class 1 channel. For as long as it
+       waits every tail on link 1 releases the channel, and link 1
+       carries 4 flits in 5 cycles, or 16 in 17 with 16-flit packets.
+     - serious
+     - Open. The block per link proposed in A1 removes it.
+     - none yet
