@@ -2,7 +2,7 @@
 # The stages go on from the placement with the same hash stamps as the
 # stages before them.
 .PHONY: cts route final gds layout views view-lef view-liberty view-sdc view-spef check-rules check-rules-selftest \
-  picture-route
+  check-route picture-route
 
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
@@ -32,6 +32,16 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/final_gds.py $(SRAM_LEF)
 check-rules: $(FLOW_DIR)/9_final.odb
 	CHECK_DB=$< $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/check_rules.tcl 2>&1 \
 	  | tee $(FLOW_DIR)/logs/check_rules.log
+
+# ROUTE GATE
+# Router and antenna violations, negative slack and a failed rule check
+# pass only while signoff/pending lists them (router:routing,
+# router:antenna, router:slack, router_rules). It reads the reports of the
+# last route and rule check, which must be newer than the routed database.
+check-route:
+	ROUTE_DB=$(FLOW_DIR)/8_route.odb ROUTE_REPORT=$(FLOW_DIR)/reports/route.rpt \
+	  RULES_LOG=$(FLOW_DIR)/logs/check_rules.log PENDING=signoff/pending \
+	  $(PLACE_ROUTE) -threads 1 -no_splash -exit scripts/check_route.tcl
 
 # The rule check must fail on a copy of the database that breaks each rule
 # once more, and count one more fault in each of its four checks.
