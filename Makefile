@@ -76,14 +76,19 @@ scan-shift:
 	$(SCAN_SHIFT) $(SCAN_NETLIST) $(FLOW_DIR)/reports/scan_chains.rpt
 
 # CONTINUOUS INTEGRATION
-# The function checks on the RTL, the flow at full size as far as it goes,
-# the early sign-off on the placed design, the floorplan and scan targets,
-# and the last netlist against the RTL.
+# The function checks on the RTL, the flow at full size through detailed
+# routing, the early sign-off on the placed design, the floorplan and scan
+# targets, and the last netlist against the RTL. The route gate reads the
+# rule check's log and fails unless each failure stands in signoff/pending,
+# so the rule check's own exit is left to it.
 signoff-function:
 	signoff run signoff/router.toml --only lock,design,bench,mutants --out build/signoff_function
 
 ci: signoff-function
 	$(MAKE) place picture check-floorplan signoff-early
+	$(MAKE) route final
+	$(MAKE) check-rules || echo "the rule check failed; the route gate decides"
+	$(MAKE) check-route
 	$(MAKE) four-state scan-shift equiv
 
 # SIGN-OFF
@@ -94,6 +99,7 @@ SIGNOFF_OPTIONS ?=
 signoff:
 	status=0; \
 	$(MAKE) -k layout views || status=1; \
+	$(MAKE) check-route || status=1; \
 	signoff run signoff/router.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) four-state scan-shift equiv || status=1; \
 	exit $$status
