@@ -359,9 +359,9 @@ ejecting, deliver at least 30.0 Gb/s.
 A queue streams packets of three or more flits at one flit per cycle,
 also when it is backed up. Shorter packets are slower, because a head that
 waits behind two older packets is read back from the SRAM before it leaves.
-For one queue streaming to an output that has credits and no other
-requester, the rates below are minimums, taken over the flits of the
-output from the first to the last. Two-flit packets stream at one flit per
+For one queue that streams alone at its input, to an output that has
+credits and no other requester, the rates below are minimums, taken over
+the flits of the output from the first to the last. Two-flit packets stream at one flit per
 cycle, and a backed-up queue of them sends at least two flits in every
 three cycles. One-flit packets leave at no less than one flit in every
 three cycles, backed up or not.
