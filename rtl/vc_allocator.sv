@@ -1,4 +1,4 @@
-// Output VC allocator decoupled by hop class: one grant per link class and per ejection channel each cycle.
+// Output VC allocator decoupled by hop class, with an arbiter per link of each class and per ejection channel.
 module vc_allocator
   import router_pkg::*;
 (
@@ -22,13 +22,12 @@ module vc_allocator
   // queues of the class below at the eight link inputs.
   localparam int REQUESTERS = NUM_LINKS * VCS_PER_CLASS;
 
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]    busy;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]    taken;
-  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]    freed;
-  logic [NUM_CLASSES-1:0][REQUESTERS-1:0]  class_winner;
-  logic [NUM_CLASSES-1:0][NUM_LINKS-1:0]   class_link;
-  logic [NUM_CLASSES-1:0]                  class_vc;
-  logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]    eject_winner;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                   busy;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                   taken;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]                   freed;
+  logic [NUM_CLASSES-1:0][REQUESTERS-1:0][NUM_LINKS-1:0]  won_link;
+  logic [NUM_CLASSES-1:0][REQUESTERS-1:0]                 won_vc;
+  logic [NUM_QUEUES-1:0][NUM_PORTS-1:0]                   eject_winner;
 
   // CHANNEL OWNERSHIP
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_busy
@@ -51,36 +50,15 @@ module vc_allocator
   for (genvar hop_class = 0; hop_class < NUM_CLASSES; hop_class++) begin : g_class
     logic [REQUESTERS-1:0]                   wants;
     logic [REQUESTERS-1:0][NUM_LINKS-1:0]    mask;
-    logic [REQUESTERS-1:0]                   usable;
     logic [REQUESTERS-1:0][NUM_LINKS-1:0]    choice;
+    logic [NUM_LINKS-1:0][REQUESTERS-1:0]    link_request;
+    logic [NUM_LINKS-1:0][REQUESTERS-1:0]    link_winner;
+    logic [NUM_LINKS-1:0]                    link_waiting;
     logic [NUM_LINKS-1:0]                    link_vc;
     logic [NUM_LINKS-1:0][VCS_PER_CLASS-1:0] available;
     logic [NUM_LINKS-1:0]                    link_available;
-    logic                                    waiting;
 
-    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
-      for (genvar vc = 0; vc < VCS_PER_CLASS; vc++) begin : g_vc
-        localparam int CHANNEL = (VCS_PER_CLASS == 2) ? 2 * hop_class + vc : hop_class;
-
-        assign available[link][vc] = !busy[link][CHANNEL] && credit_ok_idle[link][CHANNEL];
-        assign taken[link][CHANNEL] = class_link[hop_class][link] && (class_vc[hop_class] == 1'(vc));
-
-        // A tail keeps its channel for the next packet of its queue unless a
-        // head of this class waits and no other channel of the link is free.
-        if (VCS_PER_CLASS == 2) begin : g_two
-          assign handover_blocked[link][CHANNEL] = waiting && !available[link][1-vc];
-        end else begin : g_one
-          assign handover_blocked[link][CHANNEL] = waiting;
-        end
-      end
-
-      assign link_available[link] = available[link] != '0;
-      assign link_vc[link] = (VCS_PER_CLASS == 2) && !available[link][0];
-    end
-
-    // EACH REQUESTER PICKS A LINK, FROM ITS OWN STARTING POINT
-    // The choice is made beside the requester arbitration rather than after
-    // it, to keep the allocation within one cycle.
+    // EACH REQUESTER PICKS ONE FREE LINK, FROM ITS OWN STARTING POINT
     for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_requester
       localparam int PORT = (hop_class == 0) ? LOCAL_PORT : requester / VCS_PER_CLASS;
       localparam int QUEUE = (hop_class == 0) ? requester : (hop_class - 1) * VCS_PER_CLASS + requester % VCS_PER_CLASS;
@@ -92,8 +70,7 @@ module vc_allocator
 
       assign wants[requester] = request[PORT][QUEUE] && !request_eject[PORT][QUEUE];
       assign mask[requester] = request_mask[PORT][QUEUE];
-      assign candidates = mask[requester] & link_available;
-      assign usable[requester] = wants[requester] && (candidates != '0);
+      assign candidates = mask[requester] & link_available & {NUM_LINKS{wants[requester]}};
 
       for (genvar position = 0; position < NUM_LINKS; position++) begin : g_rotate
         assign rotated[position] = candidates[(position + START) % NUM_LINKS];
@@ -104,27 +81,56 @@ module vc_allocator
         .request (rotated),
         .grant   (rotated_choice)
       );
-    end
 
-    assign waiting = wants != '0;
-
-    // ONE REQUESTER OF THE CLASS WINS
-    round_robin_arbiter #(.WIDTH(REQUESTERS)) u_requester_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (usable),
-      .advance (1'b1),
-      .grant   (class_winner[hop_class])
-    );
-
-    always_comb begin
-      class_link[hop_class] = '0;
-      for (int requester = 0; requester < REQUESTERS; requester++) begin
-        class_link[hop_class] = class_link[hop_class] | (choice[requester] & {NUM_LINKS{class_winner[hop_class][requester]}});
+      for (genvar link = 0; link < NUM_LINKS; link++) begin : g_won
+        assign won_link[hop_class][requester][link] = link_winner[link][requester];
       end
+
+      assign won_vc[hop_class][requester] = (won_link[hop_class][requester] & link_vc) != '0;
     end
 
-    assign class_vc[hop_class] = (class_link[hop_class] & link_vc) != '0;
+    // EACH LINK GRANTS ONE OF THE REQUESTERS THAT PICKED IT
+    // The priority of a link moves only when the link is granted, so a
+    // requester that waits for it rises and stays until it is served.
+    for (genvar link = 0; link < NUM_LINKS; link++) begin : g_link
+      for (genvar requester = 0; requester < REQUESTERS; requester++) begin : g_request
+        assign link_request[link][requester] = choice[requester][link];
+      end
+
+      round_robin_arbiter #(.WIDTH(REQUESTERS)) u_link_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (link_request[link]),
+        .advance (1'b1),
+        .grant   (link_winner[link])
+      );
+
+      always_comb begin
+        link_waiting[link] = 1'b0;
+        for (int requester = 0; requester < REQUESTERS; requester++) begin
+          link_waiting[link] = link_waiting[link] || (wants[requester] && mask[requester][link]);
+        end
+      end
+
+      for (genvar vc = 0; vc < VCS_PER_CLASS; vc++) begin : g_vc
+        localparam int CHANNEL = (VCS_PER_CLASS == 2) ? 2 * hop_class + vc : hop_class;
+
+        assign available[link][vc] = !busy[link][CHANNEL] && credit_ok_idle[link][CHANNEL];
+        assign taken[link][CHANNEL] = (link_winner[link] != '0) && (link_vc[link] == 1'(vc));
+
+        // A tail keeps its channel for the next packet of its queue unless a
+        // head that may use this link waits and no other channel of the link
+        // is free.
+        if (VCS_PER_CLASS == 2) begin : g_two
+          assign handover_blocked[link][CHANNEL] = link_waiting[link] && !available[link][1-vc];
+        end else begin : g_one
+          assign handover_blocked[link][CHANNEL] = link_waiting[link];
+        end
+      end
+
+      assign link_available[link] = available[link] != '0;
+      assign link_vc[link] = (VCS_PER_CLASS == 2) && !available[link][0];
+    end
   end
 
   // EJECTION CHANNELS
@@ -162,10 +168,10 @@ module vc_allocator
       if (LINK_CLASS < NUM_CLASSES) begin : g_link_class
         logic link_grant;
 
-        assign link_grant = class_winner[LINK_CLASS][REQUESTER];
+        assign link_grant = won_link[LINK_CLASS][REQUESTER] != '0;
         assign grant[port][queue] = link_grant || eject_winner[queue][port];
-        assign grant_port[port][queue] = {eject_winner[queue][port], class_link[LINK_CLASS] & {NUM_LINKS{link_grant}}};
-        assign grant_vc[port][queue] = class_vc[LINK_CLASS];
+        assign grant_port[port][queue] = {eject_winner[queue][port], won_link[LINK_CLASS][REQUESTER]};
+        assign grant_vc[port][queue] = won_vc[LINK_CLASS][REQUESTER];
       end else begin : g_eject_only
         assign grant[port][queue] = eject_winner[queue][port];
         assign grant_port[port][queue] = {eject_winner[queue][port], {NUM_LINKS{1'b0}}};
