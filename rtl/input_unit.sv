@@ -24,13 +24,16 @@ module input_unit
   input  logic [NUM_QUEUES-1:0]               can_capture,
   input  logic [NUM_QUEUES-1:0]               capture_slot,
 
-  // HEAD ENTRY LOADS
-  output logic                                load_valid,
-  output logic                                load_refill,
-  output logic [QUEUE_BITS-1:0]               load_queue,
-  output logic [NUM_LINKS-1:0]                load_mask,
-  output logic                                load_eject,
-  output logic [BODY_BITS-1:0]                load_body,
+  // HEAD ENTRY LOADS, CAPTURED AND READ BACK FROM THE SRAM
+  output logic                                capture_valid,
+  output logic [NUM_LINKS-1:0]                capture_mask,
+  output logic                                capture_eject,
+  output logic [BODY_BITS-1:0]                capture_body,
+  output logic                                refill_valid,
+  output logic [QUEUE_BITS-1:0]               refill_queue,
+  output logic [NUM_LINKS-1:0]                refill_mask,
+  output logic                                refill_eject,
+  output logic [BODY_BITS-1:0]                refill_body,
 
   // READ PORT AND SEND STAGE
   input  logic                                read_enable,
@@ -135,8 +138,6 @@ module input_unit
   );
 
   // HEAD READ BACK FROM THE SRAM
-  logic                  refill_valid;
-  logic [QUEUE_BITS-1:0] refill_queue;
   logic [FLIT_BITS-1:0]  refill_flit;
 
   always_ff @(posedge clk) begin
@@ -152,38 +153,48 @@ module input_unit
     refill_flit <= read_data;
   end
 
-  // HEAD ENTRY LOAD AND ROUTE COMPUTATION
-  // A head read back from the SRAM takes the entry bus, so a head arriving in
-  // that cycle stays in the SRAM and is read back later.
-  logic [FLIT_BITS-1:0]  entry_bus;
-  logic [NODE_BITS-1:0]  difference;
-  logic                  last_class;
+  // ROUTE COMPUTATION
+  // A captured head and a head read back from the SRAM each have their own
+  // path into the entries. They never load the same queue in one cycle,
+  // because a queue captures only while none of its heads waits in the SRAM.
+  logic [NODE_BITS-1:0]  capture_difference;
+  logic [NODE_BITS-1:0]  refill_difference;
+  logic                  capture_last_class;
+  logic                  refill_last_class;
 
-  assign capture = accept && is_head && can_capture[queue] && !refill_valid;
+  assign capture = accept && is_head && can_capture[queue];
   assign head_waiting = accept && is_head && !capture;
+  assign capture_valid = capture;
 
-  assign load_valid = capture || refill_valid;
-  assign load_refill = refill_valid;
-  assign load_queue = refill_valid ? refill_queue : queue;
-  assign entry_bus = refill_valid ? refill_flit : in_flit;
+  assign capture_difference = in_flit[7:0] ^ node_id;
+  assign capture_last_class = IS_LINK && (class_of_queue(queue) == CLASS_BITS'(NUM_CLASSES - 1));
+  assign capture_eject = capture_difference == '0;
+  assign capture_mask = capture_last_class ? '0 : (capture_difference & dim_enable);
+  assign capture_body = in_flit[13:8];
 
-  assign difference = entry_bus[7:0] ^ node_id;
-  assign last_class = IS_LINK && (class_of_queue(load_queue) == CLASS_BITS'(NUM_CLASSES - 1));
-  assign load_eject = difference == '0;
-  assign load_mask = last_class ? '0 : (difference & dim_enable);
-  assign load_body = entry_bus[13:8];
+  assign refill_difference = refill_flit[7:0] ^ node_id;
+  assign refill_last_class = IS_LINK && (class_of_queue(refill_queue) == CLASS_BITS'(NUM_CLASSES - 1));
+  assign refill_eject = refill_difference == '0;
+  assign refill_mask = refill_last_class ? '0 : (refill_difference & dim_enable);
+  assign refill_body = refill_flit[13:8];
 
   // HEAD ENTRIES
-  // Each entry loads through its own clock gate from the entry bus.
+  // Each entry loads through its own clock gate.
   logic [FLIT_BITS-1:0] entry_data [NUM_QUEUES][HEAD_ENTRIES];
 
   for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_entry_queue
+    logic refill_here;
+    logic capture_here;
+
+    assign refill_here = refill_valid && (refill_queue == QUEUE_BITS'(index));
+    assign capture_here = capture && (queue == QUEUE_BITS'(index));
+
     for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_entry
       logic                 load;
       logic                 entry_clk;
       logic [FLIT_BITS-1:0] data;
 
-      assign load = load_valid && (load_queue == QUEUE_BITS'(index)) && (capture_slot[index] == 1'(slot));
+      assign load = (refill_here || capture_here) && (capture_slot[index] == 1'(slot));
 
       clock_gate u_gate (
         .clk         (clk),
@@ -193,7 +204,7 @@ module input_unit
       );
 
       always_ff @(posedge entry_clk) begin
-        data <= entry_bus;
+        data <= refill_here ? refill_flit : in_flit;
       end
 
       assign entry_data[index][slot] = data;

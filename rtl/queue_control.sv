@@ -17,13 +17,16 @@ module queue_control
   output logic [NUM_QUEUES-1:0]                    can_capture,
   output logic [NUM_QUEUES-1:0]                    capture_slot,
 
-  // HEAD ENTRY LOADS, CAPTURED OR READ BACK FROM THE SRAM
-  input  logic                                     load_valid,
-  input  logic                                     load_refill,
-  input  logic [QUEUE_BITS-1:0]                    load_queue,
-  input  logic [NUM_LINKS-1:0]                     load_mask,
-  input  logic                                     load_eject,
-  input  logic [BODY_BITS-1:0]                     load_body,
+  // HEAD ENTRY LOADS, CAPTURED AND READ BACK FROM THE SRAM
+  input  logic                                     capture_valid,
+  input  logic [NUM_LINKS-1:0]                     capture_mask,
+  input  logic                                     capture_eject,
+  input  logic [BODY_BITS-1:0]                     capture_body,
+  input  logic                                     refill_valid,
+  input  logic [QUEUE_BITS-1:0]                    refill_queue,
+  input  logic [NUM_LINKS-1:0]                     refill_mask,
+  input  logic                                     refill_eject,
+  input  logic [BODY_BITS-1:0]                     refill_body,
 
   // SWITCH ALLOCATOR
   output logic [NUM_QUEUES-1:0]                    eligible,
@@ -76,10 +79,6 @@ module queue_control
   logic [NUM_QUEUES-1:0]                 head_next;
   logic [NUM_QUEUES-1:0]                 front_entry;
   logic [NUM_QUEUES-1:0]                 refill_commit;
-  logic [SLOT_BITS-1:0]                  scan_next;
-
-  // One entry loads per cycle, so the next scan pointer is made once.
-  assign scan_next = head_slot[load_queue] + SLOT_BITS'(load_body) + SLOT_BITS'(1);
   logic                                  return_valid_1;
   logic [QUEUE_BITS-1:0]                 return_queue_1;
   logic                                  return_valid_2;
@@ -111,6 +110,10 @@ module queue_control
 
     logic                                     written;
     logic                                     loaded;
+    logic                                     captured;
+    logic [NUM_LINKS-1:0]                     load_mask;
+    logic                                     load_eject;
+    logic [BODY_BITS-1:0]                     load_body;
     logic                                     head_stored;
     logic                                     refilled;
     logic [1:0]                               returning;
@@ -141,9 +144,13 @@ module queue_control
     logic [HEAD_ENTRIES-1:0]                  entry_valid_next;
 
     assign written = write_valid && (write_queue == QUEUE_INDEX);
-    assign loaded = load_valid && (load_queue == QUEUE_INDEX);
+    assign captured = capture_valid && (write_queue == QUEUE_INDEX);
+    assign refilled = refill_valid && (refill_queue == QUEUE_INDEX);
+    assign loaded = captured || refilled;
     assign head_stored = head_waiting && (write_queue == QUEUE_INDEX);
-    assign refilled = loaded && load_refill;
+    assign load_mask = refilled ? refill_mask : capture_mask;
+    assign load_eject = refilled ? refill_eject : capture_eject;
+    assign load_body = refilled ? refill_body : capture_body;
     assign pop = grant[queue] && !sending;
 
     // HEAD ENTRIES
@@ -248,7 +255,7 @@ module queue_control
         eligible_q <= grant[queue] ? eligible_if_granted : eligible_if_idle;
 
         if (loaded) begin
-          scan_pointer <= scan_next;
+          scan_pointer <= scan_pointer + SLOT_BITS'(load_body) + SLOT_BITS'(1);
         end
 
         if (grant[queue]) begin

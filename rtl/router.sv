@@ -159,12 +159,15 @@ module router
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  has_space;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  can_capture;
   logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  capture_slot;
-  logic [NUM_PORTS-1:0]                  load_valid;
-  logic [NUM_PORTS-1:0]                  load_refill;
-  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]  load_queue;
-  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   load_mask;
-  logic [NUM_PORTS-1:0]                  load_eject;
-  logic [NUM_PORTS-1:0][BODY_BITS-1:0]   load_body;
+  logic [NUM_PORTS-1:0]                  capture_valid;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   capture_mask;
+  logic [NUM_PORTS-1:0]                  capture_eject;
+  logic [NUM_PORTS-1:0][BODY_BITS-1:0]   capture_body;
+  logic [NUM_PORTS-1:0]                  refill_valid;
+  logic [NUM_PORTS-1:0][QUEUE_BITS-1:0]  refill_queue;
+  logic [NUM_PORTS-1:0][NUM_LINKS-1:0]   refill_mask;
+  logic [NUM_PORTS-1:0]                  refill_eject;
+  logic [NUM_PORTS-1:0][BODY_BITS-1:0]   refill_body;
   logic [NUM_PORTS-1:0]                  read_enable;
   logic [NUM_PORTS-1:0][ADDRESS_BITS-1:0] read_address;
   logic [NUM_PORTS-1:0]                  send_valid;
@@ -383,12 +386,15 @@ module router
       .has_space         (has_space[port]),
       .can_capture       (can_capture[port]),
       .capture_slot      (capture_slot[port]),
-      .load_valid        (load_valid[port]),
-      .load_refill       (load_refill[port]),
-      .load_queue        (load_queue[port]),
-      .load_mask         (load_mask[port]),
-      .load_eject        (load_eject[port]),
-      .load_body         (load_body[port]),
+      .capture_valid     (capture_valid[port]),
+      .capture_mask      (capture_mask[port]),
+      .capture_eject     (capture_eject[port]),
+      .capture_body      (capture_body[port]),
+      .refill_valid      (refill_valid[port]),
+      .refill_queue      (refill_queue[port]),
+      .refill_mask       (refill_mask[port]),
+      .refill_eject      (refill_eject[port]),
+      .refill_body       (refill_body[port]),
       .read_enable       (read_enable[port]),
       .read_address      (read_address[port]),
       .send_valid        (send_valid[port]),
@@ -420,12 +426,15 @@ module router
       .has_space         (has_space[port]),
       .can_capture       (can_capture[port]),
       .capture_slot      (capture_slot[port]),
-      .load_valid        (load_valid[port]),
-      .load_refill       (load_refill[port]),
-      .load_queue        (load_queue[port]),
-      .load_mask         (load_mask[port]),
-      .load_eject        (load_eject[port]),
-      .load_body         (load_body[port]),
+      .capture_valid     (capture_valid[port]),
+      .capture_mask      (capture_mask[port]),
+      .capture_eject     (capture_eject[port]),
+      .capture_body      (capture_body[port]),
+      .refill_valid      (refill_valid[port]),
+      .refill_queue      (refill_queue[port]),
+      .refill_mask       (refill_mask[port]),
+      .refill_eject      (refill_eject[port]),
+      .refill_body       (refill_body[port]),
       .eligible          (eligible[port]),
       .queue_port        (queue_port[port]),
       .queue_drop        (queue_drop[port]),
