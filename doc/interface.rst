@@ -347,10 +347,10 @@ Latency and throughput
 
 A head sampled on a receive port at edge 0 is on the transmit port in cycle
 6 (sampled by the neighbour at edge 6) when nothing contends for it. That
-means ``ROUTE_ENABLE`` is set, its queue is empty, no other packet waits for
-the output virtual channel it takes or its output port, that channel has a
-credit, and, when it leaves on a link, no other head waits for a link
-channel of the same hop class. The limit is 7 cycles.
+means ``ROUTE_ENABLE`` is set, its queue is empty, the output virtual
+channel it takes has a credit, and no other packet waits for an output
+virtual channel that the head may take, for its output port or for the
+crossbar input of its port. The limit is 7 cycles.
 
 Each port moves one flit per cycle in each direction. Nine inputs streaming
 to nine distinct outputs, each stream held in one queue and one of them
@@ -360,11 +360,11 @@ A queue streams packets of three or more flits at one flit per cycle,
 also when it is backed up. Shorter packets are slower, because a head that
 waits behind two older packets is read back from the SRAM before it leaves.
 For one queue that streams alone at its input, to an output that has
-credits and no other requester, the rates below are minimums, taken over
-the flits of the output from the first to the last. Two-flit packets stream at one flit per
-cycle, and a backed-up queue of them sends at least two flits in every
-three cycles. One-flit packets leave at no less than one flit in every
-three cycles, backed up or not.
+credits and no other requester, the following rates are minimums, taken
+over the flits of the output from the first to the last. Two-flit packets
+stream at one flit per cycle, and a backed-up queue of them sends at least
+two flits in every three cycles. One-flit packets leave at no less than
+one flit in every three cycles, backed up or not.
 
 
 Resets
@@ -527,17 +527,12 @@ resource is listed here.
        routed to allow the same output virtual channel
      - An ejection channel passes to the next packet with no idle cycle
        when no other queue waits for it. A link channel passes when no
-       head of the same output hop class waits for a link channel at any
-       input, or when the link has another channel of that class that is
-       free and has a credit. Otherwise the channel is released and
-       allocated again, and which requester gets it is free.
+       head that waits for a channel of the same output hop class has
+       that link in its mask, or when the link has another channel of
+       that class that is free and has a credit. Otherwise the channel is
+       released and allocated again, and which requester gets it is free.
    * - Two queues request one output virtual channel or one output port
      - Round-robin, the winner is free.
-   * - Two heads of one output hop class wait for link channels in the
-       same cycle, at the same or different inputs
-     - They get their channels in different cycles, one per cycle, in an
-       order that is free. Ejection channels are allocated apart from
-       each other.
    * - AXI write and a counter increment on one counter in one cycle
      - The write wins and that increment is lost. This holds for any
        write to the counter, whatever its strobes.
