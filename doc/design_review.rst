@@ -13,9 +13,11 @@ and with two VCs per class.
 A third round worked through the changes made to the architecture after
 the first: one VC grant per hop class in each cycle, the class-wide block
 of the tail hand-over, and head capture only into an entry that is free at
-the start of the cycle, all at one VC per class. Its rows (A1 to A5) are
-open. Each case was confirmed in a directed simulation of the RTL with the
-testbench, which does not yet hold these cases.
+the start of the cycle, all at one VC per class. Each of its rows (A1 to
+A5) was confirmed in a directed simulation of the RTL and is now fixed.
+The fixed RTL was simulated on the same cases with one and with two VCs
+per class, and the testbench is being extended with them in the runs that
+the table names.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,7 @@ testbench, which does not yet hold these cases.
        packet when it may use that output and the hand-over is not
        blocked by another requester, as the specification defines.
      - ``workload``, ``back_to_back``, and the ``allocator_pipeline``
-       model
+       model of the earlier allocator
    * - R2
      - An output is held by another input while 4-flit packets keep
        arriving. The third head is not captured, so it is read once for
@@ -137,10 +139,12 @@ testbench, which does not yet hold these cases.
        at the start of the cycle, and refilling an entry from the SRAM
        takes about four cycles.
      - minor
-     - None, stated as a limit in the specification and still open.
-       Packets of three or more flits stream at full rate.
-     - ``back_to_back`` measures the short-packet rates and fails on any
-       idle cycle with three or four flits
+     - None. The interface document promises minimum rates for a queue
+       that streams alone at its input, and full rate for one-flit
+       packets is not reached, so the limit stays open.
+     - ``back_to_back`` measures the short-packet rates, holds them to
+       the minimums and fails on any idle cycle with three or four
+       flits
    * - C2
      - The number of head registers was open. One per input deadlocks a
        ring of routers, and one per queue can be overwritten by the next
@@ -149,7 +153,7 @@ testbench, which does not yet hold these cases.
      - Two head entries per queue, each holding one route, never shared
        between queues.
      - ``blocked_output``, ``random`` with seeds 1 and 2, and the
-       ``allocator_pipeline`` model
+       ``allocator_pipeline`` model of the earlier allocator
    * - C3
      - The SRAM has a typical view only. A 10% derate does not cover the
        slow corner, where the kit's cells are up to 1.93 times slower.
@@ -184,12 +188,11 @@ testbench, which does not yet hold these cases.
        the router 20.16 Gb/s. Packets of 3, 5 and 6 flits give 16.80,
        23.52 and 26.88 Gb/s. Seven flits or more reach 30.24 Gb/s.
      - serious
-     - Open. A link hand-over should be blocked only by a waiting head
-       whose mask includes that link, so that each stream is allocated
-       once. Until then the specification's statement that packets of
-       three or more flits stream at full rate does not hold.
-     - none yet, since ``workload`` keeps each stream in a hop class of
-       its own
+     - Fixed. A link hand-over is blocked only by a waiting head whose
+       mask includes that link, so each stream is allocated once.
+     - ``workload``, in a phase whose link streams share class 0
+       (``FIGURE throughput_shared_class_gbps``), 30.24 Gb/s with 3 to 6
+       flits
    * - A2
      - Links 2 to 5 stream 4-flit class 0 packets to links 3 to 6, and a
        one-flit class 0 packet on link 1 also asks for link 6. Its wait
@@ -202,11 +205,12 @@ testbench, which does not yet hold these cases.
        that varied the length and its arrival. Hop classes then no longer
        guarantee delivery.
      - serious
-     - Open. Each link channel should be arbitrated among the requesters
-       that wait for it, with a priority that stays put while they wait,
-       as in A3. A round-robin over only the requesters that can use a
-       free channel in that cycle is not starvation-free.
-     - none yet, since no run keeps steady streams of one class
+     - Fixed. Each link of each class has its own round-robin arbiter
+       over the requesters that picked it, whose priority moves only
+       when that link is granted.
+     - ``blocked_output``. In a sweep of 80 runs of steady class 0
+       streams, in which it had starved 49 times, the packet was served
+       in every run, within 14 cycles.
    * - A3
      - Three class 0 heads are sampled at one edge on links 0 to 2 for
        free links 1 to 3 with credit. Their queues are empty and they
@@ -217,26 +221,24 @@ testbench, which does not yet hold these cases.
        of the class as contention, and with the fallback register beside
        each macro two such heads would take 8.
      - serious
-     - Open. Each link channel should have its own arbiter among the
-       requesters whose chosen link it is, as each ejection channel has,
-       so that heads for different links are granted in one cycle. The
-       interface document's clause on heads of one class then goes.
-     - none yet, since ``latency`` sends one packet at a time
+     - Fixed. Heads that pick different links are granted in one cycle
+       by their links' own arbiters, and the interface document no
+       longer counts a waiting head of the class as contention.
+     - ``latency``, with three and with eight such heads all at 6
+       cycles
    * - A4
      - Link 0's class 1 queue holds twelve one-flit packets for link 1
        that refill from the SRAM. A one-flit head for link 2 on link 0's
        empty class 2 queue is sampled while a class 1 refill is loaded,
        so it stays in the SRAM and waits for a refill of its own. It
        leaves after 9 cycles at one arrival phase in three, and after 6
-       at the others, while every condition of the interface document's
-       latency statement holds.
+       at the others, although it contends for no channel and no output
+       port.
      - serious
-     - Open. The arriving head should take the entry bus, and the landing
-       refill should wait in its register for the next cycle without a
-       capture.
-       A refill of another queue is not contention for this head, so the
-       interface document cannot exclude it.
-     - none yet, since ``latency`` sends one packet at a time
+     - Fixed. A captured head has its own path into the head entries
+       beside the refill path, so it no longer waits for a refill of
+       another queue.
+     - ``latency``, with the head at 6 cycles
    * - A5
      - Link 0 streams 4-flit class 0 packets to link 1, which nothing else
        uses. A class 0 head on link 4 waits for link 3, whose downstream
@@ -244,5 +246,7 @@ testbench, which does not yet hold these cases.
        waits every tail on link 1 releases the channel, and link 1
        carries 4 flits in 5 cycles, or 16 in 17 with 16-flit packets.
      - serious
-     - Open. The block per link proposed in A1 removes it.
-     - none yet
+     - Fixed by the hand-over block per link of A1, which a head that
+       waits for another link no longer triggers.
+     - ``blocked_output``, with link 1 at one flit per cycle while the
+       head waits
