@@ -55,8 +55,8 @@ crossbar and leaves from the output register at the pins of its output.
    * - ``vc_allocator``
      - 1
      - center
-     - split by output hop class, one grant per link class and per
-       ejection channel in each cycle
+     - split by output hop class, a round-robin arbiter per link of
+       each class and per ejection channel
    * - ``credit_matrix``
      - 1
      - center
@@ -269,16 +269,22 @@ class c + 1 on a link, so each output class has its own small allocator.
   index is asked for only by that queue of the nine inputs, one 9:1
   arbiter per channel.
 
-Each class allocator grants at most one requester per cycle, chosen
-round-robin among the requesters that can use a free channel with a
-credit. A requester's link is the first usable link of its mask, counted
-from a starting link that differs between requesters, and with two VCs per
-class VC 0 is taken before VC 1. A full separable allocator per class was
-about 23,600 cells and the slowest path of the block, so we accept that two
-heads of one class that arrive together get their channels one cycle
-apart. Each ejection arbiter also grants one queue per cycle. A unified
-allocator would arbitrate all queues of the nine inputs against every
-output VC. We keep one unified 9x9 crossbar.
+Within a class, each requester picks one link of its mask that has a
+channel of the class free with a credit. It takes the first such link
+counted from a starting link of its own, which differs between
+requesters, and with two VCs per class VC 0 is taken before VC 1. Each
+link of each class then has its own round-robin arbiter over the
+requesters of the class that picked it. The arbiter's priority moves only
+when its link is granted, so a requester that waits for a link rises
+until it is served. Heads that pick different links are granted in the
+same cycle. Each ejection channel keeps its own arbiter and grants one
+queue per cycle.
+
+Two requesters can pick the same link in one cycle while another link in
+one of their masks stays unused for that cycle. The loser picks again in
+the next cycle, and the per-link priorities bound how often it can lose.
+A unified allocator would arbitrate all queues of the nine inputs against
+every output VC. We keep one unified 9x9 crossbar.
 
 The switch allocator closes one loop per cycle, so that a queue streams one
 flit per cycle. A queue requests when it owns an output VC, holds a flit
@@ -298,11 +304,13 @@ hand-over every ejection stream, and every stream with one VC per class,
 would lose a cycle per packet.
 
 * An ejection channel is blocked when another queue requests it.
-* A link channel is blocked when any head of the same output class waits
-  for VC allocation and the link has no other channel of that class that is
-  free with a credit. With one VC per class that is whenever such a head
-  waits. This test is coarser than one per channel. A blocked hand-over
-  releases the VC, which is legal at the pins but costs the idle cycle.
+* A link channel is blocked when a head of the same output class waits
+  for VC allocation with that link in its mask. With two VCs per class it
+  is blocked only when the link's other channel of the class is not free
+  with a credit too.
+
+A blocked hand-over releases the VC, which is legal at the pins but costs
+the idle cycle.
 
 The input unit writes a flit only when its queue has a free slot. Queue
 control makes that free count from the occupancy and the grants of the
