@@ -6,8 +6,9 @@ with its nine SRAM macros inside. It has pins on the west, east and south
 edges and none on the north edge. The chip's processor-to-pad buses cross
 it from north to south on reserved met4 tracks. The outline is derived in
 the specification (section Floorplan). Its present size comes from the
-first placement, and it is fixed at RTL freeze from the cell area measured
-then.
+first placement, of an earlier netlist without the per-link VC arbiters
+and the capture path into the head entries. The outline is fixed at RTL
+freeze, which has not been declared, from the cell area measured then.
 
 What has been signed off, and what has not, is kept in the README. These
 notes describe the block as designed.
@@ -147,9 +148,10 @@ Scan
 
 ``scan_en`` selects shift mode. ``scan_in[SCAN_CHAINS-1:0]`` and
 ``scan_out[SCAN_CHAINS-1:0]`` are one pair per chain. Each chain holds the
-flops of one clock only. Sixteen chains on ``clk`` hold 961 or 962 flops
-each and one chain on ``s_axi_aclk`` holds 104. The flow's stitching report
-lists every chain with its clock and length. In functional mode
+flops of one clock only. Sixteen chains on ``clk`` hold about 1,000 flops
+each and one chain holds the flops on ``s_axi_aclk``. The specification
+(section Scan) derives the lengths from the synthesized flop count, and
+the flow's stitching report lists every chain with its clock and length. In functional mode
 ``scan_en`` must be held at 0.
 
 
