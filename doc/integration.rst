@@ -151,8 +151,8 @@ Scan
 flops of one clock only. Sixteen chains on ``clk`` hold about 1,000 flops
 each and one chain holds the flops on ``s_axi_aclk``. The specification
 (section Scan) derives the lengths from the synthesized flop count, and
-the flow's stitching report lists every chain with its clock and length. In functional mode
-``scan_en`` must be held at 0.
+the flow's stitching report lists every chain with its clock and length.
+In functional mode ``scan_en`` must be held at 0.
 
 
 Hand-off views
