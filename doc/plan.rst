@@ -134,14 +134,16 @@ runs at both. The cell and register counts below come from our synthesis at
      - 288
      - 576
    * - synthesized cells
-     - 65,278
-     - 120,465
+     - 75,064
+     - 145,780
    * - registers
-     - 15,489
-     - 27,046
+     - 15,937
+     - 27,942
 
 Every head entry has one clock gate for its head data in the input unit
-and one for its routing state in queue control.
+and one for its routing state in queue control. Of the cells at one VC per
+class, about 4,800 are the per-link arbiters of the VC allocator and about
+4,700 the capture path into the head entries.
 
 
 Head entries
@@ -166,8 +168,12 @@ the heads of the next two packets that have not been sent.
   after one frees. The refill read goes out with the pick of the queue's
   front head, or alone in a cycle in which the read port is free. It lands
   three cycles after it is issued, and each queue has at most one refill in
-  flight. A head that arrives while a refilled head is being loaded also
-  stays in the SRAM, because the input has one bus into its entries.
+  flight.
+* A captured head and a refilled head reach the entries on paths of their
+  own, so a capture never waits for a refill of another queue. Every
+  queue's entries select between the input register and the refill
+  register. The two never load the same queue in one cycle, because a
+  queue captures only while none of its heads waits in the SRAM.
 * A head is always sent from its entry, and its SRAM slot is passed without
   a read. Body flits are read from the SRAM at their grant, exactly once.
 * An entry frees when its head is granted.
@@ -196,21 +202,26 @@ it from the RTL with one virtual channel per class.
      - 288
      - ``sdlclkp_1``, 18.77 um²
      - 0.005
-   * - entry bus select, input register or read data, per input
-     - 288
+   * - entry select, input register or refill register, 32 bits per
+       queue
+     - 2,304
      - ``mux2_1``, 11.26 um²
-     - 0.003
+     - 0.026
+   * - routing state select, capture or refill, 15 bits per queue
+     - 1,080
+     - ``mux2_1``
+     - 0.012
    * - read-out of 16 entries, 32 bits per input
      - 1,440
      - ``mux4_1``, 26.28 um²
      - 0.038
    * - total
-     - about 8,900
+     - about 12,000
      -
-     - 0.23
+     - 0.26
 
-The head data, its select and its read-out come to about 0.018 mm² of
-cells per input, 0.031 mm² placed at 58%, about half of one channel beside
+The head data, its select and its read-out come to about 0.021 mm² of
+cells per input, 0.035 mm² placed at 58%, about half of one channel beside
 the macro. The placer puts the input units on the centre side of their
 columns.
 
@@ -224,8 +235,9 @@ route). One-flit packets fall short of full rate even when their queue is
 not backed up. Two-flit packets stream at full rate until the queue backs
 up. Packets of three or more flits stream at one flit per cycle in either
 case, because the body reads of the front packet cover the refill of the
-next head. The testbench run ``back_to_back`` measures the short packets
-and fails on any idle output cycle in streams of three and four flits.
+next head. The testbench run ``back_to_back`` measures the short packets,
+holds every queue to the interface document's minimum rates, and fails on
+any idle output cycle in streams of three and four flits.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +248,7 @@ and fails on any idle output cycle in streams of three and four flits.
      - From a backlog, one VC per class
      - From a backlog, two VCs per class
    * - 1 flit
-     - 0.340
+     - 0.348
      - 0.340
      - 0.348
    * - 2 flits
@@ -248,7 +260,12 @@ and fails on any idle output cycle in streams of three and four flits.
      - no idle cycle
      - no idle cycle
 
-This is a known limit of the design and stays open.
+These rates meet the minimums that the interface document promises for a
+queue that streams alone at its input. A refill waits for a free read
+port, so a queue beside another queue of its input that reads body flits
+in every cycle can fall below them. Full rate is not reached for one-flit
+packets, nor for two-flit packets from a backlog, and this limit stays
+open.
 
 
 Allocation
@@ -434,9 +451,10 @@ global router's grid, where its pins route cleanly.
 * The 7 mm² cap (3,017 um by 2,321 um) allows up to about 1.41 mm² of
   cells.
 
-The figures below are the current ones, from the first placement of the
-netlist with one VC per class. The outline is fixed at RTL freeze, which
-has not been declared, from the cell area that synthesis measures then.
+The figures below are from the first placement, of an earlier netlist
+with one VC per class that had neither the per-link arbiters nor the
+capture path. The outline is fixed at RTL freeze, which has not been
+declared, from the cell area that synthesis measures then.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +735,13 @@ Path budgets
      - 8.76 ns
      - about 18 gate levels (16:1 arbiter 7, fan-out 2, 9:1 arbiter 6,
        select 3) at 0.34 to 0.42 ns, 6.1 to 7.6 ns, plus 0.68 clock to
-       output and 0.3 setup, 7.1 to 8.6 ns. This is the critical path.
+       output and 0.3 setup, 7.1 to 8.6 ns
+   * - VC allocation, from a queue's head entry through the link pick
+       and the per-link arbiter to the channel state
+     - 8.76 ns
+     - the worst path of the present netlist in synthesis' estimate of
+       the layout, which meets the period with 0.06 ns to spare, ahead
+       of the switch allocator loop
    * - SRAM read to read register
      - 4.76 - 0.3 = 4.46 ns
      - 1.02 ns access, the select between head entry and SRAM data with
@@ -755,7 +779,9 @@ within 5% of the period before the trial netlist is accepted. The arbiter
 figures are for two VCs per class. With one, the input arbiter is 8:1 and
 shorter. After the first detailed routing of the one-VC netlist the worst
 setup slack is +0.347 ns at the slow corner and the worst hold slack
-+0.079 ns at the fast corner, on the SRAM's scaled view.
++0.079 ns at the fast corner, on the SRAM's scaled view. That netlist
+predates the per-link arbiters and the capture path, and the present one
+has not been placed yet.
 
 The input delays have a minimum of 0, so every input register needs hold
 delay equal to its clock insertion delay at the fast corner. The clock
@@ -770,11 +796,11 @@ Full scan with clock gating. Chains are separate per clock, about 1,000
 flops long, stitched by placement. ``scan_en`` is buffered as a tree and
 drives the test enable of every clock gate.
 
-The synthesized netlist with one VC per class has 15,385 flops on ``clk``
-and 104 on ``s_axi_aclk``. That makes 16 chains on ``clk`` of 961 or 962
+The synthesized netlist with one VC per class has 15,833 flops on ``clk``
+and 104 on ``s_axi_aclk``. That makes 16 chains on ``clk`` of 989 or 990
 flops and one chain on ``s_axi_aclk``, so ``SCAN_CHAINS`` is 17. The count
 is set again from the synthesized flop count whenever the design changes.
-A chain of 962 flops shifts in 38.5 us.
+A chain of 990 flops shifts in 39.6 us.
 
 
 Verification
@@ -866,6 +892,12 @@ no packets interleave on an output channel, that credits are conserved,
 that a tail never releases a channel its next packet could keep (R1), and
 that a queue that can move is granted within seven cycles.
 
+The pipeline model was written for the earlier allocator, with one bus
+into an input's head entries and a link hand-over blocked by any waiting
+head of the class. Its result covers that version and not the per-link
+arbiters or the separate capture path. It has not been rerun on a model
+of the present allocator.
+
 The pipeline model is cut down to run within five minutes. Two outputs or
 a queue depth of four ran past that limit, so it has one output, a depth of
 three, packets of one or three flits and no packet numbers. It also leaves
@@ -873,8 +905,7 @@ out the following:
 
 * the adaptive choice between outputs and the mask condition of the
   hand-over
-* the input arbiter over an input's queues and the entry bus that they
-  share
+* the input arbiter over an input's queues
 * drops, ejection tags and ``ROUTE_ENABLE``
 * one VC per class
 * the streaming of three-flit packets from a backed-up queue, which the
