@@ -9,6 +9,8 @@ module router_tb;
   localparam int AXI_TIMEOUT = 3000;        // s_axi_aclk edges a transfer may wait
   localparam int RING = 64;                 // edges of counter history kept for reads in traffic
   localparam int LATENCY_LIMIT = 7;
+  localparam int STARVATION_LIMIT = 200;    // cycles a head may wait beside streams of its class
+  localparam int HANDOVER_LIMIT = 24;       // cycles a local head may wait for a stream's tail
   localparam real GOAL_GBPS = 30.0;
 
   typedef struct {
@@ -180,6 +182,12 @@ module router_tb;
   int     traffic_backlog;
   bit     traffic_port [NUM_PORTS];
   bit     traffic_tag  [NUM_TAGS];
+
+  // steady streams, one packet length per input
+  int     feed_length  [NUM_PORTS];   // flits per packet, 0 for none
+  int     feed_tag     [NUM_PORTS];
+  int     feed_out     [NUM_PORTS];
+  int     worst_handover;
 
   // loop bounds kept in variables so that the simulator does not unroll every loop
   int     port_count;
@@ -923,6 +931,24 @@ module router_tb;
     end
   endtask
 
+  // Keeps every input with a feed length a few packets ahead of its sender.
+  task automatic stream_feeder();
+    forever begin
+      @(negedge clk);
+      for (int port = 0; port < port_count; port++) begin
+        if (feed_length[port] > 0 && pending_flits[port] < 4 * feed_length[port] + 8) begin
+          void'(send_packet(port, feed_tag[port], dest_toward(feed_out[port]), feed_length[port] - 1));
+        end
+      end
+    end
+  endtask
+
+  function automatic void stop_feeds();
+    for (int port = 0; port < port_count; port++) begin
+      feed_length[port] = 0;
+    end
+  endfunction
+
   function automatic void traffic_defaults();
     traffic_max_length = 64;
     traffic_eject_percent = 20;
@@ -1106,6 +1132,55 @@ module router_tb;
       bench_fail($sformatf("throughput %.4f flits per cycle is below the goal of %.1f Gb/s", flits_per_cycle,
                            GOAL_GBPS));
     end
+
+    shared_class_rate(4, gbps);
+    $display("FIGURE throughput_shared_class_gbps %.2f", gbps);
+    shared_class_rate(3, gbps);
+    $display("FIGURE throughput_shared_class_3flit_gbps %.2f", gbps);
+    shared_class_rate(6, gbps);
+    $display("FIGURE throughput_shared_class_6flit_gbps %.2f", gbps);
+    check_registers();
+  endtask
+
+  // Every link stream in hop class 0, so that the seven streams toward links 1 to 7 all ask for
+  // class 1 channels. Each output must still carry one flit in every cycle of the window.
+  task automatic shared_class_rate(input int length, output real gbps);
+    longint start_total [NUM_PORTS];
+    longint flits;
+    longint output_flits;
+    int window_cycles;
+    real flits_per_cycle;
+    window_cycles = 600;
+    for (int port = 0; port < port_count; port++) begin
+      feed_tag[port] = link_tag(0, 0);
+      feed_out[port] = port < 7 ? port + 1 : port == 7 ? LOCAL_PORT : 0;
+      feed_length[port] = length;
+    end
+    wait_cycles(200);
+    foreach (tx_total[port]) begin
+      start_total[port] = tx_total[port];
+    end
+    wait_cycles(window_cycles);
+    flits = 0;
+    foreach (tx_total[port]) begin
+      output_flits = tx_total[port] - start_total[port];
+      flits += output_flits;
+      if (output_flits != window_cycles) begin
+        bench_fail($sformatf("class 0 streams of %0d flits: output %0d carried %0d flits in %0d cycles", length, port,
+                             output_flits, window_cycles));
+      end
+    end
+    stop_feeds();
+    quiesce();
+
+    flits_per_cycle = real'(flits) / real'(window_cycles);
+    gbps = flits_per_cycle * 32.0 / period_ns;
+    $display("workload, class 0 streams of %0d flits: %.4f flits per cycle over %0d cycles", length, flits_per_cycle,
+             window_cycles);
+    if (flits_per_cycle * 32.0 / 9.523 < GOAL_GBPS) begin
+      bench_fail($sformatf("class 0 streams of %0d flits: %.4f flits per cycle is below %.1f Gb/s", length,
+                           flits_per_cycle, GOAL_GBPS));
+    end
   endtask
 
   // LATENCY
@@ -1152,8 +1227,88 @@ module router_tb;
       end
     end
     quiesce();
+
+    // heads of one class for different links, sampled together
+    same_edge_heads(3, worst);
+    same_edge_heads(8, worst);
+
+    // a head on an empty queue while another queue of its input refills
+    for (int offset = 0; offset < 24; offset++) begin
+      head_beside_refill(offset, worst);
+    end
+    quiesce();
     check_registers();
     $display("FIGURE head_latency_cycles %0d", worst);
+  endtask
+
+  function automatic void check_latency(int id, string label, inout int worst);
+    int latency;
+    if (model.packets[id].fate != FATE_DELIVERED) begin
+      bench_fail($sformatf("%s: %s was not delivered", label, model.describe(id)));
+      return;
+    end
+    latency = int'(model.packets[id].head_tx_edge - model.packets[id].head_rx_edge);
+    if (latency > worst) begin
+      worst = latency;
+    end
+    if (latency > LATENCY_LIMIT) begin
+      bench_fail($sformatf("%s: %s took %0d cycles", label, model.describe(id), latency));
+    end
+  endfunction
+
+  task automatic wait_delivered(input int ids [$], input int limit);
+    bit done;
+    for (int waited = 0; waited < limit; waited++) begin
+      done = 1'b1;
+      foreach (ids[index]) begin
+        done = done && model.packets[ids[index]].fate == FATE_DELIVERED;
+      end
+      if (done) begin
+        break;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // One-flit class 0 heads on links 0 to count - 1, each for the next link up and link 7 for
+  // the local output. Their channels and ports differ, so none of them contends.
+  task automatic same_edge_heads(input int count, inout int worst);
+    int ids [$];
+    longint sample_edge;
+    sample_edge = cycle + 4;
+    for (int port = 0; port < count; port++) begin
+      ids.push_back(send_packet(port, link_tag(0, 0), dest_toward(port == 7 ? LOCAL_PORT : port + 1), 0,
+                                sample_edge));
+    end
+    wait_delivered(ids, 300);
+    foreach (ids[index]) begin
+      if (model.packets[ids[index]].head_rx_edge != sample_edge) begin
+        bench_fail($sformatf("%s was not sampled at edge %0d", model.describe(ids[index]), sample_edge));
+      end
+      check_latency(ids[index], $sformatf("%0d class 0 heads at one edge", count), worst);
+    end
+    quiesce();
+  endtask
+
+  // Twelve one-flit class 1 packets on link 0 for link 1, back to back, which leave the queue
+  // refilling from the SRAM. A class 2 head for link 2 follows offset cycles after the last.
+  task automatic head_beside_refill(input int offset, inout int worst);
+    int ids [$];
+    longint first_edge;
+    first_edge = cycle + 4;
+    for (int index = 0; index < 12; index++) begin
+      void'(send_packet(0, link_tag(1, 0), dest_toward(1), 0, first_edge));
+    end
+    ids.push_back(send_packet(0, link_tag(2, 0), dest_toward(2), 0, first_edge + 12 + offset));
+    wait_delivered(ids, 300);
+    if (model.packets[ids[0]].head_rx_edge != first_edge + 12 + offset) begin
+      bench_fail($sformatf("%s was not sampled at edge %0d", model.describe(ids[0]), first_edge + 12 + offset));
+    end
+    check_latency(ids[0], $sformatf("class 2 head %0d cycles after a class 1 backlog", offset), worst);
+    while (links_busy()) begin
+      @(negedge clk);
+    end
+    wait_cycles(2);
   endtask
 
   // RANDOM TRAFFIC
@@ -1247,7 +1402,7 @@ module router_tb;
   // In each round every input streams short packets from one queue to an output of its own, the
   // queue changing from round to round, and no output may idle between its first and last flit.
   // With backlog set every queue is first filled to QUEUE_DEPTH while ROUTE_ENABLE is low.
-  task automatic stream_every_queue(input bit backlog);
+  task automatic stream_every_queue(input bit backlog, input int backlog_length = 4);
     int hop_class;
     int ejector;
     int tags [NUM_PORTS];
@@ -1273,8 +1428,8 @@ module router_tb;
       end
       start = cycle;
       for (int port = 0; port < port_count; port++) begin
-        for (int index = 0; index < (backlog ? DEPTH / 4 : 12); index++) begin
-          void'(send_packet(port, tags[port], dest_toward(outputs[port]), backlog ? 3 : 2 + index % 2));
+        for (int index = 0; index < (backlog ? DEPTH / backlog_length : 12); index++) begin
+          void'(send_packet(port, tags[port], dest_toward(outputs[port]), backlog ? backlog_length - 1 : 2 + index % 2));
         end
       end
       if (backlog) begin
@@ -1422,6 +1577,7 @@ module router_tb;
     // three and four flits from every queue of every input, streaming and from a full queue
     stream_every_queue(1'b0);
     stream_every_queue(1'b1);
+    stream_every_queue(1'b1, 3);
 
     // six short packets in every queue of every input, first held back and then streaming
     every_queue(1'b1);
@@ -1602,7 +1758,104 @@ module router_tb;
     quiesce();
   endtask
 
+  // Links first to 5 stream class 0 packets of length flits to the next link up. After a warm-up
+  // and offset cycles, a one-flit class 0 packet on link 1 asks for link 6 beside link 5's stream.
+  task automatic starvation_case(input int first, input int length, input int offset);
+    int ids [$];
+    int latency;
+    for (int port = first; port <= 5; port++) begin
+      feed_tag[port] = link_tag(0, 0);
+      feed_out[port] = port + 1;
+      feed_length[port] = length;
+    end
+    wait_cycles(40);
+    ids.push_back(send_packet(1, link_tag(0, 0), dest_toward(6), 0, cycle + 1 + offset));
+    wait_delivered(ids, STARVATION_LIMIT + offset + 20);
+    stop_feeds();
+    latency = model.packets[ids[0]].fate == FATE_DELIVERED
+              ? int'(model.packets[ids[0]].head_tx_edge - model.packets[ids[0]].head_rx_edge) : -1;
+    $display("streams on links %0d to 5 of %0d flits, head on link 1 at offset %0d: %0d cycles", first, length,
+             offset, latency);
+    if (latency < 0 || latency > STARVATION_LIMIT) begin
+      bench_fail($sformatf("%s waited beside class 0 streams on links %0d to 5 of %0d flits, offset %0d",
+                           model.describe(ids[0]), first, length, offset));
+    end
+    quiesce();
+  endtask
+
+  // Link 0 streams class 0 packets to link 1. The class 1 channels of link 3 are held without
+  // credits by packets from links 2 and 5, and a class 0 head on link 4 waits for link 3 all
+  // along. Link 1's stream must keep one flit per cycle.
+  task automatic stream_beside_blocked_head();
+    int fillers [$];
+    int waiting [$];
+    longint start_total;
+    int window_cycles;
+    window_cycles = 300;
+    for (int vc = 0; vc < VCS; vc++) begin
+      credit_hold[3][link_tag(1, vc)] = 1'b1;
+      fillers.push_back(send_packet(vc == 0 ? 2 : 5, link_tag(0, 0), dest_toward(3), DEPTH - 1));
+    end
+    feed_tag[0] = link_tag(0, 0);
+    feed_out[0] = 1;
+    feed_length[0] = 4;
+    wait_delivered(fillers, 400);
+    waiting.push_back(send_packet(4, link_tag(0, 0), dest_toward(3), 3));
+    wait_cycles(40);
+    start_total = tx_total[1];
+    wait_cycles(window_cycles);
+    if (tx_total[1] - start_total != window_cycles) begin
+      bench_fail($sformatf("link 1 carried %0d flits in %0d cycles while a class 0 head waited for link 3",
+                           tx_total[1] - start_total, window_cycles));
+    end
+    if (model.packets[waiting[0]].fate == FATE_DELIVERED) begin
+      bench_fail("the head for link 3 left although no class 1 channel of link 3 had a credit");
+    end
+    $display("link 1 beside a head waiting for link 3: %0d flits in %0d cycles", tx_total[1] - start_total,
+             window_cycles);
+    stop_feeds();
+    for (int vc = 0; vc < VCS; vc++) begin
+      credit_hold[3][link_tag(1, vc)] = 1'b0;
+    end
+    quiesce();
+  endtask
+
+  // A backed-up local queue streams to link, and once it holds the channel one packet of another
+  // local queue asks for that link. The waiting head must block the hand-over and get the channel
+  // at a tail.
+  task automatic local_handover(input int stream_tag, input int waiting_tag, input int link);
+    int ids [$];
+    int latency;
+    write_register(ADDR_CONTROL, 32'h0);
+    for (int index = 0; index < (DEPTH - 8) / 4; index++) begin
+      void'(send_packet(LOCAL_PORT, stream_tag, dest_toward(link), 3));
+    end
+    wait_sent(LOCAL_PORT);
+    wait_cycles(8);
+    feed_tag[LOCAL_PORT] = stream_tag;
+    feed_out[LOCAL_PORT] = link;
+    feed_length[LOCAL_PORT] = 4;
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_cycles(12);
+    ids.push_back(send_packet(LOCAL_PORT, waiting_tag, dest_toward(link), 0));
+    wait_delivered(ids, 200);
+    stop_feeds();
+    latency = model.packets[ids[0]].fate == FATE_DELIVERED
+              ? int'(model.packets[ids[0]].head_tx_edge - model.packets[ids[0]].head_rx_edge) : -1;
+    if (latency < 0 || latency > HANDOVER_LIMIT) begin
+      bench_fail($sformatf("local tag %0d waited %0d cycles for link %0d beside a stream of local tag %0d",
+                           waiting_tag, latency, link, stream_tag));
+    end
+    if (latency > worst_handover) begin
+      worst_handover = latency;
+    end
+    quiesce();
+  endtask
+
   task automatic test_blocked_output();
+    int starve_first [] = '{2, 2, 2, 2, 3, 4, 2, 3, 4, 2, 4, 2};
+    int starve_length [] = '{4, 4, 4, 4, 4, 4, 2, 3, 8, 6, 5, 16};
+    int starve_offset [] = '{0, 1, 2, 3, 1, 1, 1, 2, 3, 5, 0, 7};
     int tag;
     int blockers [$];
     longint release_edge;
@@ -1696,6 +1949,26 @@ module router_tb;
     single_credit('{LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT, LOCAL_PORT},
                   '{link_tag(0, 0), link_tag(1, 0), link_tag(2, 0), link_tag(3, 0), link_tag(4, 0), link_tag(5, 0),
                     link_tag(6, 0), link_tag(7, 0)}, '{0, 1, 2, 3, 4, 5, 6, 7});
+
+    // a one-flit head among steady streams of its class
+    foreach (starve_first[index]) begin
+      starvation_case(starve_first[index], starve_length[index], starve_offset[index]);
+    end
+
+    // a stream beside a head of its class that waits for another link
+    stream_beside_blocked_head();
+
+    // a local head waiting for the channel that another local queue streams on
+    for (int tag = 0; tag < tag_count; tag++) begin
+      if (tag_is_legal(tag) && tag != link_tag(0, 0)) begin
+        local_handover(link_tag(0, 0), tag, 0);
+      end
+    end
+    local_handover(link_tag(3, 0), link_tag(0, 0), 0);
+    for (int link = 1; link < 8; link++) begin
+      local_handover(link_tag(0, 0), link_tag(link, 0), link);
+    end
+    $display("local heads beside a stream on their link: at most %0d cycles", worst_handover);
 
     // every output channel run dry and then fed one credit at a time
     for (int tag = 0; tag < tag_count; tag++) begin
@@ -2303,6 +2576,17 @@ module router_tb;
     end
     write_register(ADDR_NODE_ID, 32'h77);
 
+    // words at offset 4 outside the configuration, and DIM_ENABLE without its low byte
+    write_register(counter_address(COUNT_ERRORS, 1), 32'h0000_0012);
+    expect_register(ADDR_DIM_ENABLE, model.register_value(ADDR_DIM_ENABLE));
+    write_register(12'h204, 32'h0000_0034);
+    expect_register(ADDR_DIM_ENABLE, model.register_value(ADDR_DIM_ENABLE));
+    write_register(ADDR_DIM_ENABLE, 32'h0000_0056, 4'b1110);
+    expect_register(ADDR_DIM_ENABLE, model.register_value(ADDR_DIM_ENABLE));
+    write_register(ADDR_NODE_ID, 32'h0000_0078, 4'b1110);
+    write_register(ADDR_CONTROL, 32'h0000_0000, 4'b1110);
+    check_registers();
+
     // addresses outside the map
     unmapped = '{12'h010, 12'h014, 12'h0F0, 12'h0FC, 12'h124, 12'h13C, 12'h164, 12'h17C, 12'h1A4, 12'h1BC,
                  12'h1E4, 12'h1FC, 12'h200, 12'h204, 12'h2C0, 12'h400, 12'h800, 12'hFFC};
@@ -2457,6 +2741,9 @@ module router_tb;
       credit_trickle[port] = 0;
       tx_total[port] = 0;
       log_tx[port] = 1'b0;
+      feed_length[port] = 0;
+      feed_tag[port] = 0;
+      feed_out[port] = 0;
       for (int tag = 0; tag < tag_count; tag++) begin
         credit_hold[port][tag] = 1'b0;
         hold_until[port][tag] = 0;
@@ -2466,6 +2753,7 @@ module router_tb;
 
     fork
       traffic_generator();
+      stream_feeder();
     join_none
 
     // power-up reset of both domains
