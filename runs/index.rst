@@ -46,9 +46,19 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 71
      - 5.644
+   * - First whole sign-off on the routed layout
+     - ``VCS_PER_CLASS`` 1, 65,589 cells
+     - GDS and sign-off
+     - +0.673
+     - 0
+     - +0.091
+     - 0
+     - 80 (106 by sign-off)
+     - 5.658
 
-The records are ``first_placement.rst``, ``placement_one_vc.rst`` and
-``route_first.rst``. The overflow of the two placement runs is that of the
-estimate inside the placement stage, with the layer adjustments that steer
-the placer. The routing stage keeps back less capacity and routes without
-overflow. None of these layouts is signed off.
+The records are ``first_placement.rst``, ``placement_one_vc.rst``,
+``route_first.rst`` and ``signoff_first.rst``. The overflow of the two
+placement runs is that of the estimate inside the placement stage, with the
+layer adjustments that steer the placer. The routing stage keeps back less
+capacity and routes without overflow. The slack of the sign-off run is
+sign-off's own, on its extraction. None of these layouts is signed off.
