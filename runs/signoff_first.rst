@@ -152,8 +152,10 @@ The scan chain fault could not be judged. Sign-off plants each fault in a
 copy of the project, and past 3 GB of build it copies only the built files
 of over 1 MB that it reads itself or that a fault names among its needs.
 The fault's clean run, ``make scan-shift`` on the placed netlist, then found
-no netlist. The fault needs ``build/flow/6_place.v`` listed under its needs
-in the sign-off configuration.
+no netlist. In a scratch copy of the configuration with
+``needs = ["build/flow/6_place.v"]`` on that fault, ``--only faults`` passed
+all three faults on the same build (237 s). The configuration is not
+changed yet.
 
 Structure fails on 72 unread inputs, the odd bits of the nine
 ``*_tx_credit`` ports. With one virtual channel per class only the even
