@@ -1428,7 +1428,9 @@ module router_tb;
       end
       start = cycle;
       for (int port = 0; port < port_count; port++) begin
-        for (int index = 0; index < (backlog ? DEPTH / backlog_length : 12); index++) begin
+        // An even packet count leaves each queue's front entry where it was, so that the short-packet
+        // checks after this one still start from both entries.
+        for (int index = 0; index < (backlog ? (DEPTH / backlog_length) & ~1 : 12); index++) begin
           void'(send_packet(port, tags[port], dest_toward(outputs[port]), backlog ? backlog_length - 1 : 2 + index % 2));
         end
       end
