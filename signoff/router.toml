@@ -40,6 +40,11 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the register map holds aligned 32-bit words only, so the two byte-address bits of each AXI address are not read"
 
+[[allow]]
+what = "unread_input"
+names = ["link*_tx_credit[1]", "local_tx_credit[1]", "link*_tx_credit[3]", "local_tx_credit[3]", "link*_tx_credit[5]", "local_tx_credit[5]", "link*_tx_credit[7]", "local_tx_credit[7]", "link*_tx_credit[9]", "local_tx_credit[9]", "link*_tx_credit[11]", "local_tx_credit[11]", "link*_tx_credit[13]", "local_tx_credit[13]", "link*_tx_credit[15]", "local_tx_credit[15]"]
+reason = "with VCS_PER_CLASS at 1 only the even tags exist, and the credit bits of odd tags are ignored as the interface document states"
+
 [[fault]]
 patch = "tests/faults/sram_read_on_write_address.patch"
 fails = "bench"
@@ -54,5 +59,6 @@ says = "FOUR-STATE FAIL"
 name = "scan_chain_short_by_one"
 patch = "tests/faults/scan_chain_short_by_one.patch"
 build = "make place"
+needs = ["build/flow/6_place.v"]
 command = "make scan-shift SCAN_NETLIST=build/flow/6_place.v"
 says = "SCAN-SHIFT FAIL"
