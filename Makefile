@@ -82,7 +82,7 @@ scan-shift:
 # rule check's log and fails unless each failure stands in signoff/pending,
 # so the rule check's own exit is left to it.
 signoff-function:
-	signoff run signoff/router.toml --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/router.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 ci: signoff-function
 	$(MAKE) place picture check-floorplan signoff-early
