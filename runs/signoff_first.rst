@@ -186,3 +186,10 @@ folder passed in 1,029 s (17 minutes), beside this sign-off run on the same
 machine. The route stage took about 8 minutes of it. The route gate passed
 on the same figures as above (80 router and 10 antenna violations, the
 same rule check), since the flow repeats itself on the same netlist.
+
+CI passed again at commit 4e51e86, on the larger RTL (75,064 cells), in
+578 s on a quieter machine. Its route left 79 router and 8 antenna
+violations with +0.095 ns of slow setup and +0.080 ns of fast hold, and
+the rule check found 150 shapes on reserved tracks, 2 trunk segments on
+met3 and 6 signal shapes on met5. The whole sign-off has not run on that
+netlist.
