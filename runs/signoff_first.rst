@@ -154,14 +154,15 @@ of over 1 MB that it reads itself or that a fault names among its needs.
 The fault's clean run, ``make scan-shift`` on the placed netlist, then found
 no netlist. In a scratch copy of the configuration with
 ``needs = ["build/flow/6_place.v"]`` on that fault, ``--only faults`` passed
-all three faults on the same build (237 s). The configuration is not
-changed yet.
+all three faults on the same build (237 s). The configuration has since
+been given that entry.
 
 Structure fails on 72 unread inputs, the odd bits of the nine
 ``*_tx_credit`` ports. With one virtual channel per class only the even
-tags carry credits, and the configuration has no allowance for them yet.
-This came to light only now, since structure had never run on a netlist of
-the layout.
+tags carry credits. This came to light only now, since structure had never
+run on a netlist of the layout. The configuration has since been given an
+allowance for these inputs, with that reason, and neither row is left in
+the pending list. The whole sign-off has not run again since.
 
 Unchecked
 ---------
