@@ -55,9 +55,19 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 80 (106 by sign-off)
      - 5.658
+   * - Layout after the allocator fix
+     - ``VCS_PER_CLASS`` 1, 75,064 cells
+     - detailed route, GDS
+     - +0.095
+     - 0
+     - +0.080
+     - 0
+     - 79
+     - 5.777
 
 The records are ``first_placement.rst``, ``placement_one_vc.rst``,
-``route_first.rst`` and ``signoff_first.rst``. The overflow of the two
+``route_first.rst``, ``signoff_first.rst`` and ``route_allocator_fix.rst``.
+The scan shift simulation has its own record, ``scan_shift.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
 layer adjustments that steer the placer. The routing stage keeps back less
 capacity and routes without overflow. The slack of the sign-off run is
