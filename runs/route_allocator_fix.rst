@@ -33,8 +33,8 @@ antenna violations                     5                 8
 =====================================  ================  =================
 
 Slack is the flow's own, from its extraction with the kit's RC rules at the
-slow and fast corners. Neither layout has been through the sign-off
-command's timing, which read +0.471 ns of setup on the earlier one.
+slow and fast corners. The sign-off command's timing read +0.471 ns of setup
+on the earlier layout. This one has not been through it.
 
 The outline grew by 2.4% with the cell area and stays under the
 specification's cap of 7 mm2. The clock tree balanced the sixteen taps of
