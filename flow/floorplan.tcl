@@ -44,16 +44,35 @@ for {set candidate $margin_y} {$candidate < $core_margin + 2.0 * $sram_top_pitch
 }
 set margin_y [expr {round($margin_y / 0.005) * 0.005}]
 
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-# (a h - 2 mx)(h - 2 my) = core_target, a = aspect ratio
-set quad_a $aspect_ratio
-set quad_b [expr {-2.0 * ($margin_x + $aspect_ratio * $margin_y)}]
-set quad_c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $margin_y}]
-set core_width [expr {ceil(($aspect_ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $margin_x}]
+if {[info exists frozen_die_width]} {
+  # RTL freeze: the outline stays, whatever the netlist's area
+  set die_width $frozen_die_width
+  set die_height $frozen_die_height
+  set core_width [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+  foreach {length step name} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+    if {abs($length / $step - round($length / $step)) > 1e-6} {
+      error [format "frozen %s of %.3f um is not a whole number of %.2f um steps" $name $length $step]
+    }
+  }
+  set frozen_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+  if {$frozen_utilization > $max_frozen_utilization} {
+    error [format "the netlist fills %.2f%% of the frozen core, above %.0f%%" \
+      [expr {100.0 * $frozen_utilization}] [expr {100.0 * $max_frozen_utilization}]]
+  }
+} else {
+  # Before the freeze: the outline follows the netlist's area
+  set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+  # (a h - 2 mx)(h - 2 my) = core_target, a = aspect ratio
+  set quad_a $aspect_ratio
+  set quad_b [expr {-2.0 * ($margin_x + $aspect_ratio * $margin_y)}]
+  set quad_c [expr {4.0 * $margin_x * $margin_y - $core_target}]
+  set die_height [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
+  set core_height [expr {ceil(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+  set die_height [expr {$core_height + 2.0 * $margin_y}]
+  set core_width [expr {ceil(($aspect_ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
+  set die_width [expr {$core_width + 2.0 * $margin_x}]
+}
 set die_area [expr {$die_width * $die_height}]
 if {$die_area > $max_die_area} {
   error [format "die of %.0f um2 exceeds the cap of %.0f um2" $die_area $max_die_area]
@@ -224,6 +243,7 @@ puts $report [format "cell area of the netlist     %12.1f um2" $cell_area]
 puts $report [format "macro area                   %12.1f um2" $macro_area]
 puts $report [format "core                         %9.2f x %9.2f um = %12.1f um2" $core_width $core_height $core_area]
 puts $report [format "die                          %9.2f x %9.2f um = %12.1f um2 (%.3f mm2)" $die_width $die_height $die_area [expr {$die_area / 1e6}]]
+puts $report [format "outline                      %s" [expr {[info exists frozen_die_width] ? "frozen at RTL freeze" : "sized from the netlist"}]]
 puts $report [format "die aspect (width/height)    %9.4f" [expr {$die_width / $die_height}]]
 puts $report [format "utilization (no padding)     %9.2f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 puts $report [format "SRAM channel                 %9.2f um, column pitch %.2f um" $channel $column_pitch]

@@ -23,6 +23,13 @@ set dont_use_cells {
 
 # FLOORPLAN
 set target_utilization 0.58
+# Outline fixed at RTL freeze: the die that the sizing below gave for the
+# frozen netlist (700,174 um2 of cells and 2,560,846 um2 of SRAM at 58%,
+# padding not counted). Later netlists keep it; the floorplan stage reports
+# their utilization on it and stops above the cap.
+set frozen_die_width 2740.68
+set frozen_die_height 2108.00
+set max_frozen_utilization 0.62
 set aspect_ratio 1.3          ;# die width over height
 set max_die_area 7.0e6        ;# um2
 set core_margin 10.0          ;# least margin from die edge to core edge
