@@ -451,27 +451,38 @@ global router's grid, where its pins route cleanly.
 * The 7 mm² cap (3,017 um by 2,321 um) allows up to about 1.41 mm² of
   cells.
 
-The figures below are from the first placement, of an earlier netlist
-with one VC per class that had neither the per-link arbiters nor the
-capture path. The outline is fixed at RTL freeze, which has not been
-declared, from the cell area that synthesis measures then.
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit ``41673eb``, the fix of review rows A1 to A5.
+The outline was fixed then from that netlist's measured cell area by the
+rule above, and ``flow/settings.tcl`` now holds it as a fixed die
+(``frozen_die_width``, ``frozen_die_height``). Later netlists keep this
+outline. The floorplan stage reports their utilization on it and stops if
+one fills more than 62% of the core. An RTL change after the freeze needs a
+reason from a report, a review finding or a failing test, named in its
+commit.
+
+The figures come from the floorplan of that netlist (``make floorplan``,
+``build/flow/reports/floorplan.rpt``), the same as in the record *Layout
+after the allocator fix*.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - First placement
-   * - cell area A_c
-     - 626,995 um²
+     - Frozen outline
+   * - cell area A_c, synthesized netlist of 75,064 cells
+     - 700,174 um²
    * - core
-     - 2688.70 um x 2045.44 um
+     - 2720.44 um x 2069.92 um = 5.631 mm²
    * - die
-     - 2708.94 um x 2083.52 um, 5.644 mm²
-   * - utilization at floorplan, padding not counted
-     - 57.97%
+     - 2740.68 um x 2108.00 um = 5.777 mm², width 1.3001 times height
+   * - utilization at the floorplan, padding not counted
+     - 57.91%
    * - channels between the SRAMs of a column
-     - 94.06 um
+     - 100.96 um, column pitch 517.50 um
    * - halo around each SRAM, kept free of cells
      - 12 um
 

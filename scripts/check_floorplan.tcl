@@ -49,8 +49,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+if {[info exists frozen_die_width]} {
+  # After RTL freeze the die is the frozen one, and the netlist may fill the
+  # core up to the floorplan stage's cap.
+  check "frozen outline" [expr {abs($die_width - $frozen_die_width) < 0.001 && abs($die_height - $frozen_die_height) < 0.001}] \
+    [format "%.2f x %.2f um against %.2f x %.2f um" $die_width $die_height $frozen_die_width $frozen_die_height]
+}
 if {$netlist_area eq ""} {
   check "sized utilization" 0 "no netlist area in $floorplan_report"
+} elseif {[info exists frozen_die_width]} {
+  set sized [expr {($netlist_area + $macro_area) / $core_area}]
+  check "sized utilization" [expr {$sized <= $max_frozen_utilization}] \
+    [format "%.2f %% of the frozen core from the synthesized netlist, at most %.0f %%" [expr {100.0 * $sized}] [expr {100.0 * $max_frozen_utilization}]]
 } else {
   set sized [expr {($netlist_area + $macro_area) / $core_area}]
   check "sized utilization" [expr {$sized > $target_utilization - 0.005 && $sized <= $target_utilization + 0.0005}] \
