@@ -1,0 +1,388 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# CORNERS
+# The stage reads its corners before the database, as the route stage does.
+set fast_libs [list $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib]
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $results_dir/8_route.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met4 met5}
+set_dont_use $dont_use_cells
+source $flow_dir/rules.tcl
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# RESERVED TRACKS
+# The band of a track is its wire width widened by the met4 spacing, as the
+# rule check counts it. The macro's wide met4 obstructions want 0.4 um of
+# spacing from the width table, also corner to corner.
+set met3 [$tech findLayer met3]
+set met4 [$tech findLayer $reserved_layer]
+set met4_spacing [$met4 getSpacing]
+set band_half [expr {[$met4 getWidth] / 2 + $met4_spacing}]
+set clearance [dbu $reserved_clearance]
+set pitch [dbu $reserved_track_pitch]
+set origin [dbu $reserved_track_origin]
+set wide_width [dbu 3.0]
+set wide_spacing [dbu 0.4]
+set inset_limit [dbu 0.17]
+
+proc reserved_centre {x} {
+  return [expr {$::origin + round(double($x - $::origin) / $::pitch) * $::pitch}]
+}
+
+# met4 obstructions of a macro instance in block coordinates
+proc macro_obstructions {inst} {
+  set transform [$inst getTransform]
+  set boxes {}
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[$box getTechLayer] eq $::met4} {
+      set rect [$box getBox]
+      $transform apply $rect
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc wide_clear {boxes x_low y_low x_high y_high} {
+  foreach box $boxes {
+    lassign $box box_x_low box_y_low box_x_high box_y_high
+    set width [expr {min($box_x_high - $box_x_low, $box_y_high - $box_y_low)}]
+    set needed [expr {$width >= $::wide_width ? $::wide_spacing : $::met4_spacing}]
+    set dx [expr {max(0, max($box_x_low - $x_high, $x_low - $box_x_high))}]
+    set dy [expr {max(0, max($box_y_low - $y_high, $y_low - $box_y_high))}]
+    if {hypot($dx, $dy) < $needed} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# SRAM PINS BESIDE RESERVED TRACKS
+# Signal pins on met4 at the bottom or top edge whose centre lies within the
+# clearance of a reserved track
+set pins {}
+foreach inst [sram_instances] {
+  set footprint [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set on_met4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $met4} {
+          set on_met4 1
+        }
+      }
+    }
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {!$on_met4 || abs($centre - [reserved_centre $centre]) >= $clearance} {
+      continue
+    }
+    if {[$pin_box yMin] == [$footprint yMin]} {
+      lappend pins [list $iterm [$footprint yMin] 1]
+    } elseif {[$pin_box yMax] == [$footprint yMax]} {
+      lappend pins [list $iterm [$footprint yMax] -1]
+    }
+  }
+}
+puts "SRAM pins beside reserved tracks: [llength $pins]"
+
+# WIRE STEPS
+# A net's wire as the list of encoder steps that make it, each point and via
+# with its junction id, so that a wire can be edited and encoded anew with
+# its branches intact
+proc wire_steps {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set steps {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    switch $op {
+      0 - 1 - 2 - 3 {
+        set kind [lindex {path junction short virtual} $op]
+        set junction [expr {$op == 0 ? "" : [$decoder getJunctionValue]}]
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set rule ""
+        if {[$decoder peek] == 11} {
+          $decoder next
+          set rule [$decoder getRule]
+        }
+        lappend steps [list $kind $junction $layer $type $rule]
+      }
+      4 - 5 {
+        set point [expr {$op == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}]
+        lappend steps [list point [$decoder getJunctionId] {*}$point]
+      }
+      6 {
+        lappend steps [list via [$decoder getJunctionId] [$decoder getVia]]
+      }
+      7 {
+        lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]]
+      }
+      8 {
+        lappend steps [list rect "" {*}[$decoder getRect]]
+      }
+      9 {
+        lappend steps [list iterm "" [$decoder getITerm]]
+      }
+      10 {
+        lappend steps [list bterm "" [$decoder getBTerm]]
+      }
+      default {
+        error "unexpected wire step $op in [$net getName]"
+      }
+    }
+  }
+  return $steps
+}
+
+proc encode_steps {net steps} {
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set junctions [dict create]
+  foreach step $steps {
+    lassign $step kind id
+    set arguments [lrange $step 2 end]
+    switch $kind {
+      path - junction - short - virtual {
+        lassign $arguments layer type rule
+        set start [expr {$kind eq "path" ? $layer : [dict get $junctions $id]}]
+        set command [dict get {path newPath junction newPath short newPathShort virtual newPathVirtualWire} $kind]
+        set call [list $encoder $command $start]
+        if {$kind in {short virtual}} {
+          lappend call $layer
+        }
+        lappend call $type
+        if {$rule ne ""} {
+          lappend call $rule
+        }
+        {*}$call
+      }
+      point {
+        set new [$encoder addPoint {*}$arguments]
+      }
+      via {
+        set new [$encoder addVia {*}$arguments]
+      }
+      tech_via {
+        set new [$encoder addTechVia {*}$arguments]
+      }
+      rect {
+        $encoder addRect {*}$arguments
+      }
+      iterm {
+        $encoder addITerm {*}$arguments
+      }
+      bterm {
+        $encoder addBTerm {*}$arguments
+      }
+    }
+    if {$kind in {point via tech_via} && $id ne ""} {
+      dict set junctions $id $new
+    }
+  }
+  $encoder end
+}
+
+# Boxes of a via's pads by layer, about its centre
+proc via_pads {via} {
+  set pads {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL"} {
+      dict set pads [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $pads
+}
+
+# VIAS ON THE PINS
+# The router enters most of these pins by a via3 in the free met3 strip
+# inside the edge, whose met4 pad ends on the reserved track just outside
+# the footprint. Each such via moves along the strip to the pin's side of
+# the track, until its met4 pad clears the track's band, and patches as tall
+# as the pads join it to the pin on met4 and to the wire that came to it on
+# met3. The met4 patch stops at the edge. A via that would come too near a
+# wide obstruction of the macro stays.
+set moved_vias {}
+set kept {}
+foreach pin $pins {
+  lassign $pin iterm edge inward
+  set net [$iterm getNet]
+  set pin_box [$iterm getBBox]
+  set obstructions [macro_obstructions [$iterm getInst]]
+  set steps [wire_steps $net]
+  set edited {}
+  set layer ""
+  set previous ""
+  set change ""
+  foreach step $steps {
+    set kind [lindex $step 0]
+    if {$kind in {path junction short virtual}} {
+      set layer [lindex $step 2]
+      set previous ""
+      lappend edited $step
+      continue
+    }
+    if {$kind eq "point"} {
+      set previous [lrange $step 2 3]
+      lappend edited $step
+      continue
+    }
+    if {$kind ni {tech_via via}} {
+      lappend edited $step
+      continue
+    }
+    set via [lindex $step 2]
+    if {$kind eq "via"} {
+      set via [$via getTechVia]
+    }
+    set other [expr {[$via getTopLayer] eq $layer ? [$via getBottomLayer] : [$via getTopLayer]}]
+    lassign $previous x y
+    set pads [via_pads $via]
+    set depth [expr {($y - $edge) * $inward}]
+    if {$change ne "" || $kind ne "tech_via" || [$via getTopLayer] ne $met4 || [$via getBottomLayer] ne $met3 ||
+        $depth <= 0 || $depth > $inset_limit || $x < [$pin_box xMin] || $x > [$pin_box xMax]} {
+      set layer $other
+      lappend edited $step
+      continue
+    }
+    lassign [dict get $pads $met4] pad_x_low pad_y_low pad_x_high pad_y_high
+    set centre [reserved_centre $x]
+    if {$x + $pad_x_low >= $centre + $band_half || $x + $pad_x_high <= $centre - $band_half} {
+      set layer $other
+      lappend edited $step
+      continue
+    }
+    set new_x [expr {$x >= $centre ? $centre + $band_half - $pad_x_low : $centre - $band_half - $pad_x_high}]
+    if {![wide_clear $obstructions [expr {$new_x + $pad_x_low}] [expr {$y + $pad_y_low}] \
+        [expr {$new_x + $pad_x_high}] [expr {$y + $pad_y_high}]]} {
+      set layer $other
+      lappend edited $step
+      continue
+    }
+    set from_x [expr {min($x + $pad_x_low, $new_x) - $new_x}]
+    set to_x [expr {max($x + $pad_x_high, $new_x) - $new_x}]
+    if {$inward > 0} {
+      set patch4 [list rect "" $from_x [expr {$edge - $y}] $to_x $pad_y_high]
+    } else {
+      set patch4 [list rect "" $from_x $pad_y_low $to_x [expr {$edge - $y}]]
+    }
+    lassign [dict get $pads $met3] pad_x_low pad_y_low pad_x_high pad_y_high
+    set from_x [expr {min($x + $pad_x_low, $new_x) - $new_x}]
+    set to_x [expr {max($x + $pad_x_high, $new_x) - $new_x}]
+    set patch3 [list rect "" $from_x $pad_y_low $to_x $pad_y_high]
+    lappend edited [list point "" $new_x $y]
+    if {$layer eq $met3} {
+      lappend edited $patch3 $step $patch4
+    } else {
+      lappend edited $patch4 $step $patch3
+    }
+    lappend edited [list point "" $x $y]
+    set change [format "%s/%s: via from x %.3f to %.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [microns $x] [microns $new_x]]
+    set layer $other
+  }
+  if {$change eq ""} {
+    lappend kept $pin
+    continue
+  }
+  encode_steps $net $edited
+  lappend moved_vias $change
+}
+puts "vias moved off the reserved tracks: [llength $moved_vias]"
+
+# DETAILED ROUTE
+# The router mends what the edits left against other nets. Wires already
+# in the design are kept where they are sound.
+set violations_file $reports_dir/eco_violations.rpt
+set start [clock seconds]
+detailed_route -output_drc $violations_file -verbose 1
+
+proc violation_count {file_name} {
+  if {![file exists $file_name]} {
+    error "the router wrote no violation report $file_name"
+  }
+  set count 0
+  set handle [open $file_name]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# ANTENNAS
+# Diodes for the nets that the router's mending left over the limit, with
+# the clock trunk released from dont_touch as at the route stage
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+set antenna_first $antenna_violations
+set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+for {set round 1} {$antenna_violations > 0 && $round <= 2} {incr round} {
+  unset_dont_touch $held_insts
+  unset_dont_touch $held_nets
+  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  set_dont_touch $held_insts
+  set_dont_touch $held_nets
+  check_placement -verbose
+  detailed_route -output_drc $violations_file -verbose 1
+  set antenna_violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+}
+set detailed_seconds [expr {[clock seconds] - $start}]
+set router_violations [violation_count $violations_file]
+save_stage 8_eco
+
+# TIMING ON EXTRACTED PARASITICS
+# Maximum RC rules at the slow corner, minimum at the fast one, as at the
+# route stage
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner rules} {slow max fast min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $results_dir/8_eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $results_dir/8_eco_$corner.spef
+}
+
+set report [open $reports_dir/eco.rpt w]
+puts $report [format "SRAM pins beside tracks      %d" [llength $pins]]
+puts $report [format "vias moved                   %d" [llength $moved_vias]]
+puts $report [format "router violations            %d" $router_violations]
+puts $report [format "antenna violations           %d (%d before the diodes)" $antenna_violations $antenna_first]
+foreach corner {slow fast} {
+  puts $report [format "%-5s setup %8.3f ns, total %9.2f ns   hold %8.3f ns, total %8.2f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+puts $report [format "detailed route and antennas  %d s" $detailed_seconds]
+foreach line $moved_vias {
+  puts $report $line
+}
+close $report
+puts [exec cat $reports_dir/eco.rpt]
