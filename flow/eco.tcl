@@ -44,25 +44,52 @@ proc reserved_centre {x} {
   return [expr {$::origin + round(double($x - $::origin) / $::pitch) * $::pitch}]
 }
 
-# met4 obstructions of a macro instance in block coordinates
-proc macro_obstructions {inst} {
+# met4 obstructions of a macro instance and its pins other than one, in
+# block coordinates, each with the spacing that it needs. An obstruction
+# between two pins joins the one above it, so its width for the table is
+# its own width along the edge.
+proc macro_obstructions {inst {own ""}} {
   set transform [$inst getTransform]
   set boxes {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getName] eq $own} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $::met4} {
+          set rect [$box getBox]
+          $transform apply $rect
+          lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $::met4_spacing]
+        }
+      }
+    }
+  }
+  set rects {}
   foreach box [[$inst getMaster] getObstructions] {
     if {[$box getTechLayer] eq $::met4} {
       set rect [$box getBox]
       $transform apply $rect
-      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
     }
+  }
+  foreach rect $rects {
+    lassign $rect x_low y_low x_high y_high
+    set width [expr {min($x_high - $x_low, $y_high - $y_low)}]
+    foreach other $rects {
+      lassign $other other_x_low other_y_low other_x_high other_y_high
+      if {($other_y_low == $y_high || $other_y_high == $y_low) && $other_x_low <= $x_low && $other_x_high >= $x_high} {
+        set width [expr {$x_high - $x_low}]
+      }
+    }
+    lappend boxes [list {*}$rect [expr {$width >= $::wide_width ? $::wide_spacing : $::met4_spacing}]]
   }
   return $boxes
 }
 
 proc wide_clear {boxes x_low y_low x_high y_high} {
   foreach box $boxes {
-    lassign $box box_x_low box_y_low box_x_high box_y_high
-    set width [expr {min($box_x_high - $box_x_low, $box_y_high - $box_y_low)}]
-    set needed [expr {$width >= $::wide_width ? $::wide_spacing : $::met4_spacing}]
+    lassign $box box_x_low box_y_low box_x_high box_y_high needed
     set dx [expr {max(0, max($box_x_low - $x_high, $x_low - $box_x_high))}]
     set dy [expr {max(0, max($box_y_low - $y_high, $y_low - $box_y_high))}]
     if {hypot($dx, $dy) < $needed} {
@@ -182,7 +209,11 @@ proc encode_steps {net steps} {
         {*}$call
       }
       point {
-        set new [$encoder addPoint {*}$arguments]
+        if {[llength $arguments] == 3} {
+          set new [$encoder addPoint {*}$arguments 0]
+        } else {
+          set new [$encoder addPoint {*}$arguments]
+        }
       }
       via {
         set new [$encoder addVia {*}$arguments]
@@ -218,6 +249,247 @@ proc via_pads {via} {
   return $pads
 }
 
+# The two points of each one-segment path of a wire, by the index of its
+# path step. The router writes every segment and via as a path of its own.
+proc segments {steps} {
+  set found {}
+  set count [llength $steps]
+  for {set index 0} {$index < $count - 2} {incr index} {
+    set step [lindex $steps $index]
+    if {[lindex $step 0] ne "path"} {
+      continue
+    }
+    set first [lindex $steps [expr {$index + 1}]]
+    set second [lindex $steps [expr {$index + 2}]]
+    set after [lindex [lindex $steps [expr {$index + 3}]] 0]
+    if {[lindex $first 0] eq "point" && [lindex $second 0] eq "point" && $after in {path junction short virtual ""}} {
+      dict set found $index [list [lindex $step 2] [lrange $first 2 3] [lrange $second 2 3]]
+    }
+  }
+  return $found
+}
+
+# DEEP VIAS
+# A via3 that the router put deeper into the edge strip than the met3
+# obstruction allows is lifted to inset_limit less 10 nm inside the edge,
+# with the ends of the wires that meet it, where those wires are vertical.
+proc lift_deep_via {steps pin_box edge inward} {
+  set layer ""
+  set previous ""
+  set deep ""
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path - junction - short - virtual {
+        set layer [lindex $step 2]
+        set previous ""
+      }
+      point {
+        set previous [lrange $step 2 3]
+      }
+      tech_via {
+        set via [lindex $step 2]
+        lassign $previous x y
+        set depth [expr {($y - $edge) * $inward}]
+        if {[$via getTopLayer] eq $::met4 && [$via getBottomLayer] eq $::met3 && $depth > $::inset_limit &&
+            $depth < [$pin_box dy] && $x >= [$pin_box xMin] && $x <= [$pin_box xMax]} {
+          set deep $previous
+        }
+      }
+    }
+  }
+  if {$deep eq ""} {
+    return ""
+  }
+  lassign $deep x y
+  set lifted_y [expr {$edge + $inward * ($::inset_limit - [dbu 0.01])}]
+  set moving [dict create]
+  dict for {index segment} [segments $steps] {
+    lassign $segment layer first second
+    foreach point [list $first $second] other [list $second $first] {
+      if {[lindex $point 1] == $y && abs([lindex $point 0] - $x) <= [$pin_box dx]} {
+        set vertical [expr {[lindex $other 0] == [lindex $point 0]}]
+        set along [expr {[lindex $other 1] == $y && abs([lindex $other 0] - $x) <= [$pin_box dx]}]
+        if {!$vertical && !$along} {
+          return ""
+        }
+        dict set moving [lindex $point 0] 1
+      }
+    }
+  }
+  set lifted {}
+  foreach step $steps {
+    if {[lindex $step 0] eq "point" && [lindex $step 3] == $y && [dict exists $moving [lindex $step 2]]} {
+      lset step 3 $lifted_y
+    }
+    lappend lifted $step
+  }
+  return $lifted
+}
+
+# JOGS INTO THE PINS
+# Elsewhere the router comes down a free met4 track and turns into the pin
+# on a met3 track's height, too near the macro's obstructions. The jog is
+# drawn anew: 0.15 um inside the edge over the band, then a step down to a
+# wire 0.07 um inside the edge, whose lower half lies outside the footprint
+# beside the band, and which passes under the wide obstructions at their
+# spacing. The track wire ends in that lower wire. Only a track on the
+# pin's side of the reserved track can be reached so.
+set jog_inset [dbu 0.15]
+set low_inset [dbu 0.07]
+proc rebuild_jog {steps pin_box edge inward obstructions} {
+  set half [expr {[$::met4 getWidth] / 2}]
+  set runs [segments $steps]
+  set jog ""
+  dict for {index segment} $runs {
+    lassign $segment layer first second
+    lassign $first x0 y0
+    lassign $second x1 y1
+    set depth [expr {($y0 - $edge) * $inward}]
+    if {$layer ne $::met4 || $y0 != $y1 || $depth <= 0 || $depth >= [$pin_box dy]} {
+      continue
+    }
+    foreach pin_x [list $x0 $x1] track_x [list $x1 $x0] {
+      if {$pin_x >= [$pin_box xMin] && $pin_x <= [$pin_box xMax] &&
+          ($track_x < [$pin_box xMin] || $track_x > [$pin_box xMax])} {
+        set jog [list $index $pin_x $track_x $y0]
+      }
+    }
+  }
+  if {$jog eq ""} {
+    return ""
+  }
+  lassign $jog jog_index pin_x track_x jog_y
+  set down ""
+  dict for {index segment} $runs {
+    lassign $segment layer first second
+    if {$layer eq $::met4 && [lindex $first 0] == $track_x && [lindex $second 0] == $track_x &&
+        ([lindex $first 1] == $jog_y || [lindex $second 1] == $jog_y)} {
+      set down $index
+    }
+  }
+  if {$down eq ""} {
+    return ""
+  }
+  set centre [reserved_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_side [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $centre}]
+  if {abs($pin_side) < [dbu 0.05]} {
+    set pin_side [expr {$track_x - $centre}]
+  }
+  set side [expr {$pin_side >= 0 ? 1 : -1}]
+  if {($track_x - $centre) * $side < $::band_half + $half} {
+    return [flip_jog $steps $runs $jog_index $down $pin_x $track_x $jog_y $centre $side $edge $inward $obstructions]
+  }
+  set upper_y [expr {$edge + $inward * $::jog_inset}]
+  set lower_y [expr {$edge + $inward * $::low_inset}]
+
+  # A straight jog where the obstructions allow it
+  set jog_box [list [expr {min($pin_x, $track_x) - $half}] [expr {$upper_y - $half}] \
+    [expr {max($pin_x, $track_x) + $half}] [expr {$upper_y + $half}]]
+  if {[wide_clear $obstructions {*}$jog_box]} {
+    set replacement [list [list point "" $pin_x $upper_y] [list point "" $track_x $upper_y]]
+    set track_end $upper_y
+  } else {
+    # A step down beyond the band, wide enough for the two parts to overlap
+    # by a wire width
+    set step_x [expr {$centre + $side * ($::band_half + $half)}]
+    set reach [expr {$track_x - $pin_x > 0 ? 1 : -1}]
+    set upper_end ""
+    for {set end [expr {$step_x + $reach * $half}]} {($track_x - $end) * $reach > 0} {incr end [expr {$reach * [dbu 0.005]}]} {
+      set box [list [expr {min($pin_x - $half, $end)}] [expr {$upper_y - $half}] [expr {max($pin_x + $half, $end)}] \
+        [expr {$upper_y + $half}]]
+      if {![wide_clear $obstructions {*}$box]} {
+        break
+      }
+      set upper_end $end
+    }
+    if {$upper_end eq "" || abs($upper_end - ($centre + $side * $::band_half)) < 2 * $half} {
+      return ""
+    }
+    set lower_box [list [expr {min($step_x - $half, $track_x)}] [expr {$lower_y - $half}] \
+      [expr {max($step_x + $half, $track_x)}] [expr {$lower_y + $half}]]
+    if {![wide_clear $obstructions {*}$lower_box]} {
+      return ""
+    }
+    set replacement [list \
+      [list point "" $pin_x $upper_y] [list point "" $step_x $upper_y [expr {abs($upper_end - $step_x)}]] \
+      [list path "" $::met4 ROUTED ""] [list point "" $step_x $upper_y 0] [list point "" $step_x $lower_y 0] \
+      [list path "" $::met4 ROUTED ""] [list point "" $step_x $lower_y] [list point "" $track_x $lower_y]]
+    set track_end $lower_y
+  }
+  set rebuilt {}
+  set count [llength $steps]
+  for {set index 0} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    if {$index == $jog_index} {
+      lappend rebuilt $step {*}$replacement
+      incr index 2
+      continue
+    }
+    if {($index == $down + 1 || $index == $down + 2) && [lindex $step 3] == $jog_y} {
+      set step [list point "" $track_x $track_end]
+    }
+    lappend rebuilt $step
+  }
+  return $rebuilt
+}
+
+# A jog from a track across the band would pass too near the obstruction
+# beside the pin. The track wire moves to the free track on the pin's side,
+# with the via3 at its foot, and a met3 piece joins the via to where it was.
+proc flip_jog {steps runs jog_index down pin_x track_x jog_y centre side edge inward obstructions} {
+  set half [expr {[$::met4 getWidth] / 2}]
+  set new_x [expr {$centre + $side * [$::met4 getPitch]}]
+  set upper_y [expr {$edge + $inward * $::jog_inset}]
+  lassign [dict get $runs $down] layer first second
+  set foot [expr {[lindex $first 1] == $jog_y ? $second : $first}]
+  lassign $foot foot_x foot_y
+  set jog_box [list [expr {min($pin_x, $new_x) - $half}] [expr {$upper_y - $half}] \
+    [expr {max($pin_x, $new_x) + $half}] [expr {$upper_y + $half}]]
+  set wire_box [list [expr {$new_x - $half}] [expr {min($foot_y, $upper_y) - $half}] \
+    [expr {$new_x + $half}] [expr {max($foot_y, $upper_y) + $half}]]
+  if {![wide_clear $obstructions {*}$jog_box] || ![wide_clear $obstructions {*}$wire_box]} {
+    return ""
+  }
+  dict for {index segment} $runs {
+    lassign $segment layer first second
+    if {$index != $down && $layer eq $::met4 && ($first eq $foot || $second eq $foot)} {
+      return ""
+    }
+  }
+  set via_index ""
+  set count [llength $steps]
+  for {set index 1} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    set before [lindex $steps [expr {$index - 1}]]
+    if {[lindex $step 0] eq "tech_via" && [[lindex $step 2] getTopLayer] eq $::met4 &&
+        [[lindex $step 2] getBottomLayer] eq $::met3 && [lindex $before 0] eq "point" &&
+        [lrange $before 2 3] eq $foot} {
+      set via_index [expr {$index - 1}]
+    }
+  }
+  if {$via_index eq ""} {
+    return ""
+  }
+  set type [lindex [lindex $steps $jog_index] 3]
+  set rebuilt {}
+  for {set index 0} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    if {$index == $jog_index} {
+      lappend rebuilt $step [list point "" $pin_x $upper_y] [list point "" $new_x $upper_y]
+      incr index 2
+      continue
+    }
+    if {$index == $down + 1 || $index == $down + 2} {
+      set step [list point "" $new_x [expr {[lindex $step 3] == $jog_y ? $upper_y : $foot_y}]]
+    } elseif {$index == $via_index} {
+      set step [list point [lindex $step 1] $new_x $foot_y]
+    }
+    lappend rebuilt $step
+  }
+  lappend rebuilt [list path "" $::met3 $type ""] [list point "" $new_x $foot_y] [list point "" $foot_x $foot_y]
+  return $rebuilt
+}
+
 # VIAS ON THE PINS
 # The router enters most of these pins by a via3 in the free met3 strip
 # inside the edge, whose met4 pad ends on the reserved track just outside
@@ -227,13 +499,19 @@ proc via_pads {via} {
 # met3. The met4 patch stops at the edge. A via that would come too near a
 # wide obstruction of the macro stays.
 set moved_vias {}
+set rebuilt_jogs {}
+set lifted_vias {}
 set kept {}
 foreach pin $pins {
   lassign $pin iterm edge inward
   set net [$iterm getNet]
   set pin_box [$iterm getBBox]
-  set obstructions [macro_obstructions [$iterm getInst]]
+  set obstructions [macro_obstructions [$iterm getInst] [[$iterm getMTerm] getName]]
   set steps [wire_steps $net]
+  set lifted [lift_deep_via $steps $pin_box $edge $inward]
+  if {$lifted ne ""} {
+    set steps $lifted
+  }
   set edited {}
   set layer ""
   set previous ""
@@ -305,14 +583,29 @@ foreach pin $pins {
       [microns $x] [microns $new_x]]
     set layer $other
   }
-  if {$change eq ""} {
-    lappend kept $pin
+  if {$change ne ""} {
+    encode_steps $net $edited
+    lappend moved_vias $change
     continue
   }
-  encode_steps $net $edited
-  lappend moved_vias $change
+  set rebuilt [rebuild_jog $steps $pin_box $edge $inward $obstructions]
+  if {$rebuilt ne ""} {
+    encode_steps $net $rebuilt
+    lappend rebuilt_jogs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  } elseif {$lifted ne ""} {
+    encode_steps $net $steps
+    lappend lifted_vias "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  } else {
+    lappend kept "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
 }
 puts "vias moved off the reserved tracks: [llength $moved_vias]"
+puts "jogs drawn anew: [llength $rebuilt_jogs]"
+puts "vias lifted only: [llength $lifted_vias]"
+puts "left as routed: [llength $kept]"
+foreach name $kept {
+  puts "  $name"
+}
 
 # DETAILED ROUTE
 # The router mends what the edits left against other nets. Wires already
@@ -373,6 +666,9 @@ foreach corner {slow fast} {
 set report [open $reports_dir/eco.rpt w]
 puts $report [format "SRAM pins beside tracks      %d" [llength $pins]]
 puts $report [format "vias moved                   %d" [llength $moved_vias]]
+puts $report [format "jogs drawn anew              %d" [llength $rebuilt_jogs]]
+puts $report [format "vias lifted only             %d" [llength $lifted_vias]]
+puts $report [format "pins left as routed          %d" [llength $kept]]
 puts $report [format "router violations            %d" $router_violations]
 puts $report [format "antenna violations           %d (%d before the diodes)" $antenna_violations $antenna_first]
 foreach corner {slow fast} {
