@@ -1,26 +1,30 @@
 -- SIZES
--- Two outputs (MASKS 3, RETURN_CODES 16, ARRIVALS 8) or a depth of four
--- run past five minutes, so the model is checked at one output, a depth of
--- three and one packet number.
+-- Two links of one hop class at one VC per class, each input with a single
+-- queue, a depth of three, one packet number and one-slot downstream queues.
+-- With two downstream slots the model was still far from finishing after
+-- three minutes and two million states.
+-- A head's mask is chosen when the head loads its entry, which is where the
+-- route is computed, so the SRAM holds only packet numbers and lengths. A
+-- head may take its input's starting link or either link, which keeps the
+-- model the same with the inputs and the links swapped.
 const
   INPUTS: 2;           -- one queue per input
-  OUTPUTS: 1;
-  MASKS: 1;            -- non-empty subsets of the outputs
-  VCS: 2;
+  OUTPUTS: 2;          -- links of the output hop class
+  ROUTES: 2;           -- the starting link, or either link
   DEPTH: 3;            -- slots of each input queue
-  CREDITS: 2;          -- slots of each downstream queue
-  LONG: 3;             -- packets are one flit or LONG flits
+  CREDITS: 1;          -- slots of each downstream queue
+  LONG: 2;             -- packets are one flit or LONG flits
   SEQUENCES: 1;        -- packet numbers kept modulo this
-  RETURN_CODES: 4;     -- 2 ^ (OUTPUTS * VCS)
+  RETURN_CODES: 4;     -- 2 ^ OUTPUTS
   STALL_LIMIT: 8;      -- cycles a queue that can move may wait
-  ARRIVALS: 4;         -- none, body, and a head of either length with any mask
+  ARRIVALS: 4;         -- none, body, and a head of either length
 
 type
   input_t: 0..INPUTS-1;
   output_t: 0..OUTPUTS-1;
-  vc_t: 0..VCS-1;
   entry_t: 0..1;
-  mask_t: 1..MASKS;
+  mask_t: 1..3;         -- bit o allows link o
+  route_t: 0..ROUTES-1;
   length_t: 1..LONG;
   sequence_t: 0..SEQUENCES-1;
   slot_t: 0..DEPTH-1;
@@ -29,19 +33,19 @@ type
   arrival_t: 0..ARRIVALS-1;
   code_t: 0..RETURN_CODES-1;
   arrivals_t: array [input_t] of arrival_t;
-  choices_t: array [input_t] of output_t;
 
   -- Head fields, and a packet number that only the checker reads.
   head_t: record
     sequence: sequence_t;
     length: length_t;
-    mask: mask_t;
   end;
 
   entry_state_t: record
     valid: boolean;
     head: head_t;
+    mask: mask_t;
   end;
+  routes_t: array [input_t] of route_t;
 
   queue_state_t: record
     -- input register and the sender behind it
@@ -62,10 +66,8 @@ type
     front: entry_t;
     heads_in_ram: flits_t;
     land_valid: boolean;         -- refill read data in the read register
-    land_slot: entry_t;
     land_head: head_t;
     refill_valid: boolean;       -- refilled head routed, loads its entry
-    refill_slot: entry_t;
     refill_head: head_t;
     refill_pending: boolean;
 
@@ -74,23 +76,32 @@ type
     body_left: 0..LONG-1;
     owner: boolean;
     owned_output: output_t;
-    owned_vc: vc_t;
     eligible: boolean;
   end;
 
 var
   queue: array [input_t] of queue_state_t;
   stall: 0..STALL_LIMIT;
-  credit: array [output_t] of array [vc_t] of credit_t;
-  downstream: array [output_t] of array [vc_t] of credit_t;
-  switch_priority: array [output_t] of input_t;
-  vc_priority: array [output_t] of input_t;
+  credit: array [output_t] of credit_t;
+  downstream: array [output_t] of credit_t;
+  link_priority: array [output_t] of input_t;
 
   -- checker: framing of each output channel
-  out_left: array [output_t] of array [vc_t] of 0..LONG-1;
-  out_input: array [output_t] of array [vc_t] of input_t;
+  out_left: array [output_t] of 0..LONG-1;
+  out_input: array [output_t] of input_t;
 
 -- HELPERS
+function mask_of(i: input_t; r: route_t): mask_t;
+begin
+  if r = 1 then
+    return 3;
+  end;
+  if i = 0 then
+    return 1;
+  end;
+  return 2;
+end;
+
 function allows(mask: mask_t; o: output_t): boolean;
 begin
   if o = 0 then
@@ -138,39 +149,27 @@ begin
   return 0;
 end;
 
-function returned(code: code_t; o: output_t; v: vc_t): boolean;
-var
-  bit: 0..3;
-  rest: code_t;
+function returned(code: code_t; o: output_t): boolean;
 begin
-  bit := o * VCS + v;
-  rest := code;
-  for k: 0..3 do
-    if k < bit then
-      rest := rest / 2;
-    end;
+  if o = 0 then
+    return code % 2 = 1;
   end;
-  return rest % 2 = 1;
+  return (code / 2) % 2 = 1;
 end;
 
-function busy(o: output_t; v: vc_t): boolean;
+function busy(o: output_t): boolean;
 begin
   for j: input_t do
-    if queue[j].owner & queue[j].owned_output = o & queue[j].owned_vc = v then
+    if queue[j].owner & queue[j].owned_output = o then
       return true;
     end;
   end;
   return false;
 end;
 
-function available(o: output_t; v: vc_t; code: code_t): boolean;
+function available(o: output_t; code: code_t): boolean;
 begin
-  return !busy(o, v) & (credit[o][v] > 0 | returned(code, o, v));
-end;
-
-function link_available(o: output_t; code: code_t): boolean;
-begin
-  return available(o, 0, code) | available(o, 1, code);
+  return !busy(o) & (credit[o] > 0 | returned(code, o));
 end;
 
 function vc_request(i: input_t): boolean;
@@ -180,20 +179,18 @@ end;
 
 function candidate(i: input_t; o: output_t; code: code_t): boolean;
 begin
-  return vc_request(i) & allows(queue[i].entry[queue[i].front].head.mask, o) & link_available(o, code);
+  return vc_request(i) & allows(queue[i].entry[queue[i].front].mask, o) & available(o, code);
 end;
 
-function candidates(i: input_t; code: code_t): 0..OUTPUTS;
-var
-  count: 0..OUTPUTS;
+-- A head of another queue waits for this link.
+function link_waiting(o: output_t): boolean;
 begin
-  count := 0;
-  for o: output_t do
-    if candidate(i, o, code) then
-      count := count + 1;
+  for j: input_t do
+    if vc_request(j) & allows(queue[j].entry[queue[j].front].mask, o) then
+      return true;
     end;
   end;
-  return count;
+  return false;
 end;
 
 -- The eligibility that the registered bit stands for: the queue owns a
@@ -203,7 +200,7 @@ begin
   if !queue[i].owner then
     return false;
   end;
-  if credit[queue[i].owned_output][queue[i].owned_vc] = 0 then
+  if credit[queue[i].owned_output] = 0 then
     return false;
   end;
   if queue[i].sending then
@@ -245,7 +242,7 @@ begin
 end;
 
 -- The queue holds the next flit of its stream, and its channel, or a free
--- channel on an output it may take, has a credit.
+-- channel on a link its head may take, has a credit.
 function must_progress(i: input_t): boolean;
 begin
   if queue[i].sending then
@@ -256,14 +253,12 @@ begin
     return false;
   end;
   if queue[i].owner then
-    return credit[queue[i].owned_output][queue[i].owned_vc] > 0;
+    return credit[queue[i].owned_output] > 0;
   end;
   for o: output_t do
-    for v: vc_t do
-      if !busy(o, v) & credit[o][v] > 0 then
-        if !queue[i].entry[queue[i].front].valid | allows(queue[i].entry[queue[i].front].head.mask, o) then
-          return true;
-        end;
+    if !busy(o) & credit[o] > 0 then
+      if !queue[i].entry[queue[i].front].valid | allows(queue[i].entry[queue[i].front].mask, o) then
+        return true;
       end;
     end;
   end;
@@ -271,47 +266,53 @@ begin
 end;
 
 -- START
-startstate
-begin
-  for i: input_t do
-    undefine queue[i];
-    queue[i].in_valid := false;
-    queue[i].bodies_to_send := 0;
-    queue[i].next_sequence := 0;
-    queue[i].packets := 0;
-    queue[i].front_sent := 0;
-    queue[i].back_written := 1;
-    for e: entry_t do
-      queue[i].entry[e].valid := false;
+-- Every pair of link priorities is a start state, so that the model is the
+-- same with the inputs and the links swapped and timing one input covers
+-- both.
+ruleset first_link: input_t; second_link: input_t do
+  startstate "reset"
+  begin
+    for i: input_t do
+      undefine queue[i];
+      queue[i].in_valid := false;
+      queue[i].bodies_to_send := 0;
+      queue[i].next_sequence := 0;
+      queue[i].packets := 0;
+      queue[i].front_sent := 0;
+      queue[i].back_written := 1;
+      for e: entry_t do
+        queue[i].entry[e].valid := false;
+      end;
+      queue[i].front := 0;
+      queue[i].heads_in_ram := 0;
+      queue[i].land_valid := false;
+      queue[i].refill_valid := false;
+      queue[i].refill_pending := false;
+      queue[i].sending := false;
+      queue[i].body_left := 0;
+      queue[i].owner := false;
+      queue[i].eligible := false;
     end;
-    queue[i].front := 0;
-    queue[i].heads_in_ram := 0;
-    queue[i].land_valid := false;
-    queue[i].refill_valid := false;
-    queue[i].refill_pending := false;
-    queue[i].sending := false;
-    queue[i].body_left := 0;
-    queue[i].owner := false;
-    queue[i].eligible := false;
-  end;
-  stall := 0;
-  for o: output_t do
-    switch_priority[o] := 0;
-    vc_priority[o] := 0;
-    for v: vc_t do
-      credit[o][v] := CREDITS;
-      downstream[o][v] := 0;
-      out_left[o][v] := 0;
-      undefine out_input[o][v];
+    stall := 0;
+    for o: output_t do
+      if o = 0 then
+        link_priority[o] := first_link;
+      else
+        link_priority[o] := second_link;
+      end;
+      credit[o] := CREDITS;
+      downstream[o] := 0;
+      out_left[o] := 0;
+      undefine out_input[o];
     end;
   end;
 end;
 
 -- ONE CLOCK CYCLE
--- Arrival code 0 is no flit, 1 a body, 2 onward a head of a given length
--- and mask. Return code bit o*VCS+v is a credit from that downstream queue.
--- Choice c[i] is the output that input i asks for when several are free.
-procedure cycle(arrival: arrivals_t; code: code_t; choice: choices_t);
+-- Arrival code 0 is no flit, 1 a body, 2 a one-flit head and 3 a long head.
+-- Return code bit o is a credit from the downstream queue of link o, and
+-- route[i] picks the mask of the head that loads an entry of input i.
+procedure cycle(arrival: arrivals_t; code: code_t; route: routes_t);
 var
   written: array [input_t] of boolean;
   capture: array [input_t] of boolean;
@@ -326,20 +327,21 @@ var
   own_ok_idle: array [input_t] of boolean;
   eligible_if_granted: array [input_t] of boolean;
   eligible_if_idle: array [input_t] of boolean;
+  picked: array [input_t] of array [output_t] of boolean;
+  link_grant: array [input_t] of array [output_t] of boolean;
+  blocked: array [output_t] of boolean;
   vc_grant: array [input_t] of boolean;
   vc_grant_output: array [input_t] of output_t;
-  vc_grant_vc: array [input_t] of vc_t;
   grant: array [input_t] of boolean;
   pop: array [input_t] of boolean;
   commit: array [input_t] of boolean;
-  commit_slot: array [input_t] of entry_t;
   commit_head: array [input_t] of head_t;
-  link_wanted: array [output_t] of boolean;
   requesters: 0..INPUTS;
+  grants: 0..OUTPUTS;
   winner: input_t;
-  taken: array [output_t] of array [vc_t] of boolean;
+  found: boolean;
+  taken: array [output_t] of boolean;
   o: output_t;
-  v: vc_t;
   f: entry_t;
   occ: flits_t;
   scan: 0..DEPTH;
@@ -348,48 +350,74 @@ var
   refill_issue: boolean;
   needs_grant: boolean;
   full: boolean;
-  head: head_t;
   new_head: head_t;
 begin
   -- VC ALLOCATION
-  for p: output_t do
-    link_wanted[p] := false;
-    for i: input_t do
-      if vc_request(i) & allows(queue[i].entry[queue[i].front].head.mask, p) then
-        link_wanted[p] := true;
+  -- Each requester picks the first free link of its mask, counting from its
+  -- own starting link, and each link grants one of the requesters that
+  -- picked it. A link's priority moves only when the link is granted.
+  for i: input_t do
+    found := false;
+    for k: output_t do
+      o := (i + k) % OUTPUTS;
+      picked[i][o] := !found & candidate(i, o, code);
+      if picked[i][o] then
+        found := true;
       end;
+    end;
+  end;
+
+  for p: output_t do
+    blocked[p] := link_waiting(p);
+    requesters := 0;
+    for i: input_t do
+      link_grant[i][p] := false;
+      if picked[i][p] then
+        requesters := requesters + 1;
+        winner := i;
+      end;
+    end;
+    if requesters > 1 then
+      winner := link_priority[p];
+    end;
+    if requesters > 0 then
+      link_grant[winner][p] := true;
+      link_priority[p] := (winner + 1) % INPUTS;
     end;
   end;
 
   for i: input_t do
     vc_grant[i] := false;
     undefine vc_grant_output[i];
-    undefine vc_grant_vc[i];
+    grants := 0;
+    for p: output_t do
+      if link_grant[i][p] then
+        vc_grant[i] := true;
+        vc_grant_output[i] := p;
+        grants := grants + 1;
+      end;
+    end;
+    assert grants <= 1 "a queue is granted two link channels";
   end;
+
+  -- Heads that picked different links are all granted in the cycle.
   for p: output_t do
     requesters := 0;
+    grants := 0;
     for i: input_t do
-      if candidates(i, code) > 0 & choice[i] = p then
+      if picked[i][p] then
         requesters := requesters + 1;
-        winner := i;
+      end;
+      if link_grant[i][p] then
+        grants := grants + 1;
       end;
     end;
-    if requesters > 1 then
-      winner := vc_priority[p];
-    end;
-    if requesters > 0 then
-      vc_grant[winner] := true;
-      vc_grant_output[winner] := p;
-      if available(p, 0, code) then
-        vc_grant_vc[winner] := 0;
-      else
-        vc_grant_vc[winner] := 1;
-      end;
-      vc_priority[p] := 1 - winner;
-    end;
+    assert requesters = 0 | grants = 1 "a link that a head picked grants none of them";
   end;
 
   -- SWITCH ALLOCATION
+  -- With one hop class a link has one channel, which has one owner, so an
+  -- output stage never sees two requests and its priority is left out.
   for i: input_t do
     grant[i] := false;
     assert !queue[i].eligible | queue[i].owner "eligible queue owns no channel";
@@ -402,12 +430,9 @@ begin
         winner := i;
       end;
     end;
-    if requesters > 1 then
-      winner := switch_priority[p];
-    end;
+    assert requesters <= 1 "two queues request one output";
     if requesters > 0 then
       grant[winner] := true;
-      switch_priority[p] := 1 - winner;
     end;
   end;
 
@@ -419,13 +444,14 @@ begin
     full := queue[i].entry[0].valid & queue[i].entry[1].valid;
     pop[i] := grant[i] & !queue[i].sending;
 
-    -- capture from the input register, unless a refill owns the entry bus
+    -- capture on its own path, into an entry free at the start of the cycle
     load_slot[i] := f;
     if queue[i].entry[0].valid != queue[i].entry[1].valid then
       load_slot[i] := 1 - f;
     end;
-    capture[i] := written[i] & queue[i].in_head & !full & queue[i].heads_in_ram = 0 & !queue[i].land_valid;
+    capture[i] := written[i] & queue[i].in_head & !full & queue[i].heads_in_ram = 0;
     head_waiting[i] := written[i] & queue[i].in_head & !capture[i];
+    assert !(capture[i] & queue[i].refill_valid) "a capture and a refill load one queue in one cycle";
 
     -- hand-over at the tail
     undefine next_mask[i];
@@ -433,34 +459,31 @@ begin
       last_flit[i] := queue[i].body_left = 1;
       next_valid[i] := queue[i].entry[f].valid;
       if next_valid[i] then
-        next_mask[i] := queue[i].entry[f].head.mask;
+        next_mask[i] := queue[i].entry[f].mask;
       end;
     else
       last_flit[i] := queue[i].entry[f].valid & queue[i].entry[f].head.length = 1;
       next_valid[i] := queue[i].entry[1 - f].valid;
       if next_valid[i] then
-        next_mask[i] := queue[i].entry[1 - f].head.mask;
+        next_mask[i] := queue[i].entry[1 - f].mask;
       end;
     end;
     handover[i] := false;
     other_waiting[i] := false;
-    for j: input_t do
-      if j != i & queue[i].owner then
-        if vc_request(j) & allows(queue[j].entry[queue[j].front].head.mask, queue[i].owned_output) then
-          other_waiting[i] := true;
-        end;
-      end;
-    end;
     own_ok_sent[i] := false;
     own_ok_idle[i] := false;
     if queue[i].owner then
       o := queue[i].owned_output;
-      v := queue[i].owned_vc;
-      own_ok_sent[i] := credit[o][v] > 1 | (credit[o][v] = 1 & returned(code, o, v));
-      own_ok_idle[i] := credit[o][v] > 0 | returned(code, o, v);
+      for j: input_t do
+        if j != i & vc_request(j) & allows(queue[j].entry[queue[j].front].mask, o) then
+          other_waiting[i] := true;
+        end;
+      end;
+      own_ok_sent[i] := credit[o] > 1 | (credit[o] = 1 & returned(code, o));
+      own_ok_idle[i] := credit[o] > 0 | returned(code, o);
       if next_valid[i] then
         if allows(next_mask[i], o) then
-          handover[i] := !(link_wanted[o] & !available(o, 1 - v, code));
+          handover[i] := !blocked[o];
         end;
       end;
     end;
@@ -487,7 +510,6 @@ begin
     refill_issue := (queue[i].eligible & refill_on_pick) | (!queue[i].eligible & refill_need);
     needs_grant := queue[i].eligible & refill_on_pick & full;
     commit[i] := refill_issue & (!needs_grant | grant[i]);
-    commit_slot[i] := load_slot[i];
     undefine commit_head[i];
     if commit[i] then
       scan := first_waiting(i) + valid_entries(i);
@@ -498,7 +520,8 @@ begin
 
   -- DEADLOCK AND STARVATION
   -- A queue that can move must be granted within a bounded number of
-  -- cycles. The inputs are symmetric, so only the first is timed.
+  -- cycles. The start states make the inputs symmetric, so only the first
+  -- is timed.
   if must_progress(0) & !grant[0] then
     stall := stall + 1;
     assert stall < STALL_LIMIT "a queue that can move waits: deadlock or starvation";
@@ -508,40 +531,35 @@ begin
 
   -- OUTPUT CHANNELS
   for p: output_t do
-    for w: vc_t do
-      taken[p][w] := false;
-    end;
+    taken[p] := false;
   end;
   for i: input_t do
     if grant[i] then
       o := queue[i].owned_output;
-      v := queue[i].owned_vc;
-      assert credit[o][v] > 0 "flit sent without credit";
-      taken[o][v] := true;
-      downstream[o][v] := downstream[o][v] + 1;
+      assert credit[o] > 0 "flit sent without credit";
+      taken[o] := true;
+      downstream[o] := downstream[o] + 1;
       if queue[i].sending then
-        assert out_left[o][v] > 0 & out_input[o][v] = i "body flit on a channel that another packet holds";
-        out_left[o][v] := out_left[o][v] - 1;
+        assert out_left[o] > 0 & out_input[o] = i "body flit on a channel that another packet holds";
+        out_left[o] := out_left[o] - 1;
       else
-        assert out_left[o][v] = 0 "head flit inside another packet on its channel";
-        out_left[o][v] := queue[i].entry[queue[i].front].head.length - 1;
-        out_input[o][v] := i;
+        assert out_left[o] = 0 "head flit inside another packet on its channel";
+        out_left[o] := queue[i].entry[queue[i].front].head.length - 1;
+        out_input[o] := i;
       end;
-      if out_left[o][v] = 0 then
-        undefine out_input[o][v];
+      if out_left[o] = 0 then
+        undefine out_input[o];
       end;
     end;
   end;
   for p: output_t do
-    for w: vc_t do
-      if returned(code, p, w) then
-        downstream[p][w] := downstream[p][w] - 1;
-      end;
-      if taken[p][w] & !returned(code, p, w) then
-        credit[p][w] := credit[p][w] - 1;
-      elsif returned(code, p, w) & !taken[p][w] then
-        credit[p][w] := credit[p][w] + 1;
-      end;
+    if returned(code, p) then
+      downstream[p] := downstream[p] - 1;
+    end;
+    if taken[p] & !returned(code, p) then
+      credit[p] := credit[p] - 1;
+    elsif returned(code, p) & !taken[p] then
+      credit[p] := credit[p] + 1;
     end;
   end;
 
@@ -564,15 +582,15 @@ begin
         end;
       end;
       if last_flit[i] then
-        -- the channel passes on when the next packet is routed to the same
-        -- output and no other queue waits for that output
-        if next_valid[i] & allows(next_mask[i], queue[i].owned_output) & !other_waiting[i] then
-          assert handover[i] "tail releases a channel that its next packet could keep";
+        -- The link passes on to the next packet when it may use the link and
+        -- no head of another queue waits for that link.
+        if next_valid[i] & allows(next_mask[i], queue[i].owned_output) then
+          assert handover[i] | other_waiting[i] "tail releases a channel that its next packet could keep";
+          assert !handover[i] | !other_waiting[i] "tail keeps a channel that a head of another queue waits for";
         end;
         queue[i].owner := handover[i];
         if !handover[i] then
           undefine queue[i].owned_output;
-          undefine queue[i].owned_vc;
         end;
       end;
       queue[i].front_sent := queue[i].front_sent + 1;
@@ -591,7 +609,6 @@ begin
     if vc_grant[i] then
       queue[i].owner := true;
       queue[i].owned_output := vc_grant_output[i];
-      queue[i].owned_vc := vc_grant_vc[i];
     end;
 
     if grant[i] then
@@ -601,21 +618,25 @@ begin
     end;
 
     -- head entries
+    -- A refill loads the entry that the load slot names when it lands.
     for e: entry_t do
       if pop[i] & f = e then
         queue[i].entry[e].valid := false;
         undefine queue[i].entry[e].head;
+        undefine queue[i].entry[e].mask;
       end;
     end;
     if capture[i] then
       assert !queue[i].entry[load_slot[i]].valid "capture overwrites a waiting head";
       queue[i].entry[load_slot[i]].valid := true;
       queue[i].entry[load_slot[i]].head := queue[i].in_packet;
+      queue[i].entry[load_slot[i]].mask := mask_of(i, route[i]);
     end;
     if queue[i].refill_valid then
-      assert !queue[i].entry[queue[i].refill_slot].valid "refill overwrites a waiting head";
-      queue[i].entry[queue[i].refill_slot].valid := true;
-      queue[i].entry[queue[i].refill_slot].head := queue[i].refill_head;
+      assert !queue[i].entry[load_slot[i]].valid "refill overwrites a waiting head";
+      queue[i].entry[load_slot[i]].valid := true;
+      queue[i].entry[load_slot[i]].head := queue[i].refill_head;
+      queue[i].entry[load_slot[i]].mask := mask_of(i, route[i]);
       queue[i].heads_in_ram := queue[i].heads_in_ram - 1;
     end;
     if pop[i] then
@@ -628,17 +649,13 @@ begin
     -- refill pipeline: read, then route, then load
     queue[i].refill_pending := (queue[i].refill_pending & !queue[i].refill_valid) | commit[i];
     queue[i].refill_valid := queue[i].land_valid;
-    undefine queue[i].refill_slot;
     undefine queue[i].refill_head;
     if queue[i].land_valid then
-      queue[i].refill_slot := queue[i].land_slot;
       queue[i].refill_head := queue[i].land_head;
     end;
     queue[i].land_valid := commit[i];
-    undefine queue[i].land_slot;
     undefine queue[i].land_head;
     if commit[i] then
-      queue[i].land_slot := commit_slot[i];
       queue[i].land_head := commit_head[i];
     end;
 
@@ -662,12 +679,11 @@ begin
     if arrival[i] = 1 then
       queue[i].bodies_to_send := queue[i].bodies_to_send - 1;
     elsif arrival[i] >= 2 then
-      if arrival[i] - 2 < MASKS then
+      if arrival[i] = 2 then
         new_head.length := 1;
       else
         new_head.length := LONG;
       end;
-      new_head.mask := (arrival[i] - 2) % MASKS + 1;
       new_head.sequence := queue[i].next_sequence;
       queue[i].in_packet := new_head;
       queue[i].bodies_to_send := new_head.length - 1;
@@ -703,31 +719,42 @@ end;
 function returns_allowed(code: code_t): boolean;
 begin
   for o: output_t do
-    for v: vc_t do
-      if returned(code, o, v) & downstream[o][v] = 0 then
-        return false;
-      end;
+    if returned(code, o) & downstream[o] = 0 then
+      return false;
     end;
   end;
   return true;
 end;
 
--- A choice only counts where the allocator has one to make.
-ruleset a0: arrival_t; a1: arrival_t; code: code_t; c0: output_t; c1: output_t do
+-- A head loads an entry when it is captured or its refill lands. The two
+-- never meet in one queue, which the cycle checks.
+function route_allowed(i: input_t; r: route_t): boolean;
+begin
+  if queue[i].refill_valid then
+    return true;
+  end;
+  if queue[i].in_valid & queue[i].in_head then
+    if !(queue[i].entry[0].valid & queue[i].entry[1].valid) & queue[i].heads_in_ram = 0 then
+      return true;
+    end;
+  end;
+  return r = 0;
+end;
+
+ruleset r0: route_t; r1: route_t; a0: arrival_t; a1: arrival_t; code: code_t do
   rule "clock cycle"
-    arrival_allowed(0, a0) & arrival_allowed(1, a1) & returns_allowed(code)
-    & (candidate(0, c0, code) | (candidates(0, code) = 0 & c0 = 0))
-    & (candidate(1, c1, code) | (candidates(1, code) = 0 & c1 = 0))
+    route_allowed(0, r0) & route_allowed(1, r1)
+    & arrival_allowed(0, a0) & arrival_allowed(1, a1) & returns_allowed(code)
   ==>
   var
     arrival: arrivals_t;
-    choice: choices_t;
+    route: routes_t;
   begin
     arrival[0] := a0;
     arrival[1] := a1;
-    choice[0] := c0;
-    choice[1] := c1;
-    cycle(arrival, code, choice);
+    route[0] := r0;
+    route[1] := r1;
+    cycle(arrival, code, route);
   end;
 end;
 
@@ -736,7 +763,7 @@ invariant "an output channel has at most one owner"
   forall i: input_t do
     forall j: input_t do
       i = j | !queue[i].owner | !queue[j].owner
-      | queue[i].owned_output != queue[j].owned_output | queue[i].owned_vc != queue[j].owned_vc
+      | queue[i].owned_output != queue[j].owned_output
     end
   end;
 
@@ -767,7 +794,5 @@ invariant "a pending refill is in the read pipeline"
 
 invariant "credits and downstream flits add up to the depth"
   forall o: output_t do
-    forall v: vc_t do
-      credit[o][v] + downstream[o][v] = CREDITS
-    end
+    credit[o] + downstream[o] = CREDITS
   end;
