@@ -39,7 +39,7 @@ the table names.
        packet when it may use that output and the hand-over is not
        blocked by another requester, as the specification defines.
      - ``workload``, ``back_to_back``, and the ``allocator_pipeline``
-       model of the earlier allocator
+       model
    * - R2
      - An output is held by another input while 4-flit packets keep
        arriving. The third head is not captured, so it is read once for
@@ -153,7 +153,7 @@ the table names.
      - Two head entries per queue, each holding one route, never shared
        between queues.
      - ``blocked_output``, ``random`` with seeds 1 and 2, and the
-       ``allocator_pipeline`` model of the earlier allocator
+       ``allocator_pipeline`` model
    * - C3
      - The SRAM has a typical view only. A 10% derate does not cover the
        slow corner, where the kit's cells are up to 1.93 times slower.
@@ -192,7 +192,8 @@ the table names.
        mask includes that link, so each stream is allocated once.
      - ``workload``, in a phase whose link streams share class 0
        (``FIGURE throughput_shared_class_gbps``), 30.24 Gb/s with 3 to 6
-       flits
+       flits; the ``allocator_pipeline`` model (a tail keeps its link
+       while no head of another queue waits for it)
    * - A2
      - Links 2 to 5 stream 4-flit class 0 packets to links 3 to 6, and a
        one-flit class 0 packet on link 1 also asks for link 6. Its wait
@@ -225,7 +226,8 @@ the table names.
        by their links' own arbiters, and the interface document no
        longer counts a waiting head of the class as contention.
      - ``latency``, with three and with eight such heads all at 6
-       cycles
+       cycles; the ``allocator_pipeline`` model (every link that a head
+       picked grants one of them in that cycle)
    * - A4
      - Link 0's class 1 queue holds twelve one-flit packets for link 1
        that refill from the SRAM. A one-flit head for link 2 on link 0's
@@ -238,7 +240,9 @@ the table names.
      - Fixed. A captured head has its own path into the head entries
        beside the refill path, so it no longer waits for a refill of
        another queue.
-     - ``latency``, with the head at 6 cycles
+     - ``latency``, with the head at 6 cycles; the ``allocator_pipeline``
+       model shows only that a capture and a refill never load one queue
+       in one cycle, since it has one queue per input
    * - A5
      - Link 0 streams 4-flit class 0 packets to link 1, which nothing else
        uses. A class 0 head on link 4 waits for link 3, whose downstream
@@ -249,4 +253,5 @@ the table names.
      - Fixed by the hand-over block per link of A1, which a head that
        waits for another link no longer triggers.
      - ``blocked_output``, with link 1 at one flit per cycle while the
-       head waits
+       head waits; the ``allocator_pipeline`` model (a tail keeps its link
+       while no head of another queue waits for it)

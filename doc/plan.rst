@@ -861,8 +861,8 @@ package), compiles the C with ``-O2 -mcx16`` and runs it on four threads,
 outside CI. A model that finds an error, gives no verdict or runs past five
 minutes fails the target. ``make model-faults`` applies each fault patch in
 ``tests/faults/`` to a copy of the models and passes only when the model
-then fails. Both models were seen to fail on their planted faults (a
-channel granted to a second owner, and a reset delay one stage short).
+then fails. Both models were seen to fail on their planted faults, listed
+below.
 
 The credit model has one link with two tags and a queue depth of two, two
 sources of two packets each of one or two flits, an in-order link with any
@@ -890,40 +890,55 @@ arrives after the receiver has left reset and a body flit is taken as a
 head. With a sender delay of three, a credit arrives at a counter that is
 already full.
 
-The pipeline model follows two inputs of one queue each and one output
-with two VCs, cycle by cycle. It holds the eligibility registered one grant
-ahead, VC allocation gated by credit, the hand-over at the tail, and the
-head entries filled by capture or by refill, with a refill going out with
-the head's pick or alone when the read port is free, at most one in flight,
-landing three cycles after issue. It checks that every channel has one
-owner, that the registered eligibility equals the ideal one in every cycle,
-that the entries hold the oldest waiting heads in order, that the count of
-heads in the SRAM matches, that heads leave from their entry in order, that
-no packets interleave on an output channel, that credits are conserved,
-that a tail never releases a channel its next packet could keep (R1), and
-that a queue that can move is granted within seven cycles.
+The pipeline model follows the present allocator at one VC per class,
+cycle by cycle. It has two inputs of one queue each, two links of one hop
+class with one channel each, and a round-robin arbiter per link whose
+priority moves only when that link is granted. Each head picks the first
+free link of its mask, starting from its input's own link, and a tail hands
+its link over unless a waiting head whose mask includes that link is
+blocked by it. A captured head loads its entry on its own path, and a
+refill loads the entry named when it lands. The model holds the
+eligibility registered one grant ahead, link allocation gated by credit,
+and a refill going out with the head's pick or alone when the read port is
+free, at most one in flight, landing three cycles after issue.
 
-The pipeline model was written for the earlier allocator, with one bus
-into an input's head entries and a link hand-over blocked by any waiting
-head of the class. Its result covers that version and not the per-link
-arbiters or the separate capture path. It has not been rerun on a model
-of the present allocator.
+It checks that every channel has one owner, that the registered
+eligibility equals the ideal one in every cycle, that the entries hold the
+oldest waiting heads in order, that the count of heads in the SRAM
+matches, that heads leave from their entry in order, that no packets
+interleave on an output channel, that credits are conserved, that a tail
+never releases a channel its next packet could keep (R1), and that a queue
+that can move is granted within seven cycles. For the fix of review rows
+A1 to A5 it also checks that no queue is granted two links, that every link
+that a head picked grants one of them in that cycle, that a tail keeps its
+link only while no head of another queue waits for it, and that a capture
+and a refill never load one queue in one cycle. A head's mask is chosen
+when the head loads its entry and allows either the input's own link or
+both links, so the model is unchanged when the inputs and links are
+swapped.
 
-The pipeline model is cut down to run within five minutes. Two outputs or
-a queue depth of four ran past that limit, so it has one output, a depth of
-three, packets of one or three flits and no packet numbers. It also leaves
-out the following:
+The pipeline model is cut down to run within five minutes: a queue depth
+of three, packets of one or two flits, one slot in each downstream queue
+and no packet numbers, so the eligibility path with two or more credits is
+not exercised. Two credits per channel, or three masks with three-flit
+packets, ran past that limit. It also leaves out the following:
 
-* the adaptive choice between outputs and the mask condition of the
-  hand-over
-* the input arbiter over an input's queues
-* drops, ejection tags and ``ROUTE_ENABLE``
-* one VC per class
+* a second queue per input, so the case of row A4 itself (a capture held
+  back by another queue's refill), the input arbiter and the refill arbiter
+* the starvation case of row A2, which needs more than two requesters on
+  one link
+* two VCs per class, several hop classes on one output, and a head that
+  may use only the other input's link
+* drops, ejection and ``ROUTE_ENABLE``
 * the streaming of three-flit packets from a backed-up queue, which the
   testbench run ``back_to_back`` checks instead
 
 Its credits may return in the cycle after a grant, which is faster than
 any real link.
+
+Four fault patches make their model fail: a channel granted to a second
+owner, a queue granted two links, a head captured past one still in the
+SRAM (pipeline model), and a reset delay one stage short (credit model).
 
 Model results
 ~~~~~~~~~~~~~
@@ -938,13 +953,14 @@ Model results
      - Result
    * - ``credit_protocol``
      - 5,977,205
-     - 130 s
+     - 123 s
      - no error
    * - ``allocator_pipeline``
-     - 2,391,496
-     - 246 s
+     - 1,566,576
+     - 212 to 223 s
      - no error
 
-The times are wall-clock on four threads and vary with the machine's load
-by 10% or more, so the pipeline model has little margin to the five-minute
+The figures come from ``make model`` at commit ``7d3f553``. The times are
+wall-clock on four threads, with the machine's load average between 9 and
+18, and vary with the load by 10% or more, so the pipeline model has little margin to the five-minute
 limit.
