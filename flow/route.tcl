@@ -19,6 +19,25 @@ set_wire_rc -signal -layers {met2 met3}
 set_wire_rc -clock -layers {met4 met5}
 set_dont_use $dont_use_cells
 source $flow_dir/rules.tcl
+
+# SRAM EDGE TRACKS
+# One met3 track 0.16 um inside each SRAM edge. The router lays met4 jogs
+# into the SRAM pins along met3 tracks, and only there does a jog stay
+# inside the footprint and one spacing clear of the met4 obstruction at
+# 0.62 um, so that a pin on a reserved track can be entered from the next
+# free track.
+set edge_inset [dbu 0.16]
+set met3 [[[ord::get_db] getTech] findLayer met3]
+set met3_grid [$block findTrackGrid $met3]
+set edge_tracks {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  lappend edge_tracks [expr {[$box yMin] + $edge_inset}] [expr {[$box yMax] - $edge_inset}]
+}
+foreach y [lsort -integer -unique $edge_tracks] {
+  $met3_grid addGridPatternY $y 1 [$met3 getPitchY]
+}
+
 set_placement_padding -masters $tie_master -left 1 -right 1
 if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
