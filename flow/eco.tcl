@@ -39,6 +39,7 @@ set origin [dbu $reserved_track_origin]
 set wide_width [dbu 3.0]
 set wide_spacing [dbu 0.4]
 set inset_limit [dbu 0.17]
+set via_half [dbu 0.165]
 
 proc reserved_centre {x} {
   return [expr {$::origin + round(double($x - $::origin) / $::pitch) * $::pitch}]
@@ -328,18 +329,54 @@ proc lift_deep_via {steps pin_box edge inward} {
 
 # JOGS INTO THE PINS
 # Elsewhere the router comes down a free met4 track and turns into the pin
-# on a met3 track's height, too near the macro's obstructions. The jog is
-# drawn anew: 0.15 um inside the edge over the band, then a step down to a
-# wire 0.07 um inside the edge, whose lower half lies outside the footprint
-# beside the band, and which passes under the wide obstructions at their
-# spacing. The track wire ends in that lower wire. Only a track on the
-# pin's side of the reserved track can be reached so.
+# on a met3 track's height, too near the macro's obstructions, or comes
+# straight down the reserved track. The way in is drawn anew: a jog 0.15 um
+# inside the edge to a free track on the pin's side of the reserved track.
+# Where the jog would come too near a wide obstruction, it steps down beyond
+# the band to a wire 0.07 um inside the edge, whose lower half lies outside
+# the footprint beside the band and which passes under the obstruction at
+# its spacing. The two parts overlap by a wire width.
 set jog_inset [dbu 0.15]
 set low_inset [dbu 0.07]
-proc rebuild_jog {steps pin_box edge inward obstructions} {
+
+# Points of the new jog from the pin to a track, as path steps, and the
+# height at which the track wire ends
+proc jog_shape {pin_x track_x centre side edge inward obstructions} {
   set half [expr {[$::met4 getWidth] / 2}]
-  set runs [segments $steps]
-  set jog ""
+  set upper_y [expr {$edge + $inward * $::jog_inset}]
+  set lower_y [expr {$edge + $inward * $::low_inset}]
+  set jog_box [list [expr {min($pin_x, $track_x) - $half}] [expr {$upper_y - $half}] \
+    [expr {max($pin_x, $track_x) + $half}] [expr {$upper_y + $half}]]
+  if {[wide_clear $obstructions {*}$jog_box]} {
+    return [list [list [list point "" $pin_x $upper_y] [list point "" $track_x $upper_y]] $upper_y]
+  }
+  set step_x [expr {$centre + $side * ($::band_half + $half)}]
+  set upper_end ""
+  for {set end [expr {$step_x + $side * $half}]} {($track_x - $end) * $side > 0} {incr end [expr {$side * [dbu 0.005]}]} {
+    set box [list [expr {min($pin_x - $half, $end)}] [expr {$upper_y - $half}] [expr {max($pin_x + $half, $end)}] \
+      [expr {$upper_y + $half}]]
+    if {![wide_clear $obstructions {*}$box]} {
+      break
+    }
+    set upper_end $end
+  }
+  if {$upper_end eq "" || abs($upper_end - ($centre + $side * $::band_half)) < 2 * $half} {
+    return ""
+  }
+  set lower_box [list [expr {min($step_x - $half, $track_x - $half)}] [expr {$lower_y - $half}] \
+    [expr {max($step_x + $half, $track_x + $half)}] [expr {$lower_y + $half}]]
+  if {![wide_clear $obstructions {*}$lower_box]} {
+    return ""
+  }
+  return [list [list \
+    [list point "" $pin_x $upper_y] [list point "" $step_x $upper_y [expr {abs($upper_end - $step_x)}]] \
+    [list path "" $::met4 ROUTED ""] [list point "" $step_x $upper_y 0] [list point "" $step_x $lower_y 0] \
+    [list path "" $::met4 ROUTED ""] [list point "" $step_x $lower_y] [list point "" $track_x $lower_y]] $lower_y]
+}
+
+# The router's met4 way into a pin: the jog (or none) and the track wire,
+# as {jog_index pin_x track_x jog_y down_index}
+proc find_access {runs pin_box edge inward} {
   dict for {index segment} $runs {
     lassign $segment layer first second
     lassign $first x0 y0
@@ -351,143 +388,221 @@ proc rebuild_jog {steps pin_box edge inward obstructions} {
     foreach pin_x [list $x0 $x1] track_x [list $x1 $x0] {
       if {$pin_x >= [$pin_box xMin] && $pin_x <= [$pin_box xMax] &&
           ($track_x < [$pin_box xMin] || $track_x > [$pin_box xMax])} {
-        set jog [list $index $pin_x $track_x $y0]
+        dict for {down wire} $runs {
+          lassign $wire layer first second
+          if {$layer eq $::met4 && [lindex $first 0] == $track_x && [lindex $second 0] == $track_x &&
+              ([lindex $first 1] == $y0 || [lindex $second 1] == $y0)} {
+            return [list $index $pin_x $track_x $y0 $down]
+          }
+        }
       }
     }
   }
-  if {$jog eq ""} {
-    return ""
-  }
-  lassign $jog jog_index pin_x track_x jog_y
-  set down ""
-  dict for {index segment} $runs {
-    lassign $segment layer first second
-    if {$layer eq $::met4 && [lindex $first 0] == $track_x && [lindex $second 0] == $track_x &&
-        ([lindex $first 1] == $jog_y || [lindex $second 1] == $jog_y)} {
-      set down $index
+  dict for {down wire} $runs {
+    lassign $wire layer first second
+    lassign $first x0 y0
+    lassign $second x1 y1
+    if {$layer ne $::met4 || $x0 != $x1 || $x0 < [$pin_box xMin] || $x0 > [$pin_box xMax]} {
+      continue
+    }
+    foreach top [list $y0 $y1] foot [list $y1 $y0] {
+      set depth [expr {($top - $edge) * $inward}]
+      if {$depth > 0 && $depth < [$pin_box dy] && ($foot - $edge) * $inward < 0} {
+        return [list "" $x0 $x0 $top $down]
+      }
     }
   }
-  if {$down eq ""} {
-    return ""
-  }
-  set centre [reserved_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_side [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $centre}]
-  if {abs($pin_side) < [dbu 0.05]} {
-    set pin_side [expr {$track_x - $centre}]
-  }
-  set side [expr {$pin_side >= 0 ? 1 : -1}]
-  if {($track_x - $centre) * $side < $::band_half + $half} {
-    return [flip_jog $steps $runs $jog_index $down $pin_x $track_x $jog_y $centre $side $edge $inward $obstructions]
-  }
-  set upper_y [expr {$edge + $inward * $::jog_inset}]
-  set lower_y [expr {$edge + $inward * $::low_inset}]
+  return ""
+}
 
-  # A straight jog where the obstructions allow it
-  set jog_box [list [expr {min($pin_x, $track_x) - $half}] [expr {$upper_y - $half}] \
-    [expr {max($pin_x, $track_x) + $half}] [expr {$upper_y + $half}]]
-  if {[wide_clear $obstructions {*}$jog_box]} {
-    set replacement [list [list point "" $pin_x $upper_y] [list point "" $track_x $upper_y]]
-    set track_end $upper_y
-  } else {
-    # A step down beyond the band, wide enough for the two parts to overlap
-    # by a wire width
-    set step_x [expr {$centre + $side * ($::band_half + $half)}]
-    set reach [expr {$track_x - $pin_x > 0 ? 1 : -1}]
-    set upper_end ""
-    for {set end [expr {$step_x + $reach * $half}]} {($track_x - $end) * $reach > 0} {incr end [expr {$reach * [dbu 0.005]}]} {
-      set box [list [expr {min($pin_x - $half, $end)}] [expr {$upper_y - $half}] [expr {max($pin_x + $half, $end)}] \
-        [expr {$upper_y + $half}]]
-      if {![wide_clear $obstructions {*}$box]} {
-        break
+proc rebuild_jog {steps pin_box edge inward obstructions} {
+  set half [expr {[$::met4 getWidth] / 2}]
+  set runs [segments $steps]
+  set access [find_access $runs $pin_box $edge $inward]
+  if {$access eq ""} {
+    return ""
+  }
+  lassign $access jog_index pin_x track_x jog_y down
+  set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set centre [reserved_centre $pin_centre]
+  set sides [expr {$pin_centre >= $centre ? {1 -1} : {-1 1}}]
+  if {abs($pin_centre - $centre) >= [dbu 0.05]} {
+    set sides [lrange $sides 0 0]
+  }
+  foreach side $sides {
+    if {($track_x - $centre) * $side >= $::band_half + $half} {
+      set shape [jog_shape $pin_x $track_x $centre $side $edge $inward $obstructions]
+      if {$shape ne ""} {
+        return [redraw_access $steps $runs $access $track_x {*}$shape]
       }
-      set upper_end $end
     }
-    if {$upper_end eq "" || abs($upper_end - ($centre + $side * $::band_half)) < 2 * $half} {
+    set new_x [expr {$centre + $side * [$::met4 getPitch]}]
+    set shape [jog_shape $pin_x $new_x $centre $side $edge $inward $obstructions]
+    if {$shape ne ""} {
+      set moved [redraw_access $steps $runs $access $new_x {*}$shape]
+      if {$moved ne ""} {
+        return $moved
+      }
+    }
+  }
+  return ""
+}
+
+# The jog replaced, and the track wire ended at the new jog. A track wire
+# that moves to another track takes the via3 at its foot along, and a met3
+# piece joins the via to where it was.
+proc redraw_access {steps runs access new_x replacement track_end} {
+  lassign $access jog_index pin_x track_x jog_y down
+  lassign [dict get $runs $down] layer first second
+  set foot [expr {[lindex $first 1] == $jog_y ? $second : $first}]
+  lassign $foot foot_x foot_y
+  set type [lindex [lindex $steps $down] 3]
+  set via_index ""
+  if {$new_x != $track_x} {
+    dict for {index segment} $runs {
+      lassign $segment layer first second
+      if {$index != $down && $layer eq $::met4 && ($first eq $foot || $second eq $foot)} {
+        return ""
+      }
+    }
+    set count [llength $steps]
+    for {set index 1} {$index < $count} {incr index} {
+      set step [lindex $steps $index]
+      set before [lindex $steps [expr {$index - 1}]]
+      if {[lindex $step 0] eq "tech_via" && [[lindex $step 2] getTopLayer] eq $::met4 &&
+          [[lindex $step 2] getBottomLayer] eq $::met3 && [lindex $before 0] eq "point" &&
+          [lrange $before 2 3] eq $foot} {
+        set via_index [expr {$index - 1}]
+      }
+    }
+    if {$via_index eq ""} {
       return ""
     }
-    set lower_box [list [expr {min($step_x - $half, $track_x)}] [expr {$lower_y - $half}] \
-      [expr {max($step_x + $half, $track_x)}] [expr {$lower_y + $half}]]
-    if {![wide_clear $obstructions {*}$lower_box]} {
-      return ""
-    }
-    set replacement [list \
-      [list point "" $pin_x $upper_y] [list point "" $step_x $upper_y [expr {abs($upper_end - $step_x)}]] \
-      [list path "" $::met4 ROUTED ""] [list point "" $step_x $upper_y 0] [list point "" $step_x $lower_y 0] \
-      [list path "" $::met4 ROUTED ""] [list point "" $step_x $lower_y] [list point "" $track_x $lower_y]]
-    set track_end $lower_y
   }
   set rebuilt {}
   set count [llength $steps]
   for {set index 0} {$index < $count} {incr index} {
     set step [lindex $steps $index]
-    if {$index == $jog_index} {
+    if {$jog_index ne "" && $index == $jog_index} {
       lappend rebuilt $step {*}$replacement
       incr index 2
       continue
     }
-    if {($index == $down + 1 || $index == $down + 2) && [lindex $step 3] == $jog_y} {
-      set step [list point "" $track_x $track_end]
+    if {$index == $down + 1 || $index == $down + 2} {
+      set step [list point "" $new_x [expr {[lindex $step 3] == $jog_y ? $track_end : $foot_y}]]
+    } elseif {$via_index ne "" && $index == $via_index} {
+      set step [list point [lindex $step 1] $new_x $foot_y]
     }
     lappend rebuilt $step
+  }
+  if {$jog_index eq ""} {
+    lappend rebuilt [list path "" $::met4 $type ""] {*}$replacement
+  }
+  if {$via_index ne ""} {
+    lappend rebuilt [list path "" $::met3 $type ""] [list point "" $new_x $foot_y] [list point "" $foot_x $foot_y]
+    set rebuilt [drop_patches $rebuilt $foot]
+  }
+
+  # The via's pad is wider than the wire. Where the pad ends nearer to the
+  # jog than the spacing, a patch of the pad's width fills the notch.
+  set half [expr {[$::met4 getWidth] / 2}]
+  set jog_side [expr {$track_end > $foot_y ? 1 : -1}]
+  set jog_face [expr {$track_end - $jog_side * $half}]
+  set pad_face [expr {$foot_y + $jog_side * $::via_half}]
+  if {$via_index ne "" || [foot_has_via $steps $foot]} {
+    if {($jog_face - $pad_face) * $jog_side > 0 && ($jog_face - $pad_face) * $jog_side < $::met4_spacing} {
+      lappend rebuilt [list path "" $::met4 $type ""] [list point "" $new_x $foot_y] \
+        [list rect "" -$::via_half [expr {min(0, $track_end - $foot_y)}] $::via_half [expr {max(0, $track_end - $foot_y)}]]
+    }
   }
   return $rebuilt
 }
 
-# A jog from a track across the band would pass too near the obstruction
-# beside the pin. The track wire moves to the free track on the pin's side,
-# with the via3 at its foot, and a met3 piece joins the via to where it was.
-proc flip_jog {steps runs jog_index down pin_x track_x jog_y centre side edge inward obstructions} {
-  set half [expr {[$::met4 getWidth] / 2}]
-  set new_x [expr {$centre + $side * [$::met4 getPitch]}]
-  set upper_y [expr {$edge + $inward * $::jog_inset}]
-  lassign [dict get $runs $down] layer first second
-  set foot [expr {[lindex $first 1] == $jog_y ? $second : $first}]
-  lassign $foot foot_x foot_y
-  set jog_box [list [expr {min($pin_x, $new_x) - $half}] [expr {$upper_y - $half}] \
-    [expr {max($pin_x, $new_x) + $half}] [expr {$upper_y + $half}]]
-  set wire_box [list [expr {$new_x - $half}] [expr {min($foot_y, $upper_y) - $half}] \
-    [expr {$new_x + $half}] [expr {max($foot_y, $upper_y) + $half}]]
-  if {![wide_clear $obstructions {*}$jog_box] || ![wide_clear $obstructions {*}$wire_box]} {
-    return ""
-  }
-  dict for {index segment} $runs {
-    lassign $segment layer first second
-    if {$index != $down && $layer eq $::met4 && ($first eq $foot || $second eq $foot)} {
-      return ""
-    }
-  }
-  set via_index ""
+proc foot_has_via {steps foot} {
   set count [llength $steps]
   for {set index 1} {$index < $count} {incr index} {
     set step [lindex $steps $index]
     set before [lindex $steps [expr {$index - 1}]]
     if {[lindex $step 0] eq "tech_via" && [[lindex $step 2] getTopLayer] eq $::met4 &&
-        [[lindex $step 2] getBottomLayer] eq $::met3 && [lindex $before 0] eq "point" &&
-        [lrange $before 2 3] eq $foot} {
-      set via_index [expr {$index - 1}]
+        [lindex $before 0] eq "point" && [lrange $before 2 3] eq $foot} {
+      return 1
     }
   }
-  if {$via_index eq ""} {
-    return ""
+  return 0
+}
+
+# met3 pads of the vias of a wire within a spacing of one height, as
+# {x x_low x_high y_low y_high}, x about the via's centre and y about that
+# height. A patch
+# that ends near one of them takes it in, so that no notch is left between.
+proc met3_pads {steps y} {
+  set pads {}
+  set count [llength $steps]
+  for {set index 1} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    set before [lindex $steps [expr {$index - 1}]]
+    if {[lindex $step 0] ni {via tech_via} || [lindex $before 0] ne "point" || abs([lindex $before 3] - $y) > $::met4_spacing} {
+      continue
+    }
+    set via [lindex $step 2]
+    if {[lindex $step 0] eq "via"} {
+      set via [$via getTechVia]
+    }
+    set boxes [via_pads $via]
+    if {[dict exists $boxes $::met3]} {
+      lassign [dict get $boxes $::met3] x_low y_low x_high y_high
+      set shift [expr {[lindex $before 3] - $y}]
+      lappend pads [list [lindex $before 2] $x_low $x_high [expr {$y_low + $shift}] [expr {$y_high + $shift}]]
+    }
   }
-  set type [lindex [lindex $steps $jog_index] 3]
-  set rebuilt {}
+  return $pads
+}
+
+# Patches that the router hung on a point, left behind once a via moves off
+# it
+proc drop_patches {steps point} {
+  set kept {}
+  set count [llength $steps]
   for {set index 0} {$index < $count} {incr index} {
     set step [lindex $steps $index]
-    if {$index == $jog_index} {
-      lappend rebuilt $step [list point "" $pin_x $upper_y] [list point "" $new_x $upper_y]
+    set next [lindex $steps [expr {$index + 1}]]
+    set after [lindex $steps [expr {$index + 2}]]
+    if {[lindex $step 0] eq "path" && [lindex $next 0] eq "point" && [lrange $next 2 3] eq $point &&
+        [lindex $after 0] eq "rect"} {
+      incr index 2
+      while {[lindex [lindex $steps [expr {$index + 1}]] 0] eq "rect"} {
+        incr index
+      }
+      continue
+    }
+    lappend kept $step
+  }
+  return $kept
+}
+
+# met4 pieces that the router laid deep in the edge strip to reach the pin
+# from a via on the track, left without use once the via has moved
+proc drop_deep_pieces {steps pin_box edge inward} {
+  set dropped {}
+  dict for {index segment} [segments $steps] {
+    lassign $segment layer first second
+    set depths [list [expr {([lindex $first 1] - $edge) * $inward}] [expr {([lindex $second 1] - $edge) * $inward}]]
+    set xs [list [lindex $first 0] [lindex $second 0]]
+    if {$layer eq $::met4 && [tcl::mathfunc::min {*}$depths] > 0 && [tcl::mathfunc::max {*}$depths] > $::inset_limit &&
+        [tcl::mathfunc::min {*}$xs] > [$pin_box xMin] - [$pin_box dy] && [tcl::mathfunc::max {*}$xs] < [$pin_box xMax] + [$pin_box dy]} {
+      lappend dropped $index
+    }
+  }
+  set kept {}
+  set count [llength $steps]
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index in $dropped} {
       incr index 2
       continue
     }
-    if {$index == $down + 1 || $index == $down + 2} {
-      set step [list point "" $new_x [expr {[lindex $step 3] == $jog_y ? $upper_y : $foot_y}]]
-    } elseif {$index == $via_index} {
-      set step [list point [lindex $step 1] $new_x $foot_y]
-    }
-    lappend rebuilt $step
+    lappend kept [lindex $steps $index]
   }
-  lappend rebuilt [list path "" $::met3 $type ""] [list point "" $new_x $foot_y] [list point "" $foot_x $foot_y]
-  return $rebuilt
+  return $kept
 }
 
 # VIAS ON THE PINS
@@ -501,7 +616,7 @@ proc flip_jog {steps runs jog_index down pin_x track_x jog_y centre side edge in
 set moved_vias {}
 set rebuilt_jogs {}
 set lifted_vias {}
-set kept {}
+set kept_pins {}
 foreach pin $pins {
   lassign $pin iterm edge inward
   set net [$iterm getNet]
@@ -542,19 +657,20 @@ foreach pin $pins {
     set pads [via_pads $via]
     set depth [expr {($y - $edge) * $inward}]
     if {$change ne "" || $kind ne "tech_via" || [$via getTopLayer] ne $met4 || [$via getBottomLayer] ne $met3 ||
-        $depth <= 0 || $depth > $inset_limit || $x < [$pin_box xMin] || $x > [$pin_box xMax]} {
+        $depth <= 0 || $depth > $inset_limit || $x <= [$pin_box xMin] - $via_half || $x >= [$pin_box xMax] + $via_half} {
       set layer $other
       lappend edited $step
       continue
     }
     lassign [dict get $pads $met4] pad_x_low pad_y_low pad_x_high pad_y_high
-    set centre [reserved_centre $x]
+    set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set centre [reserved_centre $pin_centre]
     if {$x + $pad_x_low >= $centre + $band_half || $x + $pad_x_high <= $centre - $band_half} {
       set layer $other
       lappend edited $step
       continue
     }
-    set new_x [expr {$x >= $centre ? $centre + $band_half - $pad_x_low : $centre - $band_half - $pad_x_high}]
+    set new_x [expr {$pin_centre >= $centre ? $centre + $band_half - $pad_x_low : $centre - $band_half - $pad_x_high}]
     if {![wide_clear $obstructions [expr {$new_x + $pad_x_low}] [expr {$y + $pad_y_low}] \
         [expr {$new_x + $pad_x_high}] [expr {$y + $pad_y_high}]]} {
       set layer $other
@@ -571,19 +687,53 @@ foreach pin $pins {
     lassign [dict get $pads $met3] pad_x_low pad_y_low pad_x_high pad_y_high
     set from_x [expr {min($x + $pad_x_low, $new_x) - $new_x}]
     set to_x [expr {max($x + $pad_x_high, $new_x) - $new_x}]
-    set patch3 [list rect "" $from_x $pad_y_low $to_x $pad_y_high]
-    lappend edited [list point "" $new_x $y]
-    if {$layer eq $met3} {
-      lappend edited $patch3 $step $patch4
-    } else {
-      lappend edited $patch4 $step $patch3
+    foreach row [met3_pads $steps $y] {
+      lassign $row row_x row_low row_high row_y_low row_y_high
+      if {$row_x + $row_high > $new_x + min($from_x, $pad_x_low) - $met4_spacing &&
+          $row_x + $row_low < $new_x + max($to_x, $pad_x_high) + $met4_spacing} {
+        set from_x [expr {min($from_x, $row_x + $row_low - $new_x)}]
+        set to_x [expr {max($to_x, $row_x + $row_high - $new_x)}]
+        set pad_y_low [expr {min($pad_y_low, $row_y_low)}]
+        set pad_y_high [expr {max($pad_y_high, $row_y_high)}]
+      }
     }
-    lappend edited [list point "" $x $y]
+    set patch3 [list rect "" $from_x $pad_y_low $to_x $pad_y_high]
+    # A via nearer the edge than the jog depth meets the pin by a jog at
+    # that depth, which stays inside the footprint over the band.
+    set jog_y [expr {$depth < $jog_inset ? $edge + $inward * $jog_inset : $y}]
+    set jog [expr {$jog_y == $y ? {} : [list [list point "" $new_x $jog_y] [list point "" $x $jog_y]]}]
+    if {$jog ne "" && ![wide_clear $obstructions [expr {min($x, $new_x) - $via_half}] [expr {$jog_y - $via_half}] \
+        [expr {max($x, $new_x) + $via_half}] [expr {$jog_y + $via_half}]]} {
+      lappend edited $step
+      set layer $other
+      continue
+    }
+    if {$layer eq $met3} {
+      lappend edited [list point "" $new_x $y] $patch3 $step $patch4
+      if {$jog eq ""} {
+        lappend edited [list point "" $x $y]
+      } else {
+        lappend edited {*}$jog
+      }
+    } else {
+      if {$jog ne ""} {
+        if {[lindex [lindex $edited end-1] 0] ne "path"} {
+          lappend edited $step
+          set layer $other
+          continue
+        }
+        set edited [lrange $edited 0 end-1]
+        lappend edited {*}[lreverse $jog]
+      }
+      lappend edited [list point "" $new_x $y] $patch4 $step $patch3 [list point "" $x $y]
+    }
+    set via_point [list $x $y]
     set change [format "%s/%s: via from x %.3f to %.3f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
       [microns $x] [microns $new_x]]
     set layer $other
   }
   if {$change ne ""} {
+    set edited [drop_deep_pieces [drop_patches $edited $via_point] $pin_box $edge $inward]
     encode_steps $net $edited
     lappend moved_vias $change
     continue
@@ -596,15 +746,112 @@ foreach pin $pins {
     encode_steps $net $steps
     lappend lifted_vias "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   } else {
-    lappend kept "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend kept_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 }
 puts "vias moved off the reserved tracks: [llength $moved_vias]"
 puts "jogs drawn anew: [llength $rebuilt_jogs]"
 puts "vias lifted only: [llength $lifted_vias]"
-puts "left as routed: [llength $kept]"
-foreach name $kept {
+puts "left as routed: [llength $kept_pins]"
+foreach name $kept_pins {
   puts "  $name"
+}
+
+# CLOCK TRUNK
+# The router leaves a few short met3 pieces between two via3 on the trunk
+# nets (those driven by a clock port or a trunk buffer). Each such piece
+# away from the pins becomes a met4 jog. A piece that crosses a reserved
+# track stays, since the jog would lie on the track.
+set pin_reach [dbu 3.0]
+set trunk_pieces {}
+set trunk_left {}
+foreach net [$block getNets] {
+  set trunk 0
+  set terminals {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] in {clk s_axi_aclk}} {
+      set trunk 1
+    }
+    lappend terminals [$bterm getBBox]
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_trunk_* [[$driver getInst] getName]]} {
+    set trunk 1
+  }
+  if {!$trunk || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lappend terminals [$iterm getBBox]
+  }
+  set steps [wire_steps $net]
+  set vias [dict create]
+  set count [llength $steps]
+  for {set index 1} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    set before [lindex $steps [expr {$index - 1}]]
+    if {[lindex $step 0] eq "tech_via" && [[lindex $step 2] getBottomLayer] eq $met3 && [lindex $before 0] eq "point" &&
+        [lindex [lindex $steps [expr {$index - 2}]] 0] eq "path"} {
+      dict set vias [lrange $before 2 3] [expr {$index - 2}]
+    }
+  }
+  set dropped {}
+  set added {}
+  dict for {index segment} [segments $steps] {
+    lassign $segment layer first second
+    if {$layer ne $met3 || ![dict exists $vias $first] || ![dict exists $vias $second]} {
+      continue
+    }
+    set near_pin 0
+    foreach box $terminals {
+      foreach point [list $first $second] {
+        lassign $point x y
+        if {$x > [$box xMin] - $pin_reach && $x < [$box xMax] + $pin_reach &&
+            $y > [$box yMin] - $pin_reach && $y < [$box yMax] + $pin_reach} {
+          set near_pin 1
+        }
+      }
+    }
+    if {$near_pin} {
+      continue
+    }
+    lassign $first x0 y0
+    lassign $second x1 y1
+    set crossing [expr {abs([reserved_centre [expr {($x0 + $x1) / 2}]] - ($x0 + $x1) / 2) <
+      abs($x1 - $x0) / 2 + $band_half + [$met4 getWidth] / 2}]
+    if {$crossing} {
+      lappend trunk_left [format "%s: met3 %.3f %.3f to %.3f %.3f" [$net getName] \
+        [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+      continue
+    }
+    lappend dropped $index [dict get $vias $first] [dict get $vias $second]
+    set ndr [$net getNonDefaultRule]
+    set rule [expr {$ndr eq "NULL" ? "NULL" : [$ndr getLayerRule $met4]}]
+    lappend added [list path "" $met4 [lindex [lindex $steps $index] 3] [expr {$rule eq "NULL" ? "" : $rule}]] \
+      [list point "" $x0 $y0] [list point "" $x1 $y1]
+    lappend trunk_pieces [format "%s: met3 %.3f %.3f to %.3f %.3f" [$net getName] \
+      [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+  }
+  if {$added eq ""} {
+    continue
+  }
+  set kept {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index in $dropped} {
+      incr index 2
+      continue
+    }
+    lappend kept [lindex $steps $index]
+  }
+  encode_steps $net [concat $kept $added]
+}
+puts "clock trunk pieces moved up: [llength $trunk_pieces]"
+foreach line $trunk_pieces {
+  puts "  $line"
+}
+puts "clock trunk pieces left across reserved tracks: [llength $trunk_left]"
+foreach line $trunk_left {
+  puts "  $line"
 }
 
 # DETAILED ROUTE
@@ -668,7 +915,9 @@ puts $report [format "SRAM pins beside tracks      %d" [llength $pins]]
 puts $report [format "vias moved                   %d" [llength $moved_vias]]
 puts $report [format "jogs drawn anew              %d" [llength $rebuilt_jogs]]
 puts $report [format "vias lifted only             %d" [llength $lifted_vias]]
-puts $report [format "pins left as routed          %d" [llength $kept]]
+puts $report [format "pins left as routed          %d" [llength $kept_pins]]
+puts $report [format "clock trunk pieces moved up  %d (%d left across tracks)" [llength $trunk_pieces] \
+  [llength $trunk_left]]
 puts $report [format "router violations            %d" $router_violations]
 puts $report [format "antenna violations           %d (%d before the diodes)" $antenna_violations $antenna_first]
 foreach corner {slow fast} {
