@@ -440,6 +440,9 @@ proc rebuild_jog {steps pin_box edge inward obstructions} {
     set shape [jog_shape $pin_x $new_x $centre $side $edge $inward $obstructions]
     if {$shape ne ""} {
       set moved [redraw_access $steps $runs $access $new_x {*}$shape]
+      if {$moved eq ""} {
+        set moved [redraw_to_anchor $steps $runs $access $new_x $pin_box {*}$shape]
+      }
       if {$moved ne ""} {
         return $moved
       }
@@ -529,6 +532,97 @@ proc foot_has_via {steps foot} {
     }
   }
   return 0
+}
+
+# Where the track wire goes on over met4 or met5 pieces before it comes
+# down to met3, the whole chain from the pin to that via3 is taken out, and
+# the new track wire comes down to a via3 of its own beside it, joined on
+# met3. The chain must stay near the pin and must not branch.
+proc redraw_to_anchor {steps runs access new_x pin_box replacement track_end} {
+  lassign $access jog_index pin_x track_x jog_y down
+  set reach [expr {5 * [$pin_box dy]}]
+  set vias {}
+  set count [llength $steps]
+  for {set index 2} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    set before [lindex $steps [expr {$index - 1}]]
+    if {[lindex $step 0] eq "tech_via" && [lindex $before 0] eq "point" && [lindex [lindex $steps [expr {$index - 2}]] 0] eq "path"} {
+      lappend vias [list [expr {$index - 2}] [lrange $before 2 3] [lindex $step 2]]
+    }
+  }
+  lassign [dict get $runs $down] layer first second
+  set foot [expr {[lindex $first 1] == $jog_y ? $second : $first}]
+  set dropped [list $down]
+  if {$jog_index ne ""} {
+    lappend dropped $jog_index
+  }
+  set queue [list $foot]
+  set seen [list $foot]
+  set anchor ""
+  while {[llength $queue] > 0} {
+    set point [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign $point x y
+    if {abs($x - $pin_x) > $reach || abs($y - $jog_y) > $reach} {
+      return ""
+    }
+    foreach via $vias {
+      lassign $via index where tech_via
+      if {$where ne $point || $index in $dropped} {
+        continue
+      }
+      lappend dropped $index
+      if {[$tech_via getBottomLayer] eq $::met3} {
+        if {$anchor ne ""} {
+          return ""
+        }
+        set anchor $point
+        set anchor_via $tech_via
+      } elseif {[$tech_via getBottomLayer] ne $::met4} {
+        return ""
+      }
+    }
+    dict for {index segment} $runs {
+      lassign $segment layer first second
+      if {$index in $dropped || $layer ni [list $::met4 [[$::met4 getTech] findLayer met5]]} {
+        continue
+      }
+      foreach end [list $first $second] other [list $second $first] {
+        if {$end eq $point} {
+          lappend dropped $index
+          if {$other ni $seen} {
+            lappend seen $other
+            lappend queue $other
+          }
+        }
+      }
+    }
+  }
+  if {$anchor eq ""} {
+    return ""
+  }
+  lassign $anchor anchor_x anchor_y
+  set type [lindex [lindex $steps $down] 3]
+  set rebuilt {}
+  for {set index 0} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    if {$index in $dropped} {
+      incr index 2
+      while {[lindex [lindex $steps [expr {$index + 1}]] 0] eq "rect"} {
+        incr index
+      }
+      continue
+    }
+    lappend rebuilt $step
+  }
+  foreach point $seen {
+    set rebuilt [drop_patches $rebuilt $point]
+  }
+  lappend rebuilt [list path "" $::met4 $type ""] {*}$replacement \
+    [list path "" $::met4 $type ""] [list point "" $new_x $track_end] [list point "" $new_x $anchor_y] \
+    [list path "" $::met3 $type ""] [list point "" $new_x $anchor_y] [list tech_via "" $anchor_via] \
+    [list path "" $::met3 $type ""] [list point "" $new_x $anchor_y] [list point "" $anchor_x $anchor_y]
+  return $rebuilt
 }
 
 # met3 pads of the vias of a wire within a spacing of one height, as
@@ -741,10 +835,10 @@ foreach pin $pins {
   set rebuilt [rebuild_jog $steps $pin_box $edge $inward $obstructions]
   if {$rebuilt ne ""} {
     encode_steps $net $rebuilt
-    lappend rebuilt_jogs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend rebuilt_jogs "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: jog drawn anew"
   } elseif {$lifted ne ""} {
     encode_steps $net $steps
-    lappend lifted_vias "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend lifted_vias "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]: via lifted"
   } else {
     lappend kept_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
@@ -910,7 +1004,23 @@ foreach corner {slow fast} {
   read_spef -corner $corner $results_dir/8_eco_$corner.spef
 }
 
+# REPORTS
+# eco.rpt has the lines of the route stage's report, so that the route gate
+# can read it in place of that report. The edits are listed apart.
 set report [open $reports_dir/eco.rpt w]
+puts $report [format "router violations            %d" $router_violations]
+puts $report [format "antenna violations           %d (%d after the first detailed route)" $antenna_violations \
+  $antenna_first]
+puts $report "detailed route, extracted:"
+foreach corner {slow fast} {
+  puts $report [format "%-5s setup %8.3f ns, total %9.2f ns   hold %8.3f ns, total %8.2f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+puts $report [format "detailed route               %d s" $detailed_seconds]
+close $report
+
+set report [open $reports_dir/eco_edits.rpt w]
 puts $report [format "SRAM pins beside tracks      %d" [llength $pins]]
 puts $report [format "vias moved                   %d" [llength $moved_vias]]
 puts $report [format "jogs drawn anew              %d" [llength $rebuilt_jogs]]
@@ -918,16 +1028,14 @@ puts $report [format "vias lifted only             %d" [llength $lifted_vias]]
 puts $report [format "pins left as routed          %d" [llength $kept_pins]]
 puts $report [format "clock trunk pieces moved up  %d (%d left across tracks)" [llength $trunk_pieces] \
   [llength $trunk_left]]
-puts $report [format "router violations            %d" $router_violations]
-puts $report [format "antenna violations           %d (%d before the diodes)" $antenna_violations $antenna_first]
-foreach corner {slow fast} {
-  puts $report [format "%-5s setup %8.3f ns, total %9.2f ns   hold %8.3f ns, total %8.2f ns" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+foreach line [concat $moved_vias $rebuilt_jogs $lifted_vias] {
+  puts $report "  $line"
 }
-puts $report [format "detailed route and antennas  %d s" $detailed_seconds]
-foreach line $moved_vias {
-  puts $report $line
+foreach line $kept_pins {
+  puts $report "  $line: left as routed"
+}
+foreach line [concat $trunk_pieces $trunk_left] {
+  puts $report "  $line"
 }
 close $report
-puts [exec cat $reports_dir/eco.rpt]
+puts [exec cat $reports_dir/eco.rpt $reports_dir/eco_edits.rpt]
