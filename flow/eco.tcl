@@ -537,7 +537,9 @@ proc foot_has_via {steps foot} {
 # Where the track wire goes on over met4 or met5 pieces before it comes
 # down to met3, the whole chain from the pin to that via3 is taken out, and
 # the new track wire comes down to a via3 of its own beside it, joined on
-# met3. The chain must stay near the pin and must not branch.
+# met3. A chain that reaches the new track ends there, and the new track
+# wire meets it on met4. The chain must stay near the pin and must not
+# branch.
 proc redraw_to_anchor {steps runs access new_x pin_box replacement track_end} {
   lassign $access jog_index pin_x track_x jog_y down
   set reach [expr {5 * [$pin_box dy]}]
@@ -565,6 +567,14 @@ proc redraw_to_anchor {steps runs access new_x pin_box replacement track_end} {
     lassign $point x y
     if {abs($x - $pin_x) > $reach || abs($y - $jog_y) > $reach} {
       return ""
+    }
+    if {$x == $new_x} {
+      if {$anchor ne ""} {
+        return ""
+      }
+      set anchor $point
+      set anchor_via ""
+      continue
     }
     foreach via $vias {
       lassign $via index where tech_via
@@ -619,9 +629,11 @@ proc redraw_to_anchor {steps runs access new_x pin_box replacement track_end} {
     set rebuilt [drop_patches $rebuilt $point]
   }
   lappend rebuilt [list path "" $::met4 $type ""] {*}$replacement \
-    [list path "" $::met4 $type ""] [list point "" $new_x $track_end] [list point "" $new_x $anchor_y] \
-    [list path "" $::met3 $type ""] [list point "" $new_x $anchor_y] [list tech_via "" $anchor_via] \
-    [list path "" $::met3 $type ""] [list point "" $new_x $anchor_y] [list point "" $anchor_x $anchor_y]
+    [list path "" $::met4 $type ""] [list point "" $new_x $track_end] [list point "" $new_x $anchor_y]
+  if {$anchor_via ne ""} {
+    lappend rebuilt [list path "" $::met3 $type ""] [list point "" $new_x $anchor_y] [list tech_via "" $anchor_via] \
+      [list path "" $::met3 $type ""] [list point "" $new_x $anchor_y] [list point "" $anchor_x $anchor_y]
+  }
   return $rebuilt
 }
 
