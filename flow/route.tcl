@@ -43,6 +43,58 @@ if {[info exists ::env(NUM_CORES)]} {
   set_thread_count $::env(NUM_CORES)
 }
 
+# ANTENNAS AT THE SRAM SIDE PINS
+# An SRAM input pin on met3 at the side of the macro carries 0.06 um2 of
+# gate, enough for some 14 um of met3, and the halo keeps every diode 12 um
+# away from it. The router leaves such a pin along met3 for 50 to 250 um
+# before it climbs towards the driver, and no repair reaches that wire. A
+# buffer at the halo edge in line with each of these pins drives it over a
+# short wire that carries the buffer's own diffusion, and the long net then
+# ends at the buffer's input in the rows. Clock pins are left out.
+set pin_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set pin_buffers {}
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    if {[lsort -unique $layers] ne "met3"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box xMax] >= [$box xMax]} {
+      set x [expr {[$box xMax] + [dbu $sram_halo]}]
+    } elseif {[$pin_box xMin] <= [$box xMin]} {
+      set x [expr {[$box xMin] - [dbu $sram_halo] - [$pin_buffer_master getWidth]}]
+    } else {
+      continue
+    }
+    set y [expr {([$pin_box yMin] + [$pin_box yMax] - [$pin_buffer_master getHeight]) / 2}]
+    set name sram_pin_buffer_[llength $pin_buffers]
+    set buffer [odb::dbInst_create $block $pin_buffer_master $name]
+    set pin_net [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend pin_buffers $name ${name}_out
+  }
+}
+global_connect
+detailed_placement
+set_dont_touch $pin_buffers
+puts "SRAM side pins: [expr {[llength $pin_buffers] / 2}] buffers"
+
 # LAYERS BY NET
 # The clock trunk (nets driven by a clock port or a trunk buffer) keeps to
 # met4 and met5, every net outside the clock network to the signal layers.
@@ -231,9 +283,12 @@ proc violation_count {file_name} {
 
 # ANTENNAS ON THE ROUTES
 # Diodes and bridges for the nets that the detailed routes leave over the
-# limit, then a detailed route of what changed. Nets and cells under
-# dont_touch (the clock trunk) are released for this, so that the trunk's
-# long wires get diodes too.
+# limit, then a detailed route of what changed. A bridge on the clock trunk
+# drops a piece of it below met4, so the first call leaves the wires under
+# dont_touch (the trunk and the SRAM pin buffers) as they are, and they are
+# released only for a second call that adds diodes alone. The rounds after
+# the first keep a margin of 15% only, because a bridge next to a pin in a
+# halo leaves a stub that the wider margin refuses.
 set antenna_violations [check_antennas -report_file $reports_dir/route_antennas.rpt]
 set antenna_first $antenna_violations
 set held_insts {}
@@ -249,9 +304,11 @@ foreach net [$block getNets] {
   }
 }
 for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  set margin [expr {$round == 1 ? 30 : 15}]
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $margin -spare_given
   unset_dont_touch $held_insts
   unset_dont_touch $held_nets
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $margin -diode_only
   set_dont_touch $held_insts
   set_dont_touch $held_nets
   check_placement -verbose
