@@ -5,4 +5,4 @@
 .PHONY: eco
 eco: $(FLOW_DIR)/8_eco.odb
 
-inputs_8_eco = $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
+inputs_8_eco = $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_wires.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
