@@ -16,3 +16,9 @@ set tree_options {-no_timing -max_skew 0.2}
 proc route_nets_on {layers nets} {
   set_net_routing -layers $layers $nets
 }
+
+# Antenna repair on detailed routes leaves the wires of the clock trunk and of
+# the SRAM pin buffers, which are under dont_touch, as they are. Without this
+# option laypnr's repair_antennas may bridge them, and later detailed routes
+# move the trunk below met4.
+set antenna_hold_options {-spare_given}
