@@ -285,7 +285,8 @@ proc violation_count {file_name} {
 # Diodes and bridges for the nets that the detailed routes leave over the
 # limit, then a detailed route of what changed. A bridge on the clock trunk
 # drops a piece of it below met4, so the first call leaves the wires under
-# dont_touch (the trunk and the SRAM pin buffers) as they are, and they are
+# dont_touch (the trunk and the SRAM pin buffers) as they are, with the
+# option that the tools' settings give for that, and they are
 # released only for a second call that adds diodes alone. The rounds after
 # the first keep a margin of 15% only, because a bridge next to a pin in a
 # halo leaves a stub that the wider margin refuses.
@@ -305,7 +306,7 @@ foreach net [$block getNets] {
 }
 for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
   set margin [expr {$round == 1 ? 30 : 15}]
-  repair_antennas $diode_cell -iterations 5 -ratio_margin $margin -spare_given
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $margin {*}$antenna_hold_options
   unset_dont_touch $held_insts
   unset_dont_touch $held_nets
   repair_antennas $diode_cell -iterations 5 -ratio_margin $margin -diode_only

@@ -94,6 +94,7 @@ set report_path_count 20
 # Options of the place-and-route tool's own, from the tools' settings
 set global_route_options {}
 set power_grid_options {}
+set antenna_hold_options {}    ;# antenna repair leaves the wires under dont_touch as they are
 if {[info exists ::env(LAYOUT_OPTIONS)]} {
   source $::env(LAYOUT_OPTIONS)
 }
