@@ -239,17 +239,21 @@ proc violation_count {file_name} {
 }
 
 # ANTENNAS
-# Diodes for the nets that the router's mending left over the limit, with
-# the clock trunk released from dont_touch as at the route stage
+# Diodes and bridges for the nets that the mending left over the limit, in
+# the route stage's two calls: the wires under dont_touch (the clock trunk
+# and the SRAM pin buffers) are held in the first and released for diodes
+# alone in the second.
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]
 set antenna_first $antenna_violations
 set held_insts [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
 set held_nets [lmap net [$block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
-for {set round 1} {$antenna_violations > 0 && $round <= 2} {incr round} {
+for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
+  set margin [expr {$round == 1 ? 30 : 15}]
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $margin {*}$antenna_hold_options
   unset_dont_touch $held_insts
   unset_dont_touch $held_nets
-  repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $margin -diode_only
   set_dont_touch $held_insts
   set_dont_touch $held_nets
   check_placement -verbose
