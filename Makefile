@@ -109,3 +109,4 @@ clean-flow:
 
 # LATER STAGES
 -include mk/route.mk
+-include mk/eco.mk

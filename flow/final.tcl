@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 8_route
+open_stage 8_eco
 set block [ord::get_db_block]
 
 # FILL

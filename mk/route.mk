@@ -12,7 +12,7 @@ layout: final gds check-rules
 
 inputs_7_cts = $(FLOW_DIR)/6_place.odb flow/cts.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 inputs_8_route = $(FLOW_DIR)/7_cts.odb flow/route.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
-inputs_9_final = $(FLOW_DIR)/8_route.odb flow/final.tcl $(FLOW_COMMON)
+inputs_9_final = $(FLOW_DIR)/8_eco.odb flow/final.tcl $(FLOW_COMMON)
 
 export NUM_CORES
 
@@ -36,10 +36,11 @@ check-rules: $(FLOW_DIR)/9_final.odb
 # ROUTE GATE
 # Router and antenna violations, negative slack and a failed rule check
 # pass only while signoff/pending lists them (router:routing,
-# router:antenna, router:slack, router_rules). It reads the reports of the
-# last route and rule check, which must be newer than the routed database.
+# router:antenna, router:slack, router_rules). It reads the report of the
+# ECO stage after routing, in the route report's lines, and the rule
+# check's log, which must be newer than the ECO stage's database.
 check-route:
-	ROUTE_DB=$(FLOW_DIR)/8_route.odb ROUTE_REPORT=$(FLOW_DIR)/reports/route.rpt \
+	ROUTE_DB=$(FLOW_DIR)/8_eco.odb ROUTE_REPORT=$(FLOW_DIR)/reports/eco.rpt \
 	  RULES_LOG=$(FLOW_DIR)/logs/check_rules.log PENDING=signoff/pending \
 	  $(PLACE_ROUTE) -threads 1 -no_splash -exit scripts/check_route.tcl
 
