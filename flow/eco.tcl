@@ -123,10 +123,10 @@ foreach name $kept_pins {
 # The router leaves a few short met3 pieces between two via3 on the trunk
 # nets (those driven by a clock port or a trunk buffer). Each such piece
 # away from the pins becomes a met4 jog. A piece that crosses a reserved
-# track stays, since the jog would lie on the track.
+# track would lie on the track as a jog, so it goes over a met5 bridge.
 set pin_reach [dbu 3.0]
 set trunk_pieces {}
-set trunk_left {}
+set trunk_crossings {}
 foreach net [$block getNets] {
   set trunk 0
   set terminals {}
@@ -182,8 +182,7 @@ foreach net [$block getNets] {
     set crossing [expr {abs([reserved_centre [expr {($x0 + $x1) / 2}]] - ($x0 + $x1) / 2) <
       abs($x1 - $x0) / 2 + $band_half + [$met4 getWidth] / 2}]
     if {$crossing} {
-      lappend trunk_left [format "%s: met3 %.3f %.3f to %.3f %.3f" [$net getName] \
-        [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+      lappend trunk_crossings [list [$net getName] $x0 $y0 $x1 $y1]
       continue
     }
     lappend dropped $index [dict get $vias $first] [dict get $vias $second]
@@ -207,12 +206,14 @@ foreach net [$block getNets] {
   }
   encode_steps $net [concat $kept $added]
 }
+lassign [bridge_crossings $trunk_crossings] trunk_bridges trunk_left
 puts "clock trunk pieces moved up: [llength $trunk_pieces]"
 foreach line $trunk_pieces {
   puts "  $line"
 }
+puts "clock trunk pieces bridged on met5: [llength $trunk_bridges]"
 puts "clock trunk pieces left across reserved tracks: [llength $trunk_left]"
-foreach line $trunk_left {
+foreach line [concat $trunk_bridges $trunk_left] {
   puts "  $line"
 }
 
@@ -298,15 +299,15 @@ puts $report [format "vias moved                   %d" [llength $moved_vias]]
 puts $report [format "jogs drawn anew              %d" [llength $rebuilt_jogs]]
 puts $report [format "vias lifted only             %d" [llength $lifted_vias]]
 puts $report [format "pins left as routed          %d" [llength $kept_pins]]
-puts $report [format "clock trunk pieces moved up  %d (%d left across tracks)" [llength $trunk_pieces] \
-  [llength $trunk_left]]
+puts $report [format "clock trunk pieces moved up  %d (%d bridged on met5, %d left across tracks)" \
+  [llength $trunk_pieces] [llength $trunk_bridges] [llength $trunk_left]]
 foreach line [concat $moved_vias $rebuilt_jogs $lifted_vias] {
   puts $report "  $line"
 }
 foreach line $kept_pins {
   puts $report "  $line: left as routed"
 }
-foreach line [concat $trunk_pieces $trunk_left] {
+foreach line [concat $trunk_pieces $trunk_bridges $trunk_left] {
   puts $report "  $line"
 }
 close $report

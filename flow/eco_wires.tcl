@@ -754,3 +754,310 @@ proc slide_via {steps pin_box edge inward obstructions} {
   }
   return [list [drop_deep_pieces [drop_patches $edited $via_point] $pin_box $edge $inward] $change]
 }
+
+# CLOCK TRUNK BRIDGES
+# A met3 piece of the trunk that crosses a reserved track cannot become a
+# met4 jog. It is replaced by a met5 bridge between the free met4 tracks
+# halfway to the next reserved tracks, where the via4 pads clear the bands.
+# The bridge takes the nearest met5 track on which it keeps the trunk rule's
+# spacing to every other net, the power straps included, and on which its
+# met4 legs keep the rule's met4 spacing. Pieces are given as
+# {net x0 y0 x1 y1}.
+proc box_distance {box x_low y_low x_high y_high} {
+  lassign $box box_x_low box_y_low box_x_high box_y_high
+  set dx [expr {max(0, max($box_x_low - $x_high, $x_low - $box_x_high))}]
+  set dy [expr {max(0, max($box_y_low - $y_high, $y_low - $box_y_high))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# met4 and met5 shapes of every net, the power grid and the block's
+# obstructions that lie within reach of one of the areas, by layer, each as
+# {x_low y_low x_high y_high net_name}
+proc shapes_near {areas layers} {
+  set found [dict create]
+  foreach layer $layers {
+    dict set found [$layer getName] {}
+  }
+  set keep {{box areas} {
+    lassign $box x_low y_low x_high y_high
+    foreach area $areas {
+      lassign $area area_x_low area_y_low area_x_high area_y_high
+      if {$x_high > $area_x_low && $x_low < $area_x_high && $y_high > $area_y_low && $y_low < $area_y_high} {
+        return 1
+      }
+    }
+    return 0
+  }}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          foreach box [[$shape getTechVia] getBoxes] {
+            if {[$box getTechLayer] in $layers} {
+              lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+          }
+        } elseif {[$shape getTechLayer] in $layers} {
+          lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          lassign [$box getViaXY] x y
+          foreach via_box [$via getBoxes] {
+            if {[$via_box getTechLayer] in $layers} {
+              lappend boxes [list [$via_box getTechLayer] [expr {$x + [$via_box xMin]}] \
+                [expr {$y + [$via_box yMin]}] [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+            }
+          }
+        } elseif {[$box getTechLayer] in $layers} {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box $boxes {
+      if {[apply $keep [lrange $box 1 4] $areas]} {
+        dict lappend found [[lindex $box 0] getName] [list {*}[lrange $box 1 4] [$net getName]]
+      }
+    }
+  }
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] in $layers} {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[apply $keep $rect $areas]} {
+        dict lappend found [[$box getTechLayer] getName] [list {*}$rect ""]
+      }
+    }
+  }
+  foreach inst [sram_instances] {
+    foreach box [macro_obstructions $inst] {
+      set rect [lrange $box 0 3]
+      if {[apply $keep $rect $areas]} {
+        dict lappend found [$::met4 getName] [list {*}$rect ""]
+      }
+    }
+  }
+  return $found
+}
+
+# The met4 and met5 boxes of a bridge over the track at centre from x0 to
+# x1 at height y, with its met5 wire at bridge_y
+proc bridge_boxes {centre x0 x1 y bridge_y} {
+  set half_pitch [expr {$::pitch / 2}]
+  set wire_half [expr {[$::met4 getWidth] / 2}]
+  set pad_half [dbu 0.59]
+  set met5_half [dbu 0.8]
+  set met4_boxes {}
+  foreach {x leg_x} [list $x0 [expr {$centre - $half_pitch}] $x1 [expr {$centre + $half_pitch}]] {
+    lappend met4_boxes [list [expr {min($x, $leg_x) - $wire_half}] [expr {$y - $wire_half}] \
+      [expr {max($x, $leg_x) + $wire_half}] [expr {$y + $wire_half}]]
+    lappend met4_boxes [list [expr {$leg_x - $wire_half}] [expr {min($y, $bridge_y) - $wire_half}] \
+      [expr {$leg_x + $wire_half}] [expr {max($y, $bridge_y) + $wire_half}]]
+    lappend met4_boxes [list [expr {$leg_x - $pad_half}] [expr {$bridge_y - $pad_half}] \
+      [expr {$leg_x + $pad_half}] [expr {$bridge_y + $pad_half}]]
+  }
+  set met5_box [list [expr {$centre - $half_pitch - $met5_half}] [expr {$bridge_y - $met5_half}] \
+    [expr {$centre + $half_pitch + $met5_half}] [expr {$bridge_y + $met5_half}]]
+  return [list $met4_boxes $met5_box]
+}
+
+proc bridge_height {net_name centre x0 x1 y shapes reach} {
+  set met5 [[$::met4 getTech] findLayer met5]
+  set met4_spacing [expr {2 * [$::met4 getSpacing]}]
+  set met5_spacing [expr {2 * [dbu 1.6]}]
+  set met5_pitch [dbu 3.4]
+  set met5_offset [dbu 1.7]
+  set heights {}
+  set first [expr {int(ceil(double($y - $reach - $met5_offset) / $met5_pitch))}]
+  for {set k $first} {$met5_offset + $k * $met5_pitch <= $y + $reach} {incr k} {
+    lappend heights [expr {$met5_offset + $k * $met5_pitch}]
+  }
+  set heights [lsort -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} $y] $heights]
+  foreach bridge_y $heights {
+    lassign [bridge_boxes $centre $x0 $x1 $y $bridge_y] met4_boxes met5_box
+    set clear 1
+    foreach shape [dict get $shapes met5] {
+      if {[lindex $shape 4] ne $net_name && [box_distance $shape {*}$met5_box] < $met5_spacing} {
+        set clear 0
+        break
+      }
+    }
+    foreach shape [dict get $shapes met4] {
+      if {!$clear} {
+        break
+      }
+      if {[lindex $shape 4] eq $net_name} {
+        continue
+      }
+      foreach box $met4_boxes {
+        if {[box_distance $shape {*}$box] < $met4_spacing} {
+          set clear 0
+          break
+        }
+      }
+    }
+    foreach box $met4_boxes {
+      lassign $box x_low y_low x_high y_high
+      for {set track [expr {[reserved_centre $x_low] - $::pitch}]} {$track < $x_high + $::pitch} {incr track $::pitch} {
+        if {$x_high > $track - $::band_half && $x_low < $track + $::band_half} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      return $bridge_y
+    }
+  }
+  return ""
+}
+
+# Steps of a bridge from x0 to x1 at height y, with the met5 wire at
+# bridge_y
+proc bridge_steps {net centre x0 x1 y bridge_y} {
+  set met5 [[$::met4 getTech] findLayer met5]
+  set via4 [[$::met4 getTech] findVia M4M5_PR]
+  set ndr [$net getNonDefaultRule]
+  set rules {}
+  foreach layer [list $::met4 $met5] {
+    set rule [expr {$ndr eq "NULL" ? "NULL" : [$ndr getLayerRule $layer]}]
+    lappend rules [expr {$rule eq "NULL" ? "" : $rule}]
+  }
+  lassign $rules met4_rule met5_rule
+  set half_pitch [expr {$::pitch / 2}]
+  set left [expr {$centre - $half_pitch}]
+  set right [expr {$centre + $half_pitch}]
+  set steps {}
+  lappend steps [list path "" $::met4 ROUTED $met4_rule] [list point "" $x0 $y] [list point "" $left $y]
+  if {$bridge_y != $y} {
+    lappend steps [list point "" $left $bridge_y]
+  }
+  lappend steps [list tech_via "" $via4]
+  lappend steps [list path "" $met5 ROUTED $met5_rule] [list point "" $left $bridge_y] \
+    [list point "" $right $bridge_y] [list tech_via "" $via4]
+  lappend steps [list path "" $::met4 ROUTED $met4_rule] [list point "" $right $bridge_y]
+  if {$bridge_y != $y} {
+    lappend steps [list point "" $right $y]
+  }
+  lappend steps [list point "" $x1 $y]
+  return $steps
+}
+
+# Each crossing piece on a bridge where one fits. Returns the bridged and
+# the left pieces as report lines.
+proc bridge_crossings {pieces} {
+  set reach [dbu 20.0]
+  set areas {}
+  foreach piece $pieces {
+    lassign $piece net_name x0 y0 x1 y1
+    lappend areas [list [expr {min($x0, $x1) - $::pitch - $reach}] [expr {$y0 - $reach - [dbu 5.0]}] \
+      [expr {max($x0, $x1) + $::pitch + $reach}] [expr {$y0 + $reach + [dbu 5.0]}]]
+  }
+  set met5 [[$::met4 getTech] findLayer met5]
+  set shapes [shapes_near $areas [list $::met4 $met5]]
+  set bridged {}
+  set left {}
+  set by_net [dict create]
+  foreach piece $pieces {
+    dict lappend by_net [lindex $piece 0] [lrange $piece 1 4]
+  }
+  dict for {net_name net_pieces} $by_net {
+    set net [[ord::get_db_block] findNet $net_name]
+    set steps [wire_steps $net]
+    set count [llength $steps]
+    set vias [dict create]
+    for {set index 2} {$index < $count} {incr index} {
+      set step [lindex $steps $index]
+      set before [lindex $steps [expr {$index - 1}]]
+      if {[lindex $step 0] eq "tech_via" && [[lindex $step 2] getBottomLayer] eq $::met3 &&
+          [lindex $before 0] eq "point" && [lindex [lindex $steps [expr {$index - 2}]] 0] eq "path"} {
+        dict set vias [lrange $before 2 3] [expr {$index - 2}]
+      }
+    }
+    set referenced {}
+    foreach step $steps {
+      if {[lindex $step 0] in {junction short virtual}} {
+        lappend referenced [lindex $step 1]
+      }
+    }
+    set dropped {}
+    set added {}
+    dict for {index segment} [segments $steps] {
+      lassign $segment layer first second
+      if {$layer ne $::met3} {
+        continue
+      }
+      lassign $first x0 y0
+      lassign $second x1 y1
+      set piece [list [expr {min($x0, $x1)}] $y0 [expr {max($x0, $x1)}] $y1]
+      set line [format "%s: met3 %.3f %.3f to %.3f %.3f" $net_name [microns $x0] [microns $y0] [microns $x1] \
+        [microns $y1]]
+      set wanted 0
+      foreach net_piece $net_pieces {
+        lassign $net_piece piece_x0 piece_y0 piece_x1 piece_y1
+        if {[lsort -integer [list $piece_x0 $piece_x1]] eq [lsort -integer [list $x0 $x1]] &&
+            $piece_y0 == $y0 && $piece_y1 == $y1} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} {
+        continue
+      }
+      set indices [list $index]
+      foreach point [list $first $second] {
+        if {[dict exists $vias $point]} {
+          lappend indices [dict get $vias $point]
+        }
+      }
+      set centre [reserved_centre [expr {($x0 + $x1) / 2}]]
+      set x_low [expr {min($x0, $x1)}]
+      set x_high [expr {max($x0, $x1)}]
+      set usable [expr {$y0 == $y1 && [llength $indices] == 3 && $x_low > $centre - $::pitch / 2 &&
+        $x_high < $centre + $::pitch / 2}]
+      foreach dropped_index $indices {
+        for {set offset 0} {$offset < 3} {incr offset} {
+          set id [lindex [lindex $steps [expr {$dropped_index + $offset}]] 1]
+          if {$id ne "" && $id in $referenced} {
+            set usable 0
+          }
+        }
+      }
+      set bridge_y [expr {$usable ? [bridge_height $net_name $centre $x_low $x_high $y0 $shapes $reach] : ""}]
+      if {$bridge_y eq ""} {
+        lappend left "$line, no room for a bridge"
+        continue
+      }
+      lappend dropped {*}$indices
+      lappend added {*}[bridge_steps $net $centre $x_low $x_high $y0 $bridge_y]
+      lappend bridged [format "%s, met5 bridge at y %.3f" $line [microns $bridge_y]]
+      lassign [bridge_boxes $centre $x_low $x_high $y0 $bridge_y] met4_boxes met5_box
+      dict lappend shapes met5 [list {*}$met5_box $net_name]
+      foreach box $met4_boxes {
+        dict lappend shapes met4 [list {*}$box $net_name]
+      }
+    }
+    if {$added eq ""} {
+      continue
+    }
+    set kept {}
+    for {set index 0} {$index < $count} {incr index} {
+      if {$index in $dropped} {
+        incr index 2
+        continue
+      }
+      lappend kept [lindex $steps $index]
+    }
+    encode_steps $net [concat $kept $added]
+  }
+  return [list $bridged $left]
+}
