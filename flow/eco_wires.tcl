@@ -761,8 +761,10 @@ proc slide_via {steps pin_box edge inward obstructions} {
 # halfway to the next reserved tracks, where the via4 pads clear the bands.
 # The bridge takes the nearest met5 track on which it keeps the trunk rule's
 # spacing to every other net, the power straps included, and on which its
-# met4 legs keep the rule's met4 spacing. Pieces are given as
-# {net x0 y0 x1 y1}.
+# met4 legs keep the rule's met4 spacing. Between two straps only one met5
+# track keeps the rule's spacing, and another clock net often holds it, so
+# failing that the bridge keeps the layer's own met5 spacing. Pieces are
+# given as {net x0 y0 x1 y1}.
 proc box_distance {box x_low y_low x_high y_high} {
   lassign $box box_x_low box_y_low box_x_high box_y_high
   set dx [expr {max(0, max($box_x_low - $x_high, $x_low - $box_x_high))}]
@@ -875,7 +877,6 @@ proc bridge_boxes {centre x0 x1 y bridge_y} {
 proc bridge_height {net_name centre x0 x1 y shapes reach} {
   set met5 [[$::met4 getTech] findLayer met5]
   set met4_spacing [expr {2 * [$::met4 getSpacing]}]
-  set met5_spacing [expr {2 * [dbu 1.6]}]
   set met5_pitch [dbu 3.4]
   set met5_offset [dbu 1.7]
   set heights {}
@@ -884,7 +885,13 @@ proc bridge_height {net_name centre x0 x1 y shapes reach} {
     lappend heights [expr {$met5_offset + $k * $met5_pitch}]
   }
   set heights [lsort -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} $y] $heights]
-  foreach bridge_y $heights {
+  set trials {}
+  foreach met5_spacing [list [expr {2 * [$met5 getSpacing]}] [$met5 getSpacing]] {
+    foreach bridge_y $heights {
+      lappend trials $met5_spacing $bridge_y
+    }
+  }
+  foreach {met5_spacing bridge_y} $trials {
     lassign [bridge_boxes $centre $x0 $x1 $y $bridge_y] met4_boxes met5_box
     set clear 1
     foreach shape [dict get $shapes met5] {
