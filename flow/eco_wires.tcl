@@ -763,8 +763,10 @@ proc slide_via {steps pin_box edge inward obstructions} {
 # spacing to every other net, the power straps included, and on which its
 # met4 legs keep the rule's met4 spacing. Between two straps only one met5
 # track keeps the rule's spacing, and another clock net often holds it, so
-# failing that the bridge keeps the layer's own met5 spacing. Pieces are
-# given as {net x0 y0 x1 y1}.
+# failing that the bridge keeps the layer's own met5 spacing. Where the
+# met4 tracks beside its legs are taken too, the bridge is drawn over the
+# wires that the router may move, and the ECO's detailed route moves them.
+# Pieces are given as {net x0 y0 x1 y1}.
 proc box_distance {box x_low y_low x_high y_high} {
   lassign $box box_x_low box_y_low box_x_high box_y_high
   set dx [expr {max(0, max($box_x_low - $x_high, $x_low - $box_x_high))}]
@@ -774,7 +776,8 @@ proc box_distance {box x_low y_low x_high y_high} {
 
 # met4 and met5 shapes of every net, the power grid and the block's
 # obstructions that lie within reach of one of the areas, by layer, each as
-# {x_low y_low x_high y_high net_name}
+# {x_low y_low x_high y_high net_name movable}. The router may move the
+# wires of a net that is neither power nor under dont_touch.
 proc shapes_near {areas layers} {
   set found [dict create]
   foreach layer $layers {
@@ -827,9 +830,10 @@ proc shapes_near {areas layers} {
         }
       }
     }
+    set movable [expr {![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}}]
     foreach box $boxes {
       if {[apply $keep [lrange $box 1 4] $areas]} {
-        dict lappend found [[lindex $box 0] getName] [list {*}[lrange $box 1 4] [$net getName]]
+        dict lappend found [[lindex $box 0] getName] [list {*}[lrange $box 1 4] [$net getName] $movable]
       }
     }
   }
@@ -838,7 +842,7 @@ proc shapes_near {areas layers} {
     if {[$box getTechLayer] in $layers} {
       set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       if {[apply $keep $rect $areas]} {
-        dict lappend found [[$box getTechLayer] getName] [list {*}$rect ""]
+        dict lappend found [[$box getTechLayer] getName] [list {*}$rect "" 0]
       }
     }
   }
@@ -846,35 +850,59 @@ proc shapes_near {areas layers} {
     foreach box [macro_obstructions $inst] {
       set rect [lrange $box 0 3]
       if {[apply $keep $rect $areas]} {
-        dict lappend found [$::met4 getName] [list {*}$rect ""]
+        dict lappend found [$::met4 getName] [list {*}$rect "" 0]
       }
     }
   }
   return $found
 }
 
-# The met4 and met5 boxes of a bridge over the track at centre from x0 to
-# x1 at height y, with its met5 wire at bridge_y
-proc bridge_boxes {centre x0 x1 y bridge_y} {
-  set half_pitch [expr {$::pitch / 2}]
+# How one end of a bridge meets the wire, with its new met4 boxes: on a
+# vertical wire of the net that already runs on the leg's track, by a stub
+# from a vertical wire of the net through the piece's end, or by a stub at
+# the piece's height and a leg up or down the leg's track. verticals are the
+# net's vertical met4 wires as {x y_low y_high}.
+proc bridge_end {verticals x leg_x y bridge_y} {
   set wire_half [expr {[$::met4 getWidth] / 2}]
-  set pad_half [dbu 0.59]
-  set met5_half [dbu 0.8]
-  set met4_boxes {}
-  foreach {x leg_x} [list $x0 [expr {$centre - $half_pitch}] $x1 [expr {$centre + $half_pitch}]] {
-    lappend met4_boxes [list [expr {min($x, $leg_x) - $wire_half}] [expr {$y - $wire_half}] \
-      [expr {max($x, $leg_x) + $wire_half}] [expr {$y + $wire_half}]]
-    lappend met4_boxes [list [expr {$leg_x - $wire_half}] [expr {min($y, $bridge_y) - $wire_half}] \
-      [expr {$leg_x + $wire_half}] [expr {max($y, $bridge_y) + $wire_half}]]
-    lappend met4_boxes [list [expr {$leg_x - $pad_half}] [expr {$bridge_y - $pad_half}] \
-      [expr {$leg_x + $pad_half}] [expr {$bridge_y + $pad_half}]]
+  set via4 [[$::met4 getTech] findVia M4M5_PR]
+  set pad_half [lindex [dict get [via_pads $via4] $::met4] 2]
+  set pad [list [expr {$leg_x - $pad_half}] [expr {$bridge_y - $pad_half}] [expr {$leg_x + $pad_half}] \
+    [expr {$bridge_y + $pad_half}]]
+  foreach vertical $verticals {
+    lassign $vertical wire_x y_low y_high
+    if {$wire_x == $leg_x && $bridge_y >= $y_low && $bridge_y <= $y_high} {
+      return [list on_leg [list $pad]]
+    }
   }
-  set met5_box [list [expr {$centre - $half_pitch - $met5_half}] [expr {$bridge_y - $met5_half}] \
-    [expr {$centre + $half_pitch + $met5_half}] [expr {$bridge_y + $met5_half}]]
-  return [list $met4_boxes $met5_box]
+  foreach vertical $verticals {
+    lassign $vertical wire_x y_low y_high
+    if {$wire_x == $x && $bridge_y >= $y_low && $bridge_y <= $y_high} {
+      set stub [list [expr {min($x, $leg_x) - $wire_half}] [expr {$bridge_y - $wire_half}] \
+        [expr {max($x, $leg_x) + $wire_half}] [expr {$bridge_y + $wire_half}]]
+      return [list on_wire [list $stub $pad]]
+    }
+  }
+  set stub [list [expr {min($x, $leg_x) - $wire_half}] [expr {$y - $wire_half}] \
+    [expr {max($x, $leg_x) + $wire_half}] [expr {$y + $wire_half}]]
+  set leg [list [expr {$leg_x - $wire_half}] [expr {min($y, $bridge_y) - $wire_half}] \
+    [expr {$leg_x + $wire_half}] [expr {max($y, $bridge_y) + $wire_half}]]
+  return [list leg [list $stub $leg $pad]]
 }
 
-proc bridge_height {net_name centre x0 x1 y shapes reach} {
+# The ends of a bridge over the track at centre from x0 to x1 at height y,
+# with its met5 wire at bridge_y, and its met5 box
+proc bridge_shape {verticals centre x0 x1 y bridge_y} {
+  set met5 [[$::met4 getTech] findLayer met5]
+  set half_pitch [expr {$::pitch / 2}]
+  set met5_half [expr {[$met5 getWidth] / 2}]
+  set ends [list [bridge_end $verticals $x0 [expr {$centre - $half_pitch}] $y $bridge_y] \
+    [bridge_end $verticals $x1 [expr {$centre + $half_pitch}] $y $bridge_y]]
+  set met5_box [list [expr {$centre - $half_pitch - $met5_half}] [expr {$bridge_y - $met5_half}] \
+    [expr {$centre + $half_pitch + $met5_half}] [expr {$bridge_y + $met5_half}]]
+  return [list $ends $met5_box]
+}
+
+proc bridge_height {net_name verticals centre x0 x1 y shapes reach} {
   set met5 [[$::met4 getTech] findLayer met5]
   set met4_spacing [expr {2 * [$::met4 getSpacing]}]
   set met5_pitch [dbu 3.4]
@@ -886,13 +914,14 @@ proc bridge_height {net_name centre x0 x1 y shapes reach} {
   }
   set heights [lsort -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} $y] $heights]
   set trials {}
-  foreach met5_spacing [list [expr {2 * [$met5 getSpacing]}] [$met5 getSpacing]] {
+  foreach {met5_spacing push} [list [expr {2 * [$met5 getSpacing]}] 0 [$met5 getSpacing] 0 [$met5 getSpacing] 1] {
     foreach bridge_y $heights {
-      lappend trials $met5_spacing $bridge_y
+      lappend trials $met5_spacing $push $bridge_y
     }
   }
-  foreach {met5_spacing bridge_y} $trials {
-    lassign [bridge_boxes $centre $x0 $x1 $y $bridge_y] met4_boxes met5_box
+  foreach {met5_spacing push bridge_y} $trials {
+    lassign [bridge_shape $verticals $centre $x0 $x1 $y $bridge_y] ends met5_box
+    set met4_boxes [concat [lindex $ends 0 1] [lindex $ends 1 1]]
     set clear 1
     foreach shape [dict get $shapes met5] {
       if {[lindex $shape 4] ne $net_name && [box_distance $shape {*}$met5_box] < $met5_spacing} {
@@ -904,7 +933,7 @@ proc bridge_height {net_name centre x0 x1 y shapes reach} {
       if {!$clear} {
         break
       }
-      if {[lindex $shape 4] eq $net_name} {
+      if {[lindex $shape 4] eq $net_name || ($push && [lindex $shape 5])} {
         continue
       }
       foreach box $met4_boxes {
@@ -923,7 +952,7 @@ proc bridge_height {net_name centre x0 x1 y shapes reach} {
       }
     }
     if {$clear} {
-      return $bridge_y
+      return [list $bridge_y $push]
     }
   }
   return ""
@@ -931,7 +960,7 @@ proc bridge_height {net_name centre x0 x1 y shapes reach} {
 
 # Steps of a bridge from x0 to x1 at height y, with the met5 wire at
 # bridge_y
-proc bridge_steps {net centre x0 x1 y bridge_y} {
+proc bridge_steps {net verticals centre x0 x1 y bridge_y} {
   set met5 [[$::met4 getTech] findLayer met5]
   set via4 [[$::met4 getTech] findVia M4M5_PR]
   set ndr [$net getNonDefaultRule]
@@ -944,19 +973,38 @@ proc bridge_steps {net centre x0 x1 y bridge_y} {
   set half_pitch [expr {$::pitch / 2}]
   set left [expr {$centre - $half_pitch}]
   set right [expr {$centre + $half_pitch}]
-  set steps {}
-  lappend steps [list path "" $::met4 ROUTED $met4_rule] [list point "" $x0 $y] [list point "" $left $y]
-  if {$bridge_y != $y} {
-    lappend steps [list point "" $left $bridge_y]
+  lassign [lindex [bridge_shape $verticals $centre $x0 $x1 $y $bridge_y] 0] left_end right_end
+  set steps [list [list path "" $::met4 ROUTED $met4_rule]]
+  switch [lindex $left_end 0] {
+    on_leg {
+      lappend steps [list point "" $left $bridge_y]
+    }
+    on_wire {
+      lappend steps [list point "" $x0 $bridge_y] [list point "" $left $bridge_y]
+    }
+    leg {
+      lappend steps [list point "" $x0 $y] [list point "" $left $y]
+      if {$bridge_y != $y} {
+        lappend steps [list point "" $left $bridge_y]
+      }
+    }
   }
   lappend steps [list tech_via "" $via4]
   lappend steps [list path "" $met5 ROUTED $met5_rule] [list point "" $left $bridge_y] \
     [list point "" $right $bridge_y] [list tech_via "" $via4]
-  lappend steps [list path "" $::met4 ROUTED $met4_rule] [list point "" $right $bridge_y]
-  if {$bridge_y != $y} {
-    lappend steps [list point "" $right $y]
+  switch [lindex $right_end 0] {
+    on_wire {
+      lappend steps [list path "" $::met4 ROUTED $met4_rule] [list point "" $right $bridge_y] \
+        [list point "" $x1 $bridge_y]
+    }
+    leg {
+      lappend steps [list path "" $::met4 ROUTED $met4_rule] [list point "" $right $bridge_y]
+      if {$bridge_y != $y} {
+        lappend steps [list point "" $right $y]
+      }
+      lappend steps [list point "" $x1 $y]
+    }
   }
-  lappend steps [list point "" $x1 $y]
   return $steps
 }
 
@@ -995,6 +1043,13 @@ proc bridge_crossings {pieces} {
     foreach step $steps {
       if {[lindex $step 0] in {junction short virtual}} {
         lappend referenced [lindex $step 1]
+      }
+    }
+    set verticals {}
+    dict for {index segment} [segments $steps] {
+      lassign $segment layer first second
+      if {$layer eq $::met4 && [lindex $first 0] == [lindex $second 0]} {
+        lappend verticals [list [lindex $first 0] {*}[lsort -integer [list [lindex $first 1] [lindex $second 1]]]]
       }
     }
     set dropped {}
@@ -1039,18 +1094,20 @@ proc bridge_crossings {pieces} {
           }
         }
       }
-      set bridge_y [expr {$usable ? [bridge_height $net_name $centre $x_low $x_high $y0 $shapes $reach] : ""}]
-      if {$bridge_y eq ""} {
+      set height [expr {$usable ? [bridge_height $net_name $verticals $centre $x_low $x_high $y0 $shapes $reach] : ""}]
+      if {$height eq ""} {
         lappend left "$line, no room for a bridge"
         continue
       }
+      lassign $height bridge_y push
       lappend dropped {*}$indices
-      lappend added {*}[bridge_steps $net $centre $x_low $x_high $y0 $bridge_y]
-      lappend bridged [format "%s, met5 bridge at y %.3f" $line [microns $bridge_y]]
-      lassign [bridge_boxes $centre $x_low $x_high $y0 $bridge_y] met4_boxes met5_box
-      dict lappend shapes met5 [list {*}$met5_box $net_name]
-      foreach box $met4_boxes {
-        dict lappend shapes met4 [list {*}$box $net_name]
+      lappend added {*}[bridge_steps $net $verticals $centre $x_low $x_high $y0 $bridge_y]
+      lappend bridged [format "%s, met5 bridge at y %.3f%s" $line [microns $bridge_y] \
+        [expr {$push ? " over other nets' met4, left to the router" : ""}]]
+      lassign [bridge_shape $verticals $centre $x_low $x_high $y0 $bridge_y] ends met5_box
+      dict lappend shapes met5 [list {*}$met5_box $net_name 0]
+      foreach box [concat [lindex $ends 0 1] [lindex $ends 1 1]] {
+        dict lappend shapes met4 [list {*}$box $net_name 0]
       }
     }
     if {$added eq ""} {
