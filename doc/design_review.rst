@@ -93,7 +93,9 @@ the table names.
        credit return stay beside each macro. Above 70%, the top macro of
        each column moves inward.
      - crossing count and overflow map in *Placement with one virtual
-       channel per class*
+       channel per class*; settled by routing at the frozen outline: no
+       overflow at the global route and no router violation outside the
+       SRAM pins (*Whole sign-off at the frozen outline*)
    * - R7
      - A flit sent without credit to a full queue puts one address on both
        SRAM ports in one cycle. The read races the write, the occupancy
@@ -126,12 +128,18 @@ the table names.
        0.62 um strip at the SRAM edge, and detailed routing leaves 71
        violations at these pins and their neighbours.
      - serious
-     - Each macro is placed at the x shift modulo 3.68 um with the fewest
-       blocked pins, and the reservation stops one met4 spacing short of
-       each SRAM edge. Access to the five pins is still open, since it
-       needs a jog inside the footprint that the router does not make.
-     - detailed routing in *First clock tree and routing at full size*,
-       and the project's rule check of the routed database
+     - Open. Each macro is placed at the x shift modulo 3.68 um with the
+       fewest blocked pins. The route stage adds a met3 track 0.16 um
+       inside each SRAM edge, where the router's jogs stay legal, and an
+       ECO stage redraws the ways into pins beside reserved tracks. Pins
+       such as ``dout1[3]``, 0.2 um beside a track with the macro's wide
+       obstruction 0.6 um from both sides, have no legal way in at all:
+       at every shift at least five port 1 pins lie within 0.56 um of a
+       track. Closing them needs rotated macros, a narrower macro
+       abstract, or the rule's owner to start the reservation 1 um beyond
+       each SRAM edge.
+     - *SRAM pin access under the reserved tracks*, the route gate and
+       the project's rule check of the routed database
    * - C1
      - A queue of one-flit packets cannot send one flit per cycle even
        when it is not backed up, and a backed-up queue of two-flit packets

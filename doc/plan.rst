@@ -628,18 +628,44 @@ their center within 0.6 um of a reserved track. No shift leaves fewer than
 
 Five of these pins (``din0[12]``, ``din0[15]``, ``din0[17]``,
 ``din0[22]``, ``dout1[3]``) lie within 0.26 um of a track at every shift
-and in both orientations. No straight met4 drop from outside the footprint
-reaches them without touching the reserved track, so the reservation
-cannot be kept at these pins by a straight drop. The only legal way in is
-a met4 jog of about 1.5 um inside the 0.62 um strip between the SRAM edge
-and the pin, against the preferred direction, and the router makes no
-such jog. The first detailed routing at full size met setup and hold but
-left router violations at exactly these pins and their neighbours. A
-reservation cut 1.0 um past each SRAM edge routes clean, but only because
-wires then run onto the reserved tracks outside the footprint, which the
-rule forbids, so we do not use it. Access to these pins is open and must
-be settled before RTL freeze. The project's rule check confirms that no
-wire uses a reserved track.
+and in both orientations, and at every shift at least five wired pins of
+port 1 lie within 0.56 um. No straight met4 drop from outside the
+footprint reaches such a pin without touching the reserved track. A via3
+onto the pin cannot stay inside the footprint either: its met4 enclosure
+needs its centre 0.165 um inside the edge, and its met3 pad, with the
+spacing to the macro's met3 obstruction at 0.62 um, at most 0.16 um. The
+legal way in is a met4 jog inside the 0.62 um strip between the SRAM edge
+and the macro's met4 obstruction, 0.15 to 0.17 um inside the edge, from a
+met4 wire on a free position outside the footprint.
+
+Three steps of the layout flow take the routes there:
+
+* The route stage adds one met3 track 0.16 um inside each SRAM edge. The
+  router lays its met4 jogs into edge pins on met3 track positions, and
+  this is the one height at which a jog stays inside the footprint and
+  clear of the obstruction.
+* The route stage drives every SRAM input pin on met3 (the side pins of
+  each port) from a buffer on the first row site outside the halo, so that
+  no long met3 wire ends at the macro's small gate area.
+* An ECO stage on the routed database (``flow/eco.tcl``) finds every SRAM
+  met4 pin within 0.6 um of a reserved track and edits the router's wires
+  there: it slides vias along the strip until their pads clear the track,
+  redraws jogs at the legal height from the free track, lifts vias set
+  into the macro's met3 obstruction, and puts met3 pieces of the clock
+  trunk on met4 or on a met5 bridge. An incremental detailed route and
+  the antenna repair follow.
+
+Some pins still have no legal way in. ``dout1[3]`` lies 0.2 um beside a
+track with the macro's wide met4 obstruction 0.6 um from both of its
+sides. The wide obstruction wants 0.4 um of spacing, so a 0.3 um jog would
+need 0.7 um of the 0.62 um strip. Such pins stay open as review finding
+R10, with the count in ``signoff/pending``. Closing them within the rule
+needs the macros rotated by 90 degrees, which this floorplan does not
+allow, a macro abstract with a narrower obstruction, or the reservation
+starting 1 um beyond each SRAM edge, which routed clean in a trial and is
+left to the rule's owner. The record *SRAM pin access under the reserved
+tracks* has the trials and figures. The project's rule check counts every
+met4 shape on a reserved track outside the SRAMs.
 
 
 Technology rules
