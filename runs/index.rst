@@ -64,9 +64,28 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 79
      - 5.777
+   * - Whole sign-off at the frozen outline
+     - ``VCS_PER_CLASS`` 1, 75,064 cells
+     - GDS and sign-off
+     - +0.375
+     - 0
+     - +0.076
+     - 0
+     - 79 (115 by sign-off)
+     - 5.777
+   * - SRAM pin access under the reserved tracks
+     - ``VCS_PER_CLASS`` 1, 75,064 cells
+     - detailed route, ECO, GDS
+     - +0.177
+     - 0
+     - +0.081
+     - 0
+     - 13
+     - 5.777
 
 The records are ``first_placement.rst``, ``placement_one_vc.rst``,
-``route_first.rst``, ``signoff_first.rst`` and ``route_allocator_fix.rst``.
+``route_first.rst``, ``signoff_first.rst``, ``route_allocator_fix.rst``,
+``signoff_frozen.rst`` and ``route_pin_access.rst``.
 The scan shift simulation has its own record, ``scan_shift.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
 layer adjustments that steer the placer. The routing stage keeps back less
