@@ -5,10 +5,8 @@ Broadway-RTR is handed to the node chip as one flat hard block in sky130hd,
 with its nine SRAM macros inside. It has pins on the west, east and south
 edges and none on the north edge. The chip's processor-to-pad buses cross
 it from north to south on reserved met4 tracks. The outline is derived in
-the specification (section Floorplan). Its present size comes from the
-first placement, of an earlier netlist without the per-link VC arbiters
-and the capture path into the head entries. The outline is fixed at RTL
-freeze, which has not been declared, from the cell area measured then.
+the specification (section Floorplan) and was fixed at RTL freeze:
+2740.68 x 2108.00 um, 5.777 mm2.
 
 What has been signed off, and what has not, is kept in the README. These
 notes describe the block as designed.
@@ -129,18 +127,22 @@ Reserved met4 tracks
 --------------------
 
 Every fourth met4 track is reserved for the chip's buses, at x = 0.46 +
-3.68 k um from the block's origin. The block puts no signal wire, pin or
-power strap on them. The chip must place the block with its origin on a
+3.68 k um from the block's origin. The block is laid out to put no signal
+wire, pin or power strap on them, with the exceptions at SRAM edges given
+below. The chip must place the block with its origin on a
 multiple of 3.68 um in its own met4 track grid, so that the tracks line up.
 
 The SRAMs block met4 over almost their full width, so the reserved tracks
-are cut at the SRAM footprints. At the present outline, 179 of the 737
-tracks run across the full height of the block, in the two edge strips
-and in the center beside the local SRAM. Another 186 run from the north
-edge down to the local SRAM. The rest end at the SRAM columns. Five met4
-pins of each SRAM lie within 0.26 um of a reserved track, and how they are
-reached without a wire on the track is still open (specification, section
-Reserved tracks and macro offsets).
+are cut at the SRAM footprints. At the outline of the first placement,
+179 of the 737 tracks ran across the full height of the block, in the two edge strips
+and in the center beside the local SRAM. Another 186 ran from the north
+edge down to the local SRAM. The rest end at the SRAM columns. Some met4
+pins of each SRAM lie within 0.26 um of a reserved track. Most are reached
+by a jog inside the SRAM footprint, but a few have no legal way in, and
+the routed block still has wire on reserved tracks right at those SRAM
+edges. A bus on such a track must stop short of the SRAM in any case,
+and must leave its track there to pass it (specification, section
+Reserved tracks and macro offsets; the README lists the count).
 
 
 Scan
