@@ -37,14 +37,20 @@ inputs_4_tapcell = $(FLOW_DIR)/3_pins.odb flow/tapcell.tcl $(FLOW_COMMON)
 inputs_5_pdn = $(FLOW_DIR)/4_tapcell.odb flow/pdn.tcl $(FLOW_COMMON)
 inputs_6_place = $(FLOW_DIR)/5_pdn.odb flow/place.tcl flow/stitch.tcl flow/rules.tcl $(CONSTRAINTS) $(FLOW_COMMON)
 
+# Static pattern rules over the list of stages: a stage's inputs name the
+# checkpoint before it, and a plain pattern rule would not be used again
+# for that checkpoint while it is making a stamp (make's implicit rule
+# recursion), which stopped a build whose later stamps were older than a
+# new stage.
+STAGES := 1_floorplan 2_scan 3_pins 4_tapcell 5_pdn 6_place 7_cts 8_route 8_eco 9_final
 .PRECIOUS: $(FLOW_DIR)/%.inputs $(FLOW_DIR)/%.odb
 .SECONDEXPANSION:
-$(FLOW_DIR)/%.inputs: $$(inputs_$$*) FORCE
+$(STAGES:%=$(FLOW_DIR)/%.inputs): $(FLOW_DIR)/%.inputs: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
+$(STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 \
 	  | tee $(FLOW_DIR)/logs/$*.log
