@@ -13,6 +13,9 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [31:0] memory [512];
 
   logic       read0;
@@ -48,6 +51,16 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   always_ff @(posedge clk0) begin
     assert (!((csb0 === 1'b0) && (web0 === 1'b0) && (csb1 === 1'b0) && (addr0 === addr1)))
       else $error("SRAM %m: address %0d written and read in one cycle", addr0);
+  end
+
+  // ONE CLOCK ON BOTH PORTS
+  // The router drives both clock pins from its core clock, and the collision check above takes the
+  // ports to share their edges. The pins are compared 100 ps after each edge of clk0, clear of the
+  // zero-delay clock buffers of a netlist, so a read port on the wrong edge fails here.
+  always @(clk0) begin
+    #0.1;
+    assert (clk1 === clk0)
+      else $error("SRAM %m: clk1 is %b while clk0 is %b", clk1, clk0);
   end
 
   // PORT 1

@@ -1237,6 +1237,24 @@ module router_tb;
       head_beside_refill(offset, worst);
     end
     quiesce();
+
+    // an entry loaded at the edge that reads out its old head
+    for (int port = 0; port < port_count; port++) begin
+      for (int tag = 0; tag < tag_count; tag++) begin
+        if (tag_is_legal(tag)) begin
+          entry_reuse(port, tag);
+          entry_reuse(port, tag);
+        end
+      end
+    end
+
+    // two heads for one link channel at one edge
+    for (int link = 0; link < LOCAL_PORT; link++) begin
+      for (int hop_class = 1; hop_class < 8; hop_class++) begin
+        shared_link_heads(link, hop_class, (link + hop_class) % 8, (link + hop_class + 4) % 8);
+      end
+    end
+    quiesce();
     check_registers();
     $display("FIGURE head_latency_cycles %0d", worst);
   endtask
@@ -1309,6 +1327,53 @@ module router_tb;
       @(negedge clk);
     end
     wait_cycles(2);
+  endtask
+
+  // Three one-flit packets eject from one queue, sampled at edges t, t + 1 and t + 3. The first
+  // is granted in cycle t + 2, so the third is captured into its entry in the cycle in which the
+  // read register still takes the first from there. Two calls use both entries.
+  task automatic entry_reuse(input int port, input int tag);
+    int ids [$];
+    longint first_edge;
+    first_edge = cycle + 4;
+    for (int index = 0; index < 3; index++) begin
+      ids.push_back(send_packet(port, tag, dest_toward(LOCAL_PORT), 0, first_edge + index + index / 2));
+    end
+    wait_delivered(ids, 100);
+    foreach (ids[index]) begin
+      if (model.packets[ids[index]].head_rx_edge != first_edge + index + index / 2) begin
+        bench_fail($sformatf("%s was not sampled at edge %0d", model.describe(ids[index]),
+                             first_edge + index + index / 2));
+      end
+    end
+    while (links_busy()) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Four-flit packets on inputs first and second, sampled at one edge, ask for the same channel
+  // of hop class hop_class on link. A lone packet from the higher input goes first, so that the
+  // link's priority starts past both of them.
+  task automatic shared_link_heads(input int link, input int hop_class, input int first, input int second);
+    int ids [$];
+    longint sample_edge;
+    ids.push_back(send_packet(first > second ? first : second, link_tag(hop_class - 1, 0), dest_toward(link), 3));
+    wait_delivered(ids, 100);
+    while (links_busy()) begin
+      @(negedge clk);
+    end
+    sample_edge = cycle + 4;
+    ids.push_back(send_packet(first, link_tag(hop_class - 1, 0), dest_toward(link), 3, sample_edge));
+    ids.push_back(send_packet(second, link_tag(hop_class - 1, 0), dest_toward(link), 3, sample_edge));
+    wait_delivered(ids, 100);
+    foreach (ids[index]) begin
+      if (model.packets[ids[index]].fate != FATE_DELIVERED) begin
+        bench_fail($sformatf("link %0d class %0d: %s was not delivered", link, hop_class, model.describe(ids[index])));
+      end
+    end
+    while (links_busy()) begin
+      @(negedge clk);
+    end
   endtask
 
   // RANDOM TRAFFIC
