@@ -261,6 +261,117 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
   detailed_route -output_drc $violations_file -verbose 1
   set antenna_violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]
 }
+
+# DIODES BESIDE THE PINS LEFT OVER
+# The repair counts the last nets mended on its global routes, which the
+# router does not take up, so no diode stays on them. Each input pin still
+# over the limit gets a diode on the nearest free sites, with one free site
+# on either side for the padding, joined to the pin's net by the router.
+# The soft blockages beside the SRAMs keep only the placer out, so they do
+# not count here.
+set over_limit {}
+set handle [open $reports_dir/eco_antennas.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^Net: (\S+)$} $line -> net_name]} {
+    set pin_name ""
+  } elseif {[regexp {^\s+Pin:\s+(\S+) \(} $line -> pin_name]} {
+  } elseif {[string match "*(VIOLATED)*" $line]} {
+    dict set over_limit $pin_name $net_name
+  }
+}
+close $handle
+if {$antenna_violations > 0 && [dict size $over_limit] == 0} {
+  error "no pin over the limit read from $reports_dir/eco_antennas.rpt"
+}
+
+set diode_master [[ord::get_db] findMaster $diode_cell]
+set diode_width [$diode_master getWidth]
+set search_reach [dbu 30.0]
+set eco_diodes {}
+dict for {pin_name net_name} $over_limit {
+  set iterm [$block findITerm $pin_name]
+  set sink [$iterm getInst]
+  if {[[$sink getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {abs([$box xMin] - $pin_x) < 2 * $search_reach && abs([$box yMin] - $pin_y) < 2 * $search_reach} {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {abs([$row_box yMin] - $pin_y) > $search_reach} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set low [expr {max([$row_box xMin] + $site_width, $pin_x - $search_reach)}]
+    set low [expr {[$row_box xMin] + ($low - [$row_box xMin] + $site_width - 1) / $site_width * $site_width}]
+    for {set x $low} {$x + $diode_width + $site_width <= min([$row_box xMax], $pin_x + $search_reach)} \
+      {incr x $site_width} {
+      set distance [expr {abs($x + $diode_width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set free 1
+      foreach box $blocked {
+        lassign $box x_low y_low x_high y_high
+        if {$x_low < $x + $diode_width + $site_width && $x_high > $x - $site_width &&
+            $y_low < [$row_box yMax] && $y_high > [$row_box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list $distance $x [$row_box yMin] [$row getOrient]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts "no free site for a diode within [microns $search_reach] um of $pin_name"
+    continue
+  }
+  lassign $best distance x y orient
+  set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_[llength $eco_diodes]]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  foreach diode_pin [$diode getITerms] {
+    set name [[$diode_pin getMTerm] getName]
+    if {[[$diode_pin getMTerm] getSigType] in {POWER GROUND}} {
+      set supply [$sink findITerm $name]
+      if {$supply ne "NULL" && [$supply getNet] ne "NULL"} {
+        $diode_pin connect [$supply getNet]
+      }
+    } else {
+      $diode_pin connect [$block findNet $net_name]
+    }
+  }
+  lappend eco_diodes [format "%s: diode at %.3f %.3f, %.2f um from the pin" $pin_name [microns $x] [microns $y] \
+    [microns $distance]]
+}
+puts "diodes beside pins over the limit: [llength $eco_diodes]"
+foreach line $eco_diodes {
+  puts "  $line"
+}
+if {$eco_diodes ne ""} {
+  check_placement -verbose
+  detailed_route -output_drc $violations_file -verbose 1
+  set antenna_violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+}
 set detailed_seconds [expr {[clock seconds] - $start}]
 set router_violations [violation_count $violations_file]
 save_stage 8_eco
@@ -308,6 +419,10 @@ foreach line $kept_pins {
   puts $report "  $line: left as routed"
 }
 foreach line [concat $trunk_pieces $trunk_bridges $trunk_left] {
+  puts $report "  $line"
+}
+puts $report [format "diodes beside pins           %d" [llength $eco_diodes]]
+foreach line $eco_diodes {
   puts $report "  $line"
 }
 close $report
