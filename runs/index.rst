@@ -82,10 +82,19 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 13
      - 5.777
+   * - Whole sign-off after the ECO stage
+     - ``VCS_PER_CLASS`` 1, 75,064 cells
+     - GDS and sign-off
+     - +0.359
+     - 0
+     - +0.078
+     - 0
+     - 13 (26 by sign-off)
+     - 5.777
 
 The records are ``first_placement.rst``, ``placement_one_vc.rst``,
 ``route_first.rst``, ``signoff_first.rst``, ``route_allocator_fix.rst``,
-``signoff_frozen.rst`` and ``route_pin_access.rst``.
+``signoff_frozen.rst``, ``route_pin_access.rst`` and ``signoff_eco.rst``.
 The scan shift simulation has its own record, ``scan_shift.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
 layer adjustments that steer the placer. The routing stage keeps back less
