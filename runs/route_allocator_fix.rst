@@ -16,23 +16,23 @@ larger netlist does to the outline, timing and routing.
 Results
 -------
 
-=====================================  ================  =================
-figure                                 earlier netlist   after the fix
-=====================================  ================  =================
-synthesized cells                      65,278            75,064
-cell area of the netlist               626,995 um2       700,174 um2
-die                                    5.644 mm2         5.777 mm2
-die size (um)                          2708.94 x 2083.52 2740.68 x 2108.00
-utilization at the floorplan           57.97%            57.91%
-setup, placement estimate              +1.302 ns         +1.051 ns
-setup, global route estimate           +0.522 ns         +0.811 ns
-setup after detailed route, slow       +0.347 ns         +0.095 ns
-hold after detailed route, fast        +0.079 ns         +0.080 ns
-router violations                      71                79
-antenna violations                     5                 8
-=====================================  ================  =================
+=====================================  ===================  ===================
+figure                                 earlier netlist      after the fix
+=====================================  ===================  ===================
+synthesized cells                      65,278               75,064
+cell area of the netlist               626,995 um2          700,174 um2
+die                                    5.644 mm2            5.777 mm2
+die size (um)                          2708.94 x 2083.52    2740.68 x 2108.00
+utilization at the floorplan           57.97%               57.91%
+setup, placement estimate              +1.302 ns            +1.051 ns
+setup, global route estimate           +0.522 ns            +0.811 ns
+setup after detailed route, slow       +0.347 ns            +0.095 ns
+hold after detailed route, fast        +0.079 ns            +0.080 ns
+router violations                      71                   79
+antenna violations                     5                    8
+=====================================  ===================  ===================
 
-Slack is the flow's own, from its extraction with the kit's RC rules at the
+Slack is the flow's own, from its extraction with the kit   's RC rules at the
 slow and fast corners. The sign-off command's timing read +0.471 ns of setup
 on the earlier layout. This one has not been through it.
 
