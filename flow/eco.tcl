@@ -263,8 +263,8 @@ for {set round 1} {$antenna_violations > 0 && $round <= 3} {incr round} {
 }
 
 # DIODES BESIDE THE PINS LEFT OVER
-# The repair counts the last nets mended on its global routes, which the
-# router does not take up, so no diode stays on them. Each input pin still
+# The repair reports the last nets mended on its global routes but leaves no
+# diode on them in the routed database. Each input pin still
 # over the limit gets a diode on the nearest free sites, with one free site
 # on either side for the padding, joined to the pin's net by the router.
 # The soft blockages beside the SRAMs keep only the placer out, so they do
@@ -290,8 +290,7 @@ set search_reach [dbu 30.0]
 set eco_diodes {}
 dict for {pin_name net_name} $over_limit {
   set iterm [$block findITerm $pin_name]
-  set sink [$iterm getInst]
-  if {[[$sink getMaster] isBlock]} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
   set pin_box [$iterm getBBox]
@@ -311,6 +310,17 @@ dict for {pin_name net_name} $over_limit {
     set box [$blockage getBBox]
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  # A diode across a reserved track from the pin is joined over met5, above
+  # the via4 that it has to mend, so sites between the pin's two tracks come
+  # first.
+  set track [reserved_centre $pin_x]
+  if {$pin_x >= $track} {
+    set gap_low [expr {$track + $band_half}]
+    set gap_high [expr {$track + $pitch - $band_half}]
+  } else {
+    set gap_low [expr {$track - $pitch + $band_half}]
+    set gap_high [expr {$track - $band_half}]
+  }
   set best ""
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -323,7 +333,11 @@ dict for {pin_name net_name} $over_limit {
     for {set x $low} {$x + $diode_width + $site_width <= min([$row_box xMax], $pin_x + $search_reach)} \
       {incr x $site_width} {
       set distance [expr {abs($x + $diode_width / 2 - $pin_x) + abs(([$row_box yMin] + [$row_box yMax]) / 2 - $pin_y)}]
-      if {$best ne "" && $distance >= [lindex $best 0]} {
+      set rank $distance
+      if {$x < $gap_low || $x + $diode_width > $gap_high} {
+        incr rank [expr {2 * $search_reach}]
+      }
+      if {$best ne "" && $rank >= [lindex $best 0]} {
         continue
       }
       set free 1
@@ -336,7 +350,7 @@ dict for {pin_name net_name} $over_limit {
         }
       }
       if {$free} {
-        set best [list $distance $x [$row_box yMin] [$row getOrient]]
+        set best [list $rank $distance $x [$row_box yMin] [$row getOrient]]
       }
     }
   }
@@ -344,22 +358,12 @@ dict for {pin_name net_name} $over_limit {
     puts "no free site for a diode within [microns $search_reach] um of $pin_name"
     continue
   }
-  lassign $best distance x y orient
+  lassign $best rank distance x y orient
   set diode [odb::dbInst_create $block $diode_master ANTENNA_ECO_[llength $eco_diodes]]
   $diode setOrient $orient
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  foreach diode_pin [$diode getITerms] {
-    set name [[$diode_pin getMTerm] getName]
-    if {[[$diode_pin getMTerm] getSigType] in {POWER GROUND}} {
-      set supply [$sink findITerm $name]
-      if {$supply ne "NULL" && [$supply getNet] ne "NULL"} {
-        $diode_pin connect [$supply getNet]
-      }
-    } else {
-      $diode_pin connect [$block findNet $net_name]
-    }
-  }
+  [$diode findITerm DIODE] connect [$block findNet $net_name]
   lappend eco_diodes [format "%s: diode at %.3f %.3f, %.2f um from the pin" $pin_name [microns $x] [microns $y] \
     [microns $distance]]
 }
@@ -368,6 +372,7 @@ foreach line $eco_diodes {
   puts "  $line"
 }
 if {$eco_diodes ne ""} {
+  global_connect
   check_placement -verbose
   detailed_route -output_drc $violations_file -verbose 1
   set antenna_violations [check_antennas -report_file $reports_dir/eco_antennas.rpt]
