@@ -76,7 +76,7 @@ the slack is on the global route estimate, and hold is not timed.
    * - SRAM pin access under the reserved tracks
      - ``VCS_PER_CLASS`` 1, 75,064 cells
      - detailed route, ECO, GDS
-     - +0.177
+     - +0.188
      - 0
      - +0.081
      - 0

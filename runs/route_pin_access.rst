@@ -39,6 +39,8 @@ SRAM input pin on met3 (``flow_ant``,
 ``1502851``)
 and the ECO stage (``build/flow``,         13        25        6        0         3         +0.177
 ``0fed6d6``)
+and the ECO stage's clock trunk bridges   13        25        0        0         0         +0.188
+and diodes (``e6bc48b``)
 ECO stage alone on the first route         11        5         1        0         6         +0.113
 (``flow_r10b``, ``1a25e18``)
 =========================================  ========  ========  =======  ========  ========  ========
@@ -67,7 +69,13 @@ set into the macro's met3 obstruction to the strip, and turns a met3 piece
 of the clock trunk between two via3 into a met4 jog where it crosses no
 reserved track. An incremental detailed route and the antenna repair
 follow. On the present layout it moved 95 vias and drew 42 jogs anew, and
-left 16 pins as routed.
+left 16 pins as routed. A met3 piece of the trunk that crosses a reserved
+track goes onto a met5 bridge between the free met4 tracks on either side,
+at the nearest met5 track that keeps the trunk rule's spacing (or met5's
+own, where another clock net holds the one track between two straps that
+keeps it). A pin still over the antenna ratio after the repair rounds gets
+a diode on the nearest free site, preferring sites between the pin's two
+reserved tracks.
 
 Router-only trials
 ------------------
@@ -116,9 +124,6 @@ What is left
   count over the macro's LEF in steps of 5 nm across one track pitch. Such
   a pin has no straight way in from outside the footprint, so the
   placement of the macros alone cannot close R10.
-- Six met3 pieces of the clock trunk that cross a reserved track.
-- Three antenna nets on wires that the ECO stage drew, which the repair
-  does not mend.
 
 Closing R10 within the rule as written needs another macro orientation
 (rotated by 90 degrees, the pins on one vertical edge could sit between

@@ -9,7 +9,7 @@ router,bench_throughput_gbps,30.24
 router,bench_throughput_shared_class_3flit_gbps,30.24
 router,bench_throughput_shared_class_6flit_gbps,30.24
 router,bench_throughput_shared_class_gbps,30.24
-router,cell_area_um2,1.01773e+06
+router,cell_area_um2,1.01774e+06
 router,core_area_um2,5.63109e+06
 router,die_area_um2,5.77735e+06
 router,excepted_endpoints,0
@@ -20,4 +20,4 @@ router,power_mw,256.464
 router,setup_slack_ns,0.359278
 router,synth_cells,75055
 router,timed_endpoints,67230
-router,wire_length_um,6.59986e+06
+router,wire_length_um,6.59987e+06
