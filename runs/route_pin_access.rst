@@ -26,24 +26,59 @@ edge. The top edge is the same, mirrored.
 Route and ECO stages
 --------------------
 
-=========================================  ========  ========  =======  ========  ========  ========
-run                                        router    reserved  trunk    signal    antenna   slow
-                                           viol.     shapes    below    above     nets      setup
-                                                               met4     met4
-=========================================  ========  ========  =======  ========  ========  ========
-route before these changes (``flow_v2``)   79        150       2        6         8         +0.095
-one met3 track 0.16 um inside each SRAM    66        113       2        0         8         +0.097
-edge (``flow_r10a``, ``52436fc``)
-and a buffer at the halo edge for each     66        113       6        0         1         +0.175
-SRAM input pin on met3 (``flow_ant``,
-``1502851``)
-and the ECO stage (``build/flow``,         13        25        6        0         3         +0.177
-``0fed6d6``)
-and the ECO stage's clock trunk bridges   13        25        0        0         0         +0.188
-and diodes (``e6bc48b``)
-ECO stage alone on the first route         11        5         1        0         6         +0.113
-(``flow_r10b``, ``1a25e18``)
-=========================================  ========  ========  =======  ========  ========  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - run
+     - router violations
+     - shapes on reserved tracks
+     - trunk below met4
+     - signal above met4
+     - antenna nets
+     - slow setup (ns)
+   * - route before these changes (``flow_v2``)
+     - 79
+     - 150
+     - 2
+     - 6
+     - 8
+     - +0.095
+   * - one met3 track 0.16 um inside each SRAM edge (``flow_r10a``, ``52436fc``)
+     - 66
+     - 113
+     - 2
+     - 0
+     - 8
+     - +0.097
+   * - and a buffer at the halo edge for each SRAM input pin on met3 (``flow_ant``, ``1502851``)
+     - 66
+     - 113
+     - 6
+     - 0
+     - 1
+     - +0.175
+   * - and the ECO stage (``build/flow``, ``0fed6d6``)
+     - 13
+     - 25
+     - 6
+     - 0
+     - 3
+     - +0.177
+   * - and the ECO stage's clock trunk bridges and diodes (``e6bc48b``)
+     - 13
+     - 25
+     - 0
+     - 0
+     - 0
+     - +0.188
+   * - ECO stage alone on the first route (``flow_r10b``, ``1a25e18``)
+     - 11
+     - 5
+     - 1
+     - 0
+     - 6
+     - +0.113
 
 Hold at the fast corner stayed between +0.078 and +0.082 ns in every run.
 
