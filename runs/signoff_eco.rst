@@ -124,6 +124,16 @@ to the RTL with ``scan_en`` held at 0. ``make signoff`` exited 1 in both
 runs because the project's rule check fails on the 25 shapes on reserved
 tracks, as it must.
 
+CI
+--
+
+``CI=true bash .ci/run`` on a fresh clone at commit ``6e90b55`` (the
+scripts of the second run, with later records only) and a fresh build
+folder passed in about 8 minutes: the sign-off command's lock, design,
+bench, coverage and mutants checks, the flow through the ECO and final
+stages, the early sign-off on the placed design, the route gate, the scan
+shift simulation and the equivalence proof.
+
 Unchecked
 ---------
 
