@@ -131,8 +131,9 @@ CI
 scripts of the second run, with later records only) and a fresh build
 folder passed in about 8 minutes: the sign-off command's lock, design,
 bench, coverage and mutants checks, the flow through the ECO and final
-stages, the early sign-off on the placed design, the route gate, the scan
-shift simulation and the equivalence proof.
+stages, the early sign-off on the placed design, the floorplan and scan
+target check, the route gate, the four-state reset check, the scan shift
+simulation and the equivalence proof.
 
 Unchecked
 ---------
