@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 of Broadway-RTR is the ``router`` block at commit ``f2fb7d5``,
-tagged ``v1.0``. The RTL is that of the freeze at ``41673eb``. The layout
+Release 1.0 of Broadway-RTR is the ``router`` block at commit ``f2fb7d5``.
+The RTL is that of the freeze at ``41673eb``. The layout
 is the one first signed off at ``1d3530a`` (record *Whole sign-off on the
 turned floorplan*), since the commits between them change only documents,
 run records and a comment in the tools' settings, and the release build

@@ -1,7 +1,7 @@
 Release 1.0: sign-off, release run and hand-off views
 =====================================================
 
-Release 1.0 is commit ``f2fb7d5``, tagged ``v1.0``. Its layout inputs
+Release 1.0 is commit ``f2fb7d5``. Its layout inputs
 differ from those of the last recorded sign-off (record *Whole sign-off on
 the turned floorplan*, ``1d3530a``) only in documents, run records and one
 comment in the tools' settings. We ran the release steps from a clean
@@ -46,8 +46,9 @@ the views, then ran the sign-off command and the project's checks::
     SIGNOFF PASS router: 30 passed; not applicable: frozen, rebuilt, levels, record
     FOUR-STATE PASS
     SCAN-SHIFT PASS: 17 chains, 15937 scan flops, 1246 shift cycles
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
+The equivalence proof of the routed netlist against the RTL ended with the
+verdict equivalent and exit status 0 (the tools' notes keep its log line).
 The command rewrote ``runs/signoff.csv`` (``--record``), and the file came
 out byte for byte as committed, so every figure of the record *Whole
 sign-off on the turned floorplan* holds for the release: setup +0.314 ns

@@ -37,10 +37,11 @@ Layout and project checks
     ok   signal layers                      0 signal shapes above met4, 2876 clock nets (3179 clock shapes above it)
     ok   placement padding                  0 sides under one site among 35685 padded cells of 225 masters
     SCAN-SHIFT PASS: 17 chains, 15937 scan flops, 1246 shift cycles
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
 
-The four-state reset check passed. The floorplan and scan target check
-passed on the placement of the same flow.
+The four-state reset check passed, and the equivalence proof of the routed
+netlist against the RTL ended with the verdict equivalent and exit status
+0 (the tools' notes keep its log line). The floorplan and scan target
+check passed on the placement of the same flow.
 
 Sign-off figures
 ----------------
