@@ -356,15 +356,18 @@ Each port moves one flit per cycle in each direction. Nine inputs streaming
 to nine distinct outputs, each stream held in one queue and one of them
 ejecting, deliver at least 30.0 Gb/s.
 
-A queue streams packets of three or more flits at one flit per cycle,
-also when it is backed up. Shorter packets are slower, because a head that
-waits behind two older packets is read back from the SRAM before it leaves.
-For one queue that streams alone at its input, to an output that has
-credits and no other requester, the following rates are minimums, taken
-over the flits of the output from the first to the last. Two-flit packets
-stream at one flit per cycle, and a backed-up queue of them sends at least
-two flits in every three cycles. One-flit packets leave at no less than
-one flit in every three cycles, backed up or not.
+A queue streams packets at one flit per cycle while it streams alone at
+its input to an output that has credits and no other requester. This holds
+for packets of every length that arrive at one flit per cycle, and for a
+backed-up queue whose packets all have one length. The rate is taken over
+the flits of the output from the first to the last. A backed-up queue of
+packets of mixed lengths can be slower, and no rate is promised for it. Release 1.0 promised less for short
+packets: one flit in every three cycles for one-flit packets, and two
+flits in every three cycles for two-flit packets from a backed-up queue.
+
+Nine inputs streaming one-flit packets to nine distinct outputs, each
+stream held in one queue and one of them ejecting, deliver at least 30.0
+Gb/s.
 
 A packet that loses its output port to other inputs does not hold back the
 read-back of the next head of its queue. Take three one-flit packets that

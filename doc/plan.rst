@@ -149,37 +149,131 @@ class, about 4,800 are the per-link arbiters of the VC allocator and about
 Head entries
 ------------
 
-Each queue has exactly two head entries, never shared with another queue.
-One entry per input would deadlock a ring of routers, because a head that
+Each queue has three head entries, never shared with another queue. One
+entry per input would deadlock a ring of routers, because a head that
 waits for a busy output then blocks the heads of every other queue of that
-input, and those can be the packets that would free the output. One entry
-per queue can be overwritten while its head still waits. Two per queue hold
-the heads of the next two packets that have not been sent.
+input, and those can be the packets that would free the output. The
+entries of a queue hold, in order, the heads of its oldest packets that
+have not been sent. Release 1.0 had two entries per queue and one refill
+in flight, and streamed packets of one or two flits below one flit per
+cycle (review case C1). Release 1.1 has the scheme below, applied as an ECO
+(section ECO of release 1.1).
 
 * An entry holds the whole 32-bit head flit in the input unit and its
   routing state (ejection, mask, body count) in queue control. It does not
   store the head's SRAM slot. The read pointer locates the packet being
   sent, and a scan pointer per queue locates the oldest head that waits in
   the SRAM without an entry.
+* The entries form a ring of three with a front and a load position. A
+  head is loaded at the load position and leaves from the front.
 * A head is captured from the input register when no older head of its
-  queue waits in the SRAM and an entry of the queue is free at the start of
-  the cycle. An entry that is popped at an edge is not loaded at that edge.
-* Otherwise the head stays in the SRAM and is read back once into an entry
-  after one frees. The refill read goes out with the pick of the queue's
-  front head, or alone in a cycle in which the read port is free. It lands
-  three cycles after it is issued, and each queue has at most one refill in
-  flight.
-* A captured head and a refilled head reach the entries on paths of their
-  own, so a capture never waits for a refill of another queue. Every
-  queue's entries select between the input register and the refill
-  register. The two never load the same queue in one cycle, because a
-  queue captures only while none of its heads waits in the SRAM.
-* A head is always sent from its entry, and its SRAM slot is passed without
-  a read. Body flits are read from the SRAM at their grant, exactly once.
-* An entry frees when its head is granted.
+  queue waits in the SRAM and fewer than three entries of the queue are
+  valid at the start of the cycle. Otherwise it stays in the SRAM and is
+  read back later by a refill.
+* An entry frees when its head is granted, or removed as the first flit
+  of a dropped packet, which takes a grant like any flit. It can be loaded
+  again from the next edge on, not at the grant's edge, because the send
+  stage reads the head data in the cycle after the grant.
+* A head is always sent from its entry, and its SRAM slot is passed
+  without a read. Body flits are read from the SRAM at their grant, exactly
+  once.
 
-The storage is large next to the rest of the queue state. The table counts
-it from the RTL with one virtual channel per class.
+Refills are pipelined, so that a backed-up queue of one-flit packets
+gets one head into an entry in every cycle. A refill read issued in cycle
+r is in flight from cycle r + 1 to its landing in cycle r + 2, one per
+stage and input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Refill stage
+   * - r
+     - the refill arbiter of the input chooses a queue, whose fetch slot
+       drives the SRAM read address
+   * - r + 1
+     - SRAM read, data after the falling edge into the refill register
+       (stage 1 holds the queue and slot)
+   * - r + 2
+     - landing: slot check against the scan pointer, route computation
+       from the refill register, entry load at the edge (stage 2)
+   * - r + 3
+     - the head is valid in its entry, and a tail grant can hand its
+       channel over to it
+
+* A fetch pointer per queue gives the slot of its next refill read. While
+  no refill of the queue is in flight, it equals the scan pointer. Each
+  refill read advances it by the body count of the queue's last loaded
+  head plus one. In a backlog of packets of one length this guess finds
+  every next head. A wrong guess is caught when the refill lands, and
+  costs the refills behind it.
+* A refill read goes out in a cycle in which the read port is not used for
+  a body flit, that is, with the pick of a head or with no pick. A
+  round-robin arbiter per input chooses among the queues that need one.
+* A queue needs a refill when more of its heads wait in the SRAM than it
+  has refills in flight, the fetch slot holds a flit of the queue that was
+  written and not yet sent, and its valid entries and refills in flight
+  add up to less than three. While the queue's front head can leave in the
+  next cycle, the bound is five instead of three, because entries free at
+  every grant while the refills are in flight. That holds while the queue
+  owns an output channel that has a credit, while it drops a packet, and
+  in the first cycle in which its front head asks for VC allocation. A
+  head that asked and lost does not read ahead again until it wins, so a
+  queue that waits does not take the read port from one that sends.
+* A refill lands two cycles after its read, in the refill register, and
+  loads the load position in that cycle's edge when its slot equals the
+  queue's scan pointer, a head of the queue waits in the SRAM, and fewer
+  than three entries are valid at the start of the cycle. It then advances
+  the scan pointer past the packet, by its body count plus one.
+* Otherwise the landed refill is dropped, and the queue starts its refills
+  again. The refill of the queue that is one stage behind is cancelled, no
+  refill of the queue goes out in that cycle, and the fetch pointer is set
+  to the scan pointer.
+* The fetch slot is checked against the written, unsent flits of the queue
+  (the read pointer and the occupancy), so a refill never reads a slot
+  that is being written or was never written. The SRAM rule of section
+  Data flow holds with refills in flight.
+
+A captured head and a refilled head reach the entries on paths of their
+own, so a capture never waits for a refill of another queue. Every queue's
+entries select between the input register and the refill register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Events on one queue in one cycle
+     - Outcome
+   * - capture and refill landing
+     - cannot load both: a capture needs no head waiting in the SRAM and a
+       loading refill needs one, so the refill is dropped and the queue
+       starts its refills again from the scan pointer after the capture
+   * - capture or landing, and a grant of the front head
+     - the load takes the load position if an entry was free at the start
+       of the cycle; the front entry frees at the same edge and can be
+       loaded from the next one
+   * - capture or landing with three valid entries and a grant
+     - no load: the captured head stays in the SRAM, the landed refill is
+       dropped and the queue starts its refills again
+   * - refill landing and a refill read of the same queue
+     - both go ahead when the landing loads; when it is dropped, the read
+       is not issued and the one behind it is cancelled
+   * - landing with a slot other than the scan pointer
+     - dropped (a wrong guess of the body count), refills start again
+   * - body read of any queue and a refill read
+     - the body read takes the port, the refill waits
+
+The argument against deadlock is unchanged: entries are never shared
+between queues, the entries of a queue hold its oldest waiting heads in
+order, and a queue whose front head cannot leave stops issuing refills once
+its entries and refills in flight reach three, so each of its refills then
+has an entry when it lands. A dropped refill takes a read port cycle that
+no body read wanted, but the round-robin choice may give it ahead of a
+refill of another queue of the input.
+
+With one VC per class a queue's head state is as follows, counted from the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -189,19 +283,19 @@ it from the RTL with one virtual channel per class.
      - Cells
      - Cell used
      - Area (mm²)
-   * - head data in the input units, 9 x 8 x 2 entries of 32 bits
-     - 4,608
+   * - head data in the input units, 9 x 8 x 3 entries of 32 bits
+     - 6,912
      - ``sdfxtp_1``, 26.28 um²
-     - 0.121
-   * - routing state in ``queue_control``, 16 bits each (mask 8, ejection,
-       body count 6, valid)
-     - 2,304
+     - 0.182
+   * - routing state in ``queue_control``, 15 bits each (mask 8,
+       ejection, body count 6)
+     - 3,240
      - ``sdfxtp_1``
-     - 0.061
+     - 0.085
    * - clock gates, one per entry in each unit
-     - 288
+     - 432
      - ``sdlclkp_1``, 18.77 um²
-     - 0.005
+     - 0.008
    * - entry select, input register or refill register, 32 bits per
        queue
      - 2,304
@@ -211,34 +305,68 @@ it from the RTL with one virtual channel per class.
      - 1,080
      - ``mux2_1``
      - 0.012
-   * - read-out of 16 entries, 32 bits per input
-     - 1,440
+   * - read-out of 24 entries, 32 bits per input
+     - about 2,300
      - ``mux4_1``, 26.28 um²
-     - 0.038
+     - 0.060
+   * - refill state per queue: fetch pointer 6, last body count 6,
+       front 2, load position 2, valid 3
+     - 1,368
+     - ``sdfxtp_1``
+     - 0.036
+   * - refill logic per queue: fetch adder, window and slot compares,
+       bounds, about 50 cells
+     - about 3,600
+     - mixed, about 7 um²
+     - 0.025
    * - total
-     - about 12,000
+     - about 21,200
      -
-     - 0.26
+     - 0.43
 
-The head data, its select and its read-out come to about 0.021 mm² of
-cells per input, 0.035 mm² placed at 58%. That is more than the rows of a
+Against release 1.0 the table grows by about 9,200 cells and 0.17 mm²:
+the third entry's data and state (2,304 and 1,080 flip-flops, 144 clock
+gates), the wider read-out (about 860 ``mux4_1``), and the refill state
+and logic, which replace 1.0's single front bit and one-refill flag. The
+frozen core holds 5.631 mm², of which the SRAMs take 2.561 mm². At 1.0 the
+synthesized cells took 0.700 mm², 57.91% with the SRAMs. With 0.17 mm²
+more, utilization at the floorplan comes to (0.870 + 2.561) / 5.631 =
+60.9%, below the floorplan stage's stop at 62%. The synthesized netlist
+gives the real figure (section ECO of release 1.1).
+
+The head data, its select and its read-out come to about 0.030 mm² of
+cells per input, 0.052 mm² placed at 58%. That is more than the rows of a
 column channel beside one macro hold (34.18 x 683.1 = 0.023 mm²), so the
 input units stand in the band between the SRAM rows, next to the read
 edges of the inner columns.
 
-Short packets do not stream at one flit per cycle. An entry frees only
-at its head's grant, about three cycles after the head was captured, and a
-head can only be captured into an entry that was free at the start of the
-cycle. A stream of one-flit packets therefore fills both entries of its
-queue, and every further head goes to the SRAM and waits for a refill,
-which takes about four cycles (read request, SRAM read, entry load,
-route). One-flit packets fall short of full rate even when their queue is
-not backed up. Two-flit packets stream at full rate until the queue backs
-up. Packets of three or more flits stream at one flit per cycle in either
-case, because the body reads of the front packet cover the refill of the
-next head. The testbench run ``back_to_back`` measures the short packets,
-holds every queue to the interface document's minimum rates, and fails on
-any idle output cycle in streams of three and four flits.
+The switch allocator loop (arbitration, credit check, queue pointer
+update) gains no gate level. Its worst path at 1.0 runs from
+``eligible_q`` of a queue control through the input and output arbiters to
+a credit counter, with +0.314 ns at the slow corner in the whole sign-off
+of release 1.0 (record *Release 1.0: sign-off, release run and hand-off
+views*). The new state enters
+it only where a grant selects between prepared values: the front pointer
+counts modulo three instead of toggling, and the next head's routing state
+for the hand-over is a 3:1 select on registers, made before the grant. The
+refill read no longer waits for the grant (1.0 landed a refill that
+reused a picked head's entry only if the head was granted), so the path
+from the output stage's grant into the refill registers is gone. The
+refill issue still follows the input stage's pick, through the
+round-robin choice among the queues' registered needs, as in 1.0. The
+landing decision compares the refill register's slot with the scan
+pointer, both registers, and drives the entries' clock gates and the
+cancel of the stage behind it.
+
+Short packets now stream at one flit per cycle. A stream of one-flit
+packets keeps two entries valid: the head granted in this cycle and the
+one granted in the next, so the third is free for the head that arrives.
+From a backlog the refill reads go out in every cycle, each guessing a
+body count of zero, and each lands into the entry that the head granted
+two cycles before it left. Two-flit packets from a backlog read a body in
+every second cycle and a refill in the others. The testbench run
+``back_to_back`` measures every short-packet rate and holds each to one
+flit per cycle, together with the streams of three and four flits.
 
 .. list-table::
    :header-rows: 1
@@ -249,24 +377,26 @@ any idle output cycle in streams of three and four flits.
      - From a backlog, one VC per class
      - From a backlog, two VCs per class
    * - 1 flit
-     - 0.348
-     - 0.340
-     - 0.348
+     - 1.000 (1.0: 0.348)
+     - 1.000 (1.0: 0.340)
+     - 1.000 (1.0: 0.348)
    * - 2 flits
-     - 1.000
-     - 0.681
-     - 0.696
+     - 1.000 (1.0: 1.000)
+     - 1.000 (1.0: 0.681)
+     - 1.000 (1.0: 0.696)
    * - 3 or 4 flits
      - no idle cycle
      - no idle cycle
      - no idle cycle
 
-These rates meet the minimums that the interface document promises for a
-queue that streams alone at its input. A refill waits for a free read
-port, so a queue beside another queue of its input that reads body flits
-in every cycle can fall below them. Full rate is not reached for one-flit
-packets, nor for two-flit packets from a backlog, and this limit stays
-open.
+These rates hold for a queue that streams alone at its input, to an output
+with credits and no other requester, and from a backlog for packets of one
+length. A refill waits for a free read port, so a queue beside another
+queue of its input that reads body flits in every cycle can fall below
+them. In a backlog of mixed lengths each wrong guess of the next head's
+slot costs idle cycles: a backlog of alternating one-flit and two-flit
+packets sends about one flit in every three cycles. The interface document
+gives the rates that are promised.
 
 
 Allocation
