@@ -52,7 +52,7 @@ $(STAGES:%=$(FLOW_DIR)/%.inputs): $(FLOW_DIR)/%.inputs: $$(inputs_$$*) FORCE
 
 $(STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@mkdir -p $(FLOW_DIR)/logs
-	$(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 \
+	$(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit $(or $(stage_script_$*),flow/$(word 2,$(subst _, ,$*)).tcl) 2>&1 \
 	  | tee $(FLOW_DIR)/logs/$*.log
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
@@ -96,6 +96,7 @@ ci: signoff-function
 	$(MAKE) check-rules || echo "the rule check failed; the route gate decides"
 	$(MAKE) check-route
 	$(MAKE) four-state scan-shift equiv
+	$(MAKE) eco-ci
 
 # SIGN-OFF
 # The whole sign-off on the routed layout, then the project's own checks.
@@ -117,3 +118,4 @@ clean-flow:
 -include mk/route.mk
 -include mk/eco.mk
 -include mk/handoff.mk
+include mk/functional_eco.mk

@@ -4,7 +4,8 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS := build/synth/macro
 SRAM_LIB := $(SRAM_VIEWS)/$(SRAM).lib
 SRAM_LEF := $(SRAM_VIEWS)/$(SRAM).lef
-ROUTER_RTL := rtl/router_pkg.sv $(filter-out rtl/router_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+ROUTER_RTL := $(RTL_DIR)/router_pkg.sv $(filter-out $(RTL_DIR)/router_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 .PHONY: synth synth-vcs2 sram-views

@@ -2,6 +2,7 @@ set route_db $::env(ROUTE_DB)
 set route_report $::env(ROUTE_REPORT)
 set rules_log $::env(RULES_LOG)
 set pending_file $::env(PENDING)
+set design_name [expr {[info exists ::env(ROUTE_NAME)] ? $::env(ROUTE_NAME) : "router"}]
 
 # A report older than the routed database belongs to an earlier run.
 proc report_lines {name} {
@@ -97,16 +98,16 @@ dict for {corner figures} $slacks {
 }
 set items {}
 if {$router_violations > 0} {
-  lappend items router:routing "$router_violations router violations"
+  lappend items $design_name:routing "$router_violations router violations"
 }
 if {$antenna_violations > 0} {
-  lappend items router:antenna "$antenna_violations antenna violations"
+  lappend items $design_name:antenna "$antenna_violations antenna violations"
 }
 if {[llength $negative] > 0} {
-  lappend items router:slack "negative slack: [join $negative {, }]"
+  lappend items $design_name:slack "negative slack: [join $negative {, }]"
 }
 if {!$rules_passed} {
-  lappend items router_rules "rule check failed: [join $rule_failures {; }]"
+  lappend items ${design_name}_rules "rule check failed: [join $rule_failures {; }]"
 }
 
 set failures 0
@@ -120,8 +121,8 @@ foreach {key detail} $items {
 }
 
 # The rule check is the project's own, so its row goes once the check passes.
-if {$rules_passed && [lsearch -exact $pending_keys router_rules] >= 0} {
-  puts "FAIL    router_rules    the rule check passes, but $pending_file still lists it"
+if {$rules_passed && [lsearch -exact $pending_keys ${design_name}_rules] >= 0} {
+  puts "FAIL    ${design_name}_rules    the rule check passes, but $pending_file still lists it"
   incr failures
 }
 

@@ -1,0 +1,135 @@
+# FUNCTIONAL ECO
+# Release 1.1 is built beside the frozen release 1.0: a patched copy of the
+# sources, its own netlist, and a layout in the frame of 1.0's final
+# database. Each target reruns the project's own make targets with the
+# ECO's folders, so that both releases share every stage script and check.
+ECO_DIR := build/eco
+ECO_SRC_DIR := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_TB_PATCH ?= eco/tb.patch
+ECO_BASE_DIR := build/flow
+ECO_BASE_DB := $(ECO_BASE_DIR)/9_final.odb
+ECO_CONFIG := signoff/router_eco.toml
+
+ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/router.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
+  RTL_DIR=$(ECO_SRC_DIR)/rtl
+
+.PHONY: eco-source eco-synth eco-place eco-route eco-layout eco-views eco-handoff eco-check-frame eco-check-floorplan \
+  eco-check-rules eco-check-route eco-four-state eco-scan-shift eco-equiv eco-clock-tree eco-signoff-function eco-signoff eco-ci \
+  eco-netlist-change
+
+# SOURCES
+# Copies of rtl/, tb/ and design.json with the patches applied, remade when
+# the content of any of them changes
+ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO_RTL_PATCH) $(ECO_TB_PATCH)) \
+  scripts/eco_source.py
+eco-source: $(ECO_SRC_DIR)/design.json
+
+$(ECO_DIR)/src.inputs: $(ECO_SOURCE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC_DIR)/design.json: $(ECO_DIR)/src.inputs
+	python3 scripts/eco_source.py $(ECO_SRC_DIR) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
+
+# NETLIST
+# The same synthesis script and settings as the frozen netlist
+eco-synth: eco-source
+	$(ECO_MAKE) synth
+
+# LAYOUT
+# Floorplan and scan swap are drawn again by their stage scripts. The frame
+# stage then takes the pins, taps and power grid from 1.0's final database
+# in place of the pin, tap and grid stages, and stops unless the outline,
+# rows, tracks, blockages and SRAM places are 1.0's.
+ifeq ($(FLOW_DIR),$(ECO_FLOW_DIR))
+inputs_5_pdn = $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/frame.def $(FLOW_DIR)/reports/frame_base.txt flow/eco_frame.tcl \
+  flow/eco_frame_facts.tcl $(FLOW_COMMON)
+stage_script_5_pdn := flow/eco_frame.tcl
+endif
+
+$(ECO_FLOW_DIR)/frame.def $(ECO_FLOW_DIR)/reports/frame_base.txt &: $(ECO_BASE_DB) flow/eco_base.tcl \
+  flow/eco_frame_facts.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DB=$(ECO_BASE_DB) $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit \
+	  flow/eco_base.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/frame_base.log
+
+eco-place: eco-synth $(ECO_BASE_DB)
+	$(ECO_MAKE) place
+
+eco-route: eco-place
+	$(ECO_MAKE) route final
+
+eco-layout: eco-synth $(ECO_BASE_DB)
+	$(ECO_MAKE) layout
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco-handoff: eco-layout
+	$(ECO_MAKE) handoff
+
+# CHECKS
+# The project's own checks on the ECO's layout and sources. None of them
+# remakes the layout: a missing database fails the check.
+ECO_OLD_FILES = $(foreach stage,6_place 8_eco 9_final,-o $(ECO_FLOW_DIR)/$(stage).odb)
+
+# The outline, tracks, rows, blockages, SRAMs, taps, pins and power grid of
+# the final database are still 1.0's.
+eco-check-frame:
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	FLOW_DIR=$(ECO_FLOW_DIR) $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/eco_check_frame.tcl 2>&1 \
+	  | tee $(ECO_FLOW_DIR)/logs/check_frame.log
+
+eco-check-floorplan:
+	$(ECO_MAKE) $(ECO_OLD_FILES) check-floorplan
+
+eco-check-rules:
+	$(ECO_MAKE) $(ECO_OLD_FILES) check-rules
+
+eco-check-route:
+	ROUTE_NAME=router_eco $(ECO_MAKE) check-route
+
+eco-four-state: eco-source
+	FOUR_STATE_DESIGN=$(ECO_SRC_DIR)/design.json FOUR_STATE_DIR=$(ECO_DIR)/four_state $(MAKE) four-state
+
+eco-scan-shift: eco-source
+	SCAN_SHIFT_PACKAGE=$(ECO_SRC_DIR)/rtl/router_pkg.sv SCAN_SHIFT_DIR=$(ECO_DIR)/scan $(ECO_MAKE) scan-shift
+
+eco-equiv: eco-synth
+	$(ECO_MAKE) $(ECO_OLD_FILES) equiv EQUIV_NETLIST=$(ECO_FLOW_DIR)/final.v EQUIV_DIR=$(ECO_DIR)/equiv
+
+eco-clock-tree:
+	$(ECO_MAKE) clock-tree
+
+# SIGN-OFF
+# The sign-off command on its own configuration and folders, so that the
+# frozen design's record and results stay as they are
+eco-signoff-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ECO_DIR)/signoff_function
+
+eco-signoff:
+	status=0; \
+	$(MAKE) -k eco-layout eco-views || status=1; \
+	$(MAKE) eco-check-route || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) -k eco-check-frame eco-check-floorplan eco-four-state eco-scan-shift eco-equiv eco-clock-tree || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# As for 1.0: the function checks, the layout through detailed routing with
+# the rule check and the route gate, the frame, floorplan and scan targets,
+# and the checks of the last netlist.
+eco-ci: eco-signoff-function
+	$(MAKE) eco-route
+	$(MAKE) eco-check-rules || echo "the rule check failed; the route gate decides"
+	$(MAKE) eco-check-route eco-check-frame eco-check-floorplan
+	$(MAKE) eco-four-state eco-scan-shift eco-equiv
+
+# NETLIST CHANGE
+# Cells added, removed and changed against the frozen netlist, by module
+eco-netlist-change: eco-synth $(SYNTH_DIR)/router.v
+	python3 scripts/netlist_change.py $(SYNTH_DIR)/router.v $(ECO_SYNTH_DIR)/router.v
