@@ -5,10 +5,11 @@ cd "$(dirname "$0")/.."
 
 out=${FOUR_STATE_DIR:-build/four_state}
 bench=${FOUR_STATE_BENCH:-tests/four_state_tb.sv}
+design=${FOUR_STATE_DESIGN:-design.json}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=#0 \
   $sources sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
   "$bench" --top four_state_tb >"$out/four_state.log" 2>&1

@@ -7,6 +7,7 @@ netlist=${1:-}
 report=${2:-}
 out=${SCAN_SHIFT_DIR:-build/scan}
 bench=${SCAN_SHIFT_BENCH:-tests/scan_shift_tb.sv}
+package=${SCAN_SHIFT_PACKAGE:-rtl/router_pkg.sv}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$out"
 
@@ -22,7 +23,7 @@ scan_flops=$(grep -cE '^\s*sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+ ' "$netlist")
 echo "netlist $netlist: $scan_flops scan flops; chain report $report"
 
 timeout 600 poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY=#0 \
-  rtl/router_pkg.sv "$netlist" sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
+  "$package" "$netlist" sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
   "$bench" --top scan_shift_tb +chains="$report" +scan_flops="$scan_flops" >"$out/scan_shift.log" 2>&1
 status=$?
 
