@@ -1,5 +1,5 @@
 diff --git a/rtl/input_unit.sv b/rtl/input_unit.sv
-index 8b3f3ee..8df182d 100644
+index 8b3f3ee..213a8da 100644
 --- a/rtl/input_unit.sv
 +++ b/rtl/input_unit.sv
 @@ -22,7 +22,7 @@ module input_unit
@@ -60,7 +60,13 @@ index 8b3f3ee..8df182d 100644
    logic [NODE_BITS-1:0]  capture_difference;
    logic [NODE_BITS-1:0]  refill_difference;
    logic                  capture_last_class;
-@@ -186,7 +192,7 @@ module input_unit
+@@ -181,12 +187,13 @@ module input_unit
+   // HEAD ENTRIES
+   // Each entry loads through its own clock gate.
+   logic [FLIT_BITS-1:0] entry_data [NUM_QUEUES][HEAD_ENTRIES];
++  logic [FLIT_BITS-1:0] send_entry [NUM_QUEUES];
+ 
+   for (genvar index = 0; index < NUM_QUEUES; index++) begin : g_entry_queue
      logic refill_here;
      logic capture_here;
  
@@ -69,7 +75,7 @@ index 8b3f3ee..8df182d 100644
      assign capture_here = capture && (queue == QUEUE_BITS'(index));
  
      for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_entry
-@@ -194,7 +200,7 @@ module input_unit
+@@ -194,7 +201,7 @@ module input_unit
        logic                 entry_clk;
        logic [FLIT_BITS-1:0] data;
  
@@ -78,8 +84,27 @@ index 8b3f3ee..8df182d 100644
  
        clock_gate u_gate (
          .clk         (clk),
+@@ -209,6 +216,9 @@ module input_unit
+ 
+       assign entry_data[index][slot] = data;
+     end
++
++    assign send_entry[index] = (send_slot == 2'd2) ? entry_data[index][2]
++                             : (send_slot == 2'd1) ? entry_data[index][1] : entry_data[index][0];
+   end
+ 
+   // READ REGISTER
+@@ -223,7 +233,7 @@ module input_unit
+   always_ff @(posedge clk) begin
+     flit_port <= send_port;
+     flit_tag <= send_tag;
+-    flit_data <= send_head ? entry_data[send_queue][send_slot] : read_data;
++    flit_data <= send_head ? send_entry[send_queue] : read_data;
+   end
+ 
+   // CREDIT RETURN
 diff --git a/rtl/queue_control.sv b/rtl/queue_control.sv
-index ac745f9..0586718 100644
+index ac745f9..42b2459 100644
 --- a/rtl/queue_control.sv
 +++ b/rtl/queue_control.sv
 @@ -15,7 +15,7 @@ module queue_control
@@ -154,7 +179,7 @@ index ac745f9..0586718 100644
      logic                                     eligible_q;
  
      logic                                     written;
-@@ -116,9 +123,19 @@ module queue_control
+@@ -116,9 +123,20 @@ module queue_control
      logic [BODY_BITS-1:0]                     load_body;
      logic                                     head_stored;
      logic                                     refilled;
@@ -169,13 +194,14 @@ index ac745f9..0586718 100644
 +    logic [SLOT_BITS-1:0]                     fetch_offset;
 +    logic [SLOT_BITS-1:0]                     scan_next;
 +    logic [ENTRY_BITS-1:0]                    next_entry;
++    logic [HEAD_ENTRIES-1:0]                  at_front;
      logic [1:0]                               returning;
      logic                                     pop;
 -    logic                                     load_slot;
      logic                                     front_valid;
      logic                                     front_eject;
      logic [NUM_LINKS-1:0]                     front_mask;
-@@ -145,7 +162,9 @@ module queue_control
+@@ -145,7 +163,9 @@ module queue_control
  
      assign written = write_valid && (write_queue == QUEUE_INDEX);
      assign captured = capture_valid && (write_queue == QUEUE_INDEX);
@@ -186,17 +212,32 @@ index ac745f9..0586718 100644
      assign loaded = captured || refilled;
      assign head_stored = head_waiting && (write_queue == QUEUE_INDEX);
      assign load_mask = refilled ? refill_mask : capture_mask;
-@@ -154,15 +173,16 @@ module queue_control
+@@ -154,15 +174,27 @@ module queue_control
      assign pop = grant[queue] && !sending;
  
      // HEAD ENTRIES
 -    assign load_slot = front ^ (entry_valid[0] ^ entry_valid[1]);
-+    // A ring of three: heads load at load_slot and leave from front.
+-    assign front_valid = entry_valid[front];
+-    assign front_eject = entry_eject[front];
+-    assign front_mask = entry_mask[front];
+-    assign front_body = entry_body[front];
++    // A ring of three: heads load at load_slot and leave from front. The
++    // front is decoded, so that no pointer value reads outside the entries.
 +    assign next_entry = entry_after(front);
-     assign front_valid = entry_valid[front];
-     assign front_eject = entry_eject[front];
-     assign front_mask = entry_mask[front];
-     assign front_body = entry_body[front];
++    assign at_front = {front == 2'd2, front == 2'd1, front == 2'd0};
++
++    always_comb begin
++      front_valid = 1'b0;
++      front_eject = 1'b0;
++      front_mask = '0;
++      front_body = '0;
++      for (int slot = 0; slot < HEAD_ENTRIES; slot++) begin
++        front_valid = front_valid | (at_front[slot] & entry_valid[slot]);
++        front_eject = front_eject | (at_front[slot] & entry_eject[slot]);
++        front_mask = front_mask | ({NUM_LINKS{at_front[slot]}} & entry_mask[slot]);
++        front_body = front_body | ({BODY_BITS{at_front[slot]}} & entry_body[slot]);
++      end
++    end
      assign front_drop = !front_eject && (front_mask == '0);
 -    assign next_valid = sending ? front_valid : entry_valid[~front];
 -    assign next_eject = sending ? front_eject : entry_eject[~front];
@@ -207,7 +248,7 @@ index ac745f9..0586718 100644
  
      for (genvar slot = 0; slot < HEAD_ENTRIES; slot++) begin : g_entry
        logic                 entry_clk;
-@@ -171,8 +191,8 @@ module queue_control
+@@ -171,8 +203,8 @@ module queue_control
        logic [NUM_LINKS-1:0] stored_mask;
        logic [BODY_BITS-1:0] stored_body;
  
@@ -218,7 +259,7 @@ index ac745f9..0586718 100644
  
        clock_gate u_gate (
          .clk         (clk),
-@@ -232,6 +252,49 @@ module queue_control
+@@ -232,6 +264,49 @@ module queue_control
        end
      end
  
@@ -268,7 +309,7 @@ index ac745f9..0586718 100644
      // STATE
      always_ff @(posedge clk) begin
        if (!rst_n) begin
-@@ -239,29 +302,29 @@ module queue_control
+@@ -239,29 +314,29 @@ module queue_control
          read_pointer <= '0;
          scan_pointer <= '0;
          heads_in_ram <= '0;
@@ -303,7 +344,7 @@ index ac745f9..0586718 100644
              sending <= front_body != '0;
            end else if (body_left == BODY_BITS'(1)) begin
              sending <= 1'b0;
-@@ -313,52 +376,45 @@ module queue_control
+@@ -313,52 +388,45 @@ module queue_control
      assign vc_mask[queue] = front_mask;
  
      assign reads_body[queue] = sending && !dropping;
@@ -369,7 +410,7 @@ index ac745f9..0586718 100644
      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
        if (pick[queue]) begin
          pick_address = pick_address | {QUEUE_BITS'(queue), read_slot[queue]};
-@@ -367,31 +423,20 @@ module queue_control
+@@ -367,31 +435,20 @@ module queue_control
          pick_slot = pick_slot | front_entry[queue];
        end
        if (refill_choice[queue]) begin
@@ -410,7 +451,7 @@ index ac745f9..0586718 100644
  
    // SEND STAGE REGISTERS
    always_ff @(posedge clk) begin
-@@ -402,7 +447,7 @@ module queue_control
+@@ -402,7 +459,7 @@ module queue_control
        return_valid_2 <= 1'b0;
      end else begin
        send_valid <= input_granted;
@@ -419,7 +460,7 @@ index ac745f9..0586718 100644
        return_valid_1 <= send_valid;
        return_valid_2 <= return_valid_1;
      end
-@@ -416,6 +461,7 @@ module queue_control
+@@ -416,6 +473,7 @@ module queue_control
      send_port <= pick_port;
      send_tag <= tag_of_queue(pick_channel);
      refill_land_queue <= refill_issue_queue;
