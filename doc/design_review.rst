@@ -410,3 +410,137 @@ requirements alone.
        the center.
      - none needed
 
+
+A fifth round worked through the head pipeline of release 1.1 (three
+entries per queue and pipelined refills), from the requirements and the
+changed plan and interface document alone. Rows H1 to H8 are its findings.
+Rows T1 to T3 name the testbench checks that changed with the interface
+document's promise, and rows W1 to W2 weaknesses that the patched
+testbench showed and that stay open. Every run named here is a run of the
+patched testbench (``eco/tb.patch``) on the patched RTL, and passes with
+one and with two VCs per class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - A queue whose head waits for a channel that another input holds,
+       or that owns a channel with no credit, counted as served and read
+       ahead up to five. Its refills always found three full entries and
+       were dropped, and they took the read port from a backed-up queue
+       beside it, which fell to 0.68 flits per cycle (0.16 beside seven
+       such queues).
+     - serious
+     - A queue reads ahead of its free entries only while its front head
+       can leave in the next cycle: it owns a channel with a credit, drops
+       a packet, or asks for VC allocation for the first cycle. A head
+       that asked and lost does not read ahead again until it wins.
+     - ``back_to_back`` (two queues of one input, full queues with
+       packets following), ``blocked_output`` (credits that run out in a
+       one-flit stream and return)
+   * - H2
+     - A backlog of mixed lengths (1, 2, 1, 5, 1, 1, 3 flits) runs below
+       one flit per cycle, since each wrong guess of the next head's slot
+       drops a refill and the one behind it. The interface document
+       promised one flit per cycle for every length from a backlog.
+     - serious
+     - The promise covers a backlog whose packets have one length, and
+       streams of any length that are not backed up. No rate is promised
+       for a backlog of mixed lengths (row W1).
+     - ``back_to_back`` (mixed lengths streaming, without idle cycles,
+       and from a backlog, checked for order and content)
+   * - H3
+     - The VC allocation path, worst in the synthesis estimate of 1.0,
+       gains a select of three entries for the front head's routing
+       state.
+     - minor
+     - The front pointer is decoded and the three entries are selected by
+       AND-OR gates. The synthesis estimate and the sign-off's setup
+       slack of release 1.1 show the margin (section ECO of release 1.1).
+     - slow-corner timing of the release 1.1 sign-off
+   * - H4
+     - The plan did not say when a refill lands, and its model still
+       landed three cycles after issue, which would hold a backlog of
+       one-flit packets to about 0.75 flits per cycle.
+     - minor
+     - The plan gives the refill stages cycle by cycle (issue in r, SRAM
+       read in r + 1, landing in r + 2, valid in r + 3).
+     - the ``allocator_pipeline`` model
+   * - H5
+     - The plan's size, unit and scan figures were 1.0's. With about
+       20,600 flip-flops, 17 chains are about 1,280 flops long, and
+       deriving the chain count again would add scan pins to a frozen
+       pin plan.
+     - minor
+     - The chain count stays 17, so the pins stay as released. Chains are
+       about 1,280 flops long and shift in about 51 us. The figures come
+       from the release 1.1 netlist.
+     - the scan shift check of the release 1.1 layout
+   * - H6
+     - The plan cited a section on the ECO of release 1.1 that it did not
+       have, and did not say how the new flip-flops are placed.
+     - minor
+     - Added section ECO of release 1.1 with the flow, the frame taken
+       from 1.0 and the utilization.
+     - the placement and route of release 1.1
+   * - H7
+     - Read literally, an entry freed only at a grant, so the entry of a
+       dropped head never freed.
+     - minor
+     - The head of a dropped packet takes a grant like any flit, and its
+       entry frees then. Wording corrected.
+     - ``protocol_errors``, ``config_change`` (drops)
+   * - H8
+     - The pipeline model still followed 1.0, so the order of speculative
+       refills was not model-checked.
+     - minor
+     - The model follows the 1.1 pipeline (section Model checking).
+     - ``make model``
+   * - T1
+     - Short packets: one-flit packets streaming and from a backlog, and
+       two-flit packets from a backlog, were held to one flit in three
+       cycles and two in three.
+     - check
+     - Each is held to one flit per cycle, with no idle output cycle
+       between the first and the last flit, as the interface document now
+       promises.
+     - ``back_to_back``
+   * - T2
+     - Nine inputs streaming one-flit packets had no check of their own.
+     - check
+     - Measured like the workload figure and printed as
+       ``throughput_1flit_gbps``; the run fails below 30.0 Gb/s.
+     - ``workload``
+   * - T3
+     - Resets and credit stalls were not tried in the middle of a
+       one-flit stream with refills in flight.
+     - check
+     - A machine reset and an AXI reset in the middle of a one-flit
+       stream, with heads in the first cycles after each, and credits that
+       run out and return, each checked against the reference model and
+       the latency and rate promises.
+     - ``core_reset``, ``axi_reset``, ``blocked_output``
+   * - W1
+     - A backlog of alternating one-flit and two-flit packets sends 0.342
+       flits per cycle, below the 0.504 of release 1.0 (1, 1, 1, 2: 0.459;
+       1, 3: 0.582).
+     - open
+     - No rate is promised for mixed lengths. A wrong guess could be
+       caught one cycle earlier by checking the refill behind a landing,
+       but that check would sit on the path to the SRAM's read address.
+     - ``back_to_back`` reports the idle cycles
+   * - W2
+     - After a backed-up one-flit queue has shared the local output with
+       other inputs, the output can idle one or two cycles (one VC per
+       class), when a refill lands on three full entries and the queue
+       starts its refills again.
+     - open
+     - The interface document's rule for three one-flit packets still
+       holds. The idle cycles are reported, not failed.
+     - ``blocked_output`` reports the idle cycles
