@@ -439,6 +439,7 @@ proc scan_loads {net scan_output} {
 }
 
 set chain_faults {}
+set chain_limit [expr {[info exists ::env(SCAN_CHAIN_LIMIT)] ? $::env(SCAN_CHAIN_LIMIT) : 1100}]
 set lengths {}
 foreach bterm [$block getBTerms] {
   if {![regexp "^$scan_in_port\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} {
@@ -477,7 +478,7 @@ foreach name [array names in_chain] {
   }
 }
 set longest [expr {[llength $lengths] ? max(0, [tcl::mathfunc::max {*}$lengths]) : 0}]
-check "scan chains" [expr {[llength $lengths] > 0 && [llength $chain_faults] == 0 && $unchained == 0 && $longest <= 1100}] \
+check "scan chains" [expr {[llength $lengths] > 0 && [llength $chain_faults] == 0 && $unchained == 0 && $longest <= $chain_limit}] \
   "[llength $lengths] chains, longest $longest, $unchained flops in no chain [lrange $chain_faults 0 3]"
 
 if {$failures > 0} {

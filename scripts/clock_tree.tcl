@@ -318,6 +318,46 @@ foreach {clock_name entry} $clock_means {
   }
 }
 
+# Paths that the skew budgets protect
+# The worst register-to-register path of each pair of clocks, setup at the
+# slow corner and hold at the fast one, with the clock's arrival at its
+# launch and capture pins.
+set check [expr {$corner eq "slow" ? "max" : "min"}]
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+}
+lappend lines ""
+lappend lines [format "worst %s paths by clock pair, with the clock arrival at launch and capture:" \
+  [expr {$check eq "max" ? "setup" : "hold"}]]
+foreach {from to} {clk clk s_axi_aclk clk clk s_axi_aclk s_axi_aclk s_axi_aclk} {
+  set from_clock [get_clocks -quiet $from]
+  set to_clock [get_clocks -quiet $to]
+  if {$from_clock eq "" || $to_clock eq ""} {
+    error "clock $from or $to is not defined"
+  }
+  set found [find_timing_paths -from [all_registers -clock $from_clock -clock_pins] \
+    -to [all_registers -clock $to_clock -data_pins] -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $found] == 0} {
+    lappend lines [format "  %-22s no path" "$from to $to"]
+    continue
+  }
+  set path [lindex $found 0]
+  set launch_cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+  set launch_pin [expr {[dict exists $register_clock_pins $launch_cell] ? [dict get $register_clock_pins $launch_cell] : ""}]
+  if {$launch_pin eq ""} {
+    error "no clock pin on the startpoint [get_full_name [get_property $path startpoint]]"
+  }
+  set capture_pin [get_full_name [get_property $path endpoint_clock_pin]]
+  set launch_edge [sta::time_sta_ui [lindex [$from_clock waveform] 0]]
+  set capture_edge [sta::time_sta_ui [lindex [$to_clock waveform] 0]]
+  set launch_at [rise_arrival $launch_pin $launch_edge]
+  set capture_at [rise_arrival $capture_pin $capture_edge]
+  lappend lines [format "  %-22s slack %+.3f ns, clock at launch %.3f ns, at capture %.3f ns (%+.3f), %s to %s" \
+    "$from to $to" [get_property $path slack] $launch_at $capture_at [expr {$capture_at - $launch_at}] \
+    $launch_pin [get_full_name [get_property $path endpoint]]]
+}
+
 # Cells of the clock network
 set cell_counts {}
 foreach {name entry} $network_cells {
