@@ -75,6 +75,20 @@ global_connect
 
 hold_to_base $frame_kinds
 
+# TRUNK BUFFER SITES
+# The netlist of release 1.1 fills the band more densely, and legalizing
+# then moved the trunk's centre buffer 11 um off its line between two met5
+# straps, where the router could not reach it on met4 and laid the whole
+# root net on met2 and met3. Soft placement blockages keep the centre and
+# half buffer sites free while the cells are placed (a hard one would cover
+# tap cells), and the placement stage of the ECO releases them.
+foreach site [trunk_sites] {
+  lassign $site x_low y_low x_high y_high
+  set blockage [odb::dbBlockage_create $block [dbu $x_low] [dbu $y_low] [dbu $x_high] [dbu $y_high]]
+  $blockage setSoft
+  lappend frame_report [format "trunk buffer site held free   %.2f %.2f %.2f %.2f um" $x_low $y_low $x_high $y_high]
+}
+
 set report [open $reports_dir/frame.rpt w]
 puts $report [join $frame_report "\n"]
 close $report

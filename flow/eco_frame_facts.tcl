@@ -102,3 +102,28 @@ proc frame_differences {base now} {
   }
   return [list $only_base $only_now]
 }
+
+# TRUNK BUFFER SITES
+# The sites where the clock tree stage puts the centre and half buffers of
+# the clk trunk, with the formulas of that stage, in microns
+proc trunk_sites {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  set margin 1.38
+  set core [$block getCoreArea]
+  set core_x [microns [$core xMin]]
+  set core_y [microns [$core yMin]]
+  set core_width [microns [$core dx]]
+  set core_height [microns [$core dy]]
+  set strap_step [expr {$::strap5_pitch / 2.0}]
+  set trunk_y [expr {$core_y + $strap_step * (round(($core_height / 2.0) / $strap_step) + 0.5)}]
+  set sites {}
+  foreach x [list [expr {$core_x + $core_width / 2.0}] [expr {$core_x + $core_width / 4.0}] \
+               [expr {$core_x + 3.0 * $core_width / 4.0}]] {
+    lappend sites [list [expr {$x - $width / 2.0 - $margin}] [expr {$trunk_y - $height / 2.0}] \
+      [expr {$x + $width / 2.0 + $margin}] [expr {$trunk_y + $height / 2.0}]]
+  }
+  return $sites
+}

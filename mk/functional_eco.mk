@@ -44,11 +44,15 @@ eco-synth: eco-source
 # Floorplan and scan swap are drawn again by their stage scripts. The frame
 # stage then takes the pins, taps and power grid from 1.0's final database
 # in place of the pin, tap and grid stages, and stops unless the outline,
-# rows, tracks, blockages and SRAM places are 1.0's.
+# rows, tracks, blockages and SRAM places are 1.0's. It also holds the
+# clock trunk's buffer sites free for the placement stage, which releases
+# them.
 ifeq ($(FLOW_DIR),$(ECO_FLOW_DIR))
 inputs_5_pdn = $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/frame.def $(FLOW_DIR)/reports/frame_base.txt flow/eco_frame.tcl \
   flow/eco_frame_facts.tcl $(FLOW_COMMON)
 stage_script_5_pdn := flow/eco_frame.tcl
+inputs_6_place += flow/eco_place.tcl flow/eco_frame_facts.tcl
+stage_script_6_place := flow/eco_place.tcl
 endif
 
 $(ECO_FLOW_DIR)/frame.def $(ECO_FLOW_DIR)/reports/frame_base.txt &: $(ECO_BASE_DB) flow/eco_base.tcl \
@@ -84,8 +88,10 @@ eco-check-frame:
 	FLOW_DIR=$(ECO_FLOW_DIR) $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/eco_check_frame.tcl 2>&1 \
 	  | tee $(ECO_FLOW_DIR)/logs/check_frame.log
 
+# The 17 chains keep the released scan pins, so with about 20,500 flops on
+# clk they are about 1,280 long; the limit keeps 1.0's margin of 10%.
 eco-check-floorplan:
-	$(ECO_MAKE) $(ECO_OLD_FILES) check-floorplan
+	SCAN_CHAIN_LIMIT=1400 $(ECO_MAKE) $(ECO_OLD_FILES) check-floorplan
 
 eco-check-rules:
 	$(ECO_MAKE) $(ECO_OLD_FILES) check-rules
@@ -115,7 +121,7 @@ eco-signoff:
 	status=0; \
 	$(MAKE) -k eco-layout eco-views || status=1; \
 	$(MAKE) eco-check-route || status=1; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(ECO_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k eco-check-frame eco-check-floorplan eco-four-state eco-scan-shift eco-equiv eco-clock-tree || status=1; \
 	exit $$status
 
