@@ -15,7 +15,7 @@ SDC ?= constraints/func.sdc
 PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
-.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function four-state signoff handoff FORCE
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function four-state signoff signoff-router handoff FORCE
 all: place picture check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -103,12 +103,19 @@ ci: signoff-function
 # Every step runs even after one fails, and the target fails if any did.
 # The layout goes on to its views when the rule check fails, hence -k.
 SIGNOFF_OPTIONS ?=
-signoff:
+signoff-router:
 	status=0; \
 	$(MAKE) -k layout views || status=1; \
 	$(MAKE) check-route || status=1; \
 	signoff run signoff/router.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) four-state scan-shift equiv || status=1; \
+	exit $$status
+
+# Release 1.0, then the functional ECO of release 1.1 on its database
+signoff:
+	status=0; \
+	$(MAKE) signoff-router || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:
