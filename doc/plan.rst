@@ -49,9 +49,10 @@ crossbar and leaves from the output register at the pins of its output.
    * - ``queue_control``
      - 9
      - center
-     - per queue a read pointer, a scan pointer, occupancy, the owned
-       output channel, the routing state of its two head entries,
-       registered eligibility and the free count of the write side
+     - per queue a read pointer, a scan pointer, a fetch pointer,
+       occupancy, the owned output channel, the routing state of its
+       three head entries (two in release 1.0), registered eligibility
+       and the free count of the write side
    * - ``vc_allocator``
      - 1
      - center
@@ -112,7 +113,9 @@ Size
 ``VCS_PER_CLASS`` is 1 in the package, because that setting comes nearest
 the planned 75,000 cells. A value of 2 stays accepted, and the testbench
 runs at both. The cell and register counts below come from our synthesis at
-``ss_100C_1v60``, and the other rows follow from the parameters.
+``ss_100C_1v60``, and the other rows follow from the parameters. Release
+1.1 adds a third head entry per queue and the refill state, so its counts
+stand beside those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -127,18 +130,30 @@ runs at both. The cell and register counts below come from our synthesis at
    * - slots per queue (``QUEUE_DEPTH``)
      - 64
      - 32
-   * - head entries
+   * - head entries, 1.0
      - 144
      - 288
-   * - clock gates
+   * - head entries, 1.1
+     - 216
+     - 432
+   * - clock gates, 1.0
      - 288
      - 576
-   * - synthesized cells
+   * - clock gates, 1.1
+     - 432
+     - 864
+   * - synthesized cells, 1.0
      - 75,064
      - 145,780
-   * - registers
+   * - synthesized cells, 1.1
+     - 92,721
+     - 185,605
+   * - registers, 1.0
      - 15,937
      - 27,942
+   * - registers, 1.1
+     - 20,590
+     - 36,825
 
 Every head entry has one clock gate for its head data in the input unit
 and one for its routing state in queue control. Of the cells at one VC per
@@ -1144,9 +1159,14 @@ drives the test enable of every clock gate.
 
 The synthesized netlist with one VC per class has 15,833 flops on ``clk``
 and 104 on ``s_axi_aclk``. That makes 16 chains on ``clk`` of 989 or 990
-flops and one chain on ``s_axi_aclk``, so ``SCAN_CHAINS`` is 17. The count
-is set again from the synthesized flop count whenever the design changes.
-A chain of 990 flops shifts in 39.6 us.
+flops and one chain on ``s_axi_aclk``, so ``SCAN_CHAINS`` is 17. A chain of
+990 flops shifts in 39.6 us.
+
+Release 1.1 has 20,486 flops on ``clk``. Its chain count stays 17, because
+the scan ports are pins of the released abstract, so its 16 chains on
+``clk`` are 1,280 or 1,281 flops long and shift in 51.2 us. The floorplan
+and scan target check holds them to 1,400, 1.0's margin of 10% over the
+length, where it holds 1.0's to 1,100.
 
 
 Verification
