@@ -1,108 +1,116 @@
 -- SIZES
--- Two links of one hop class at one VC per class, each input with a single
--- queue, a depth of three, one packet number and one-slot downstream queues.
--- With two downstream slots the model was still far from finishing after
--- three minutes and two million states.
--- A head's mask is chosen when the head loads its entry, which is where the
--- route is computed, so the SRAM holds only packet numbers and lengths. A
--- head may take its input's starting link or either link, which keeps the
--- model the same with the inputs and the links swapped.
+-- One input with two queues whose heads ask for the same two links of one
+-- hop class, as the local input's queues do at one VC per class. A depth of
+-- four lets a backed-up queue hold three heads in its entries and more in
+-- the SRAM. Queue 0 carries packets of one and two flits, so that the body
+-- count that a refill guesses is sometimes wrong, and its heads may take
+-- either link. Queue 1 carries one-flit packets, and each of its heads may
+-- take its own link or either link. With per-head masks on queue 0 as well,
+-- or two-flit packets on both queues, the model ran past five minutes.
 const
-  INPUTS: 2;           -- one queue per input
-  OUTPUTS: 2;          -- links of the output hop class
-  ROUTES: 2;           -- the starting link, or either link
-  DEPTH: 3;            -- slots of each input queue
+  QUEUES: 2;           -- queues of the input
+  LINKS: 2;            -- links of the output hop class, one channel each
+  ENTRIES: 3;          -- head entries of each queue
+  DEPTH: 4;            -- slots of each queue
   CREDITS: 1;          -- slots of each downstream queue
-  LONG: 2;             -- packets are one flit or LONG flits
-  SEQUENCES: 1;        -- packet numbers kept modulo this
-  RETURN_CODES: 4;     -- 2 ^ OUTPUTS
-  STALL_LIMIT: 8;      -- cycles a queue that can move may wait
-  ARRIVALS: 4;         -- none, body, and a head of either length
+  LONG: 2;             -- packets are one to LONG flits
+  IDLE_BOUND: 3;       -- entries and refills in flight of a queue not served
+  SERVED_BOUND: 5;     -- the same while its front head is served
+  STALL_LIMIT: 7;      -- cycles a queue that can move may wait
+  LONG_QUEUES: 1;      -- queues below this carry packets of up to LONG flits
+  CHOOSING_QUEUE: 1;   -- its heads take their own link or either link
+  ARRIVALS: 1 + QUEUES * (LONG + 1);
 
 type
-  input_t: 0..INPUTS-1;
-  output_t: 0..OUTPUTS-1;
-  entry_t: 0..1;
-  mask_t: 1..3;         -- bit o allows link o
-  route_t: 0..ROUTES-1;
-  length_t: 1..LONG;
-  sequence_t: 0..SEQUENCES-1;
+  queue_t: 0..QUEUES-1;
+  link_t: 0..LINKS-1;
+  entry_t: 0..ENTRIES-1;
+  entries_t: 0..ENTRIES;
   slot_t: 0..DEPTH-1;
-  flits_t: 0..DEPTH;
+  count_t: 0..DEPTH;
+  length_t: 1..LONG;
+  word_t: 0..LONG;      -- 0 a body flit, n the head of a packet of n flits
+  mask_t: 1..3;         -- bit o allows link o
+  route_t: 0..1;        -- the queue's own link, or either link
   credit_t: 0..CREDITS;
+  code_t: 0..3;         -- bit o returns a credit of link o
   arrival_t: 0..ARRIVALS-1;
-  code_t: 0..RETURN_CODES-1;
-  arrivals_t: array [input_t] of arrival_t;
-
-  -- Head fields, and a packet number that only the checker reads.
-  head_t: record
-    sequence: sequence_t;
-    length: length_t;
-  end;
+  routes_t: array [queue_t] of route_t;
 
   entry_state_t: record
     valid: boolean;
-    head: head_t;
+    length: length_t;
     mask: mask_t;
+    slot: slot_t;       -- read by the checker only, the RTL keeps no slot
   end;
-  routes_t: array [input_t] of route_t;
+
+  refill_state_t: record
+    valid: boolean;
+    slot: slot_t;
+    word: word_t;       -- the SRAM word at the slot when it was read
+    stale: boolean;     -- checker only, the slot was written after the read
+  end;
 
   queue_state_t: record
-    -- input register and the sender behind it
-    in_valid: boolean;
-    in_head: boolean;
-    in_packet: head_t;
+    -- sender of the queue's virtual channel
     bodies_to_send: 0..LONG-1;
-    next_sequence: sequence_t;
 
-    -- SRAM contents: packets whose head is written, oldest first
-    packet: array [slot_t] of head_t;
-    packets: flits_t;
-    front_sent: 0..LONG;         -- flits of packet[0] granted
-    back_written: 1..LONG;       -- flits of the newest packet written
+    -- SRAM region, written and unsent flits from the read pointer on
+    ram: array [slot_t] of word_t;
+    read_pointer: slot_t;
+    occupancy: count_t;
 
-    -- head entries
+    -- head entries, a ring of three
     entry: array [entry_t] of entry_state_t;
     front: entry_t;
-    heads_in_ram: flits_t;
-    land_valid: boolean;         -- refill read data in the read register
-    land_head: head_t;
-    refill_valid: boolean;       -- refilled head routed, loads its entry
-    refill_head: head_t;
-    refill_pending: boolean;
+    load: entry_t;
 
-    -- allocation state
+    -- refills
+    heads_in_ram: count_t;
+    scan: slot_t;
+    fetch: slot_t;
+    last_length: length_t;
+    reading: refill_state_t;    -- read issued in the last cycle
+    landing: refill_state_t;    -- refill register
+
+    -- allocation
     sending: boolean;
     body_left: 0..LONG-1;
     owner: boolean;
-    owned_output: output_t;
+    owned_output: link_t;
     eligible: boolean;
   end;
 
 var
-  queue: array [input_t] of queue_state_t;
-  stall: 0..STALL_LIMIT;
-  credit: array [output_t] of credit_t;
-  downstream: array [output_t] of credit_t;
-  link_priority: array [output_t] of input_t;
+  queue: array [queue_t] of queue_state_t;
+  in_valid: boolean;                        -- input register
+  in_queue: queue_t;
+  in_word: word_t;
+  route_enable: boolean;
+  credit: array [link_t] of credit_t;
+  downstream: array [link_t] of credit_t;
+  link_priority: array [link_t] of queue_t;
+  input_priority: queue_t;
+  refill_priority: queue_t;
+  stall: array [queue_t] of 0..STALL_LIMIT;
 
   -- checker: framing of each output channel
-  out_left: array [output_t] of 0..LONG-1;
-  out_input: array [output_t] of input_t;
+  out_left: array [link_t] of 0..LONG-1;
+  out_queue: array [link_t] of queue_t;
 
 -- HELPERS
-function mask_of(i: input_t; r: route_t): mask_t;
+function mask_of(q: queue_t; r: route_t): mask_t;
 begin
   if r = 1 then
     return 3;
   end;
-  if i = 0 then
+  if q = 0 then
     return 1;
   end;
   return 2;
 end;
 
-function allows(mask: mask_t; o: output_t): boolean;
+function allows(mask: mask_t; o: link_t): boolean;
 begin
   if o = 0 then
     return mask % 2 = 1;
@@ -110,46 +118,7 @@ begin
   return (mask / 2) % 2 = 1;
 end;
 
-function occupancy(i: input_t): flits_t;
-var
-  total: 0..DEPTH*LONG;
-begin
-  total := 0;
-  for p: slot_t do
-    if p < queue[i].packets then
-      if p = queue[i].packets - 1 then
-        total := total + queue[i].back_written;
-      else
-        total := total + queue[i].packet[p].length;
-      end;
-    end;
-  end;
-  return total - queue[i].front_sent;
-end;
-
-function valid_entries(i: input_t): 0..2;
-var
-  count: 0..2;
-begin
-  count := 0;
-  for e: entry_t do
-    if queue[i].entry[e].valid then
-      count := count + 1;
-    end;
-  end;
-  return count;
-end;
-
--- First packet whose head has not been granted.
-function first_waiting(i: input_t): 0..1;
-begin
-  if queue[i].sending then
-    return 1;
-  end;
-  return 0;
-end;
-
-function returned(code: code_t; o: output_t): boolean;
+function returned(code: code_t; o: link_t): boolean;
 begin
   if o = 0 then
     return code % 2 = 1;
@@ -157,107 +126,143 @@ begin
   return (code / 2) % 2 = 1;
 end;
 
-function busy(o: output_t): boolean;
+function valid_entries(q: queue_t): entries_t;
+var
+  count: entries_t;
 begin
-  for j: input_t do
-    if queue[j].owner & queue[j].owned_output = o then
+  count := 0;
+  for e: entry_t do
+    if queue[q].entry[e].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function in_flight(q: queue_t): 0..2;
+var
+  count: 0..2;
+begin
+  count := 0;
+  if queue[q].reading.valid then
+    count := count + 1;
+  end;
+  if queue[q].landing.valid then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+-- The fetch window: a slot that holds a written, unsent flit.
+function holds_flit(q: queue_t; s: slot_t): boolean;
+begin
+  return (s + DEPTH - queue[q].read_pointer) % DEPTH < queue[q].occupancy;
+end;
+
+function write_slot(q: queue_t): slot_t;
+begin
+  return (queue[q].read_pointer + queue[q].occupancy) % DEPTH;
+end;
+
+function front_valid(q: queue_t): boolean;
+begin
+  return queue[q].entry[queue[q].front].valid;
+end;
+
+function busy(o: link_t): boolean;
+begin
+  for q: queue_t do
+    if queue[q].owner & queue[q].owned_output = o then
       return true;
     end;
   end;
   return false;
 end;
 
-function available(o: output_t; code: code_t): boolean;
+function available(o: link_t; code: code_t): boolean;
 begin
   return !busy(o) & (credit[o] > 0 | returned(code, o));
 end;
 
-function vc_request(i: input_t): boolean;
+function vc_request(q: queue_t): boolean;
 begin
-  return !queue[i].owner & queue[i].entry[queue[i].front].valid;
+  return route_enable & !queue[q].owner & front_valid(q);
 end;
 
-function candidate(i: input_t; o: output_t; code: code_t): boolean;
+function candidate(q: queue_t; o: link_t; code: code_t): boolean;
 begin
-  return vc_request(i) & allows(queue[i].entry[queue[i].front].mask, o) & available(o, code);
+  return vc_request(q) & allows(queue[q].entry[queue[q].front].mask, o) & available(o, code);
 end;
 
--- A head of another queue waits for this link.
-function link_waiting(o: output_t): boolean;
+-- A head waits for VC allocation with this link in its mask.
+function link_waiting(o: link_t): boolean;
 begin
-  for j: input_t do
-    if vc_request(j) & allows(queue[j].entry[queue[j].front].mask, o) then
+  for q: queue_t do
+    if vc_request(q) & allows(queue[q].entry[queue[q].front].mask, o) then
       return true;
     end;
   end;
   return false;
 end;
 
--- The eligibility that the registered bit stands for: the queue owns a
--- channel with a credit and its next flit is ready to be sent.
-function ideal_eligible(i: input_t): boolean;
+-- The front head is served: the queue owns a channel or its head waits for
+-- VC allocation. Drops are not modelled.
+function served(q: queue_t): boolean;
 begin
-  if !queue[i].owner then
-    return false;
-  end;
-  if credit[queue[i].owned_output] = 0 then
-    return false;
-  end;
-  if queue[i].sending then
-    return occupancy(i) > 0;
-  end;
-  return queue[i].entry[queue[i].front].valid;
+  return queue[q].owner | (route_enable & front_valid(q));
 end;
 
--- Valid entries hold the oldest waiting heads in order, front first.
-function entries_in_order(i: input_t): boolean;
-var
-  first: 0..1;
-  e: entry_t;
+function refill_loads(q: queue_t): boolean;
 begin
-  first := first_waiting(i);
-  e := queue[i].front;
-  if queue[i].entry[e].valid then
-    if first >= queue[i].packets then
-      return false;
-    end;
-    if queue[i].entry[e].head != queue[i].packet[first] then
-      return false;
-    end;
-    e := 1 - e;
-    if queue[i].entry[e].valid then
-      if first + 1 >= queue[i].packets then
-        return false;
-      end;
-      if queue[i].entry[e].head != queue[i].packet[first + 1] then
-        return false;
-      end;
-    end;
-  else
-    if queue[i].entry[1 - e].valid then
-      return false;
-    end;
+  return queue[q].landing.valid & queue[q].landing.slot = queue[q].scan
+    & queue[q].heads_in_ram > 0 & valid_entries(q) < ENTRIES;
+end;
+
+function capture_loads(q: queue_t): boolean;
+begin
+  return in_valid & in_queue = q & in_word > 0
+    & queue[q].heads_in_ram = 0 & valid_entries(q) < ENTRIES;
+end;
+
+-- The eligibility that the registered bit stands for: the queue owns a
+-- channel with a credit and its next flit is ready to be sent.
+function ideal_eligible(q: queue_t): boolean;
+begin
+  if !queue[q].owner then
+    return false;
   end;
-  return true;
+  if credit[queue[q].owned_output] = 0 then
+    return false;
+  end;
+  if queue[q].sending then
+    return queue[q].occupancy > 0;
+  end;
+  return front_valid(q);
 end;
 
 -- The queue holds the next flit of its stream, and its channel, or a free
 -- channel on a link its head may take, has a credit.
-function must_progress(i: input_t): boolean;
+function must_progress(q: queue_t): boolean;
+var
+  f: entry_t;
 begin
-  if queue[i].sending then
-    if occupancy(i) = 0 then
+  f := queue[q].front;
+  if queue[q].sending then
+    if queue[q].occupancy = 0 then
       return false;
     end;
-  elsif queue[i].packets = 0 then
+  elsif !queue[q].entry[f].valid & queue[q].heads_in_ram = 0 then
     return false;
   end;
-  if queue[i].owner then
-    return credit[queue[i].owned_output] > 0;
+  if queue[q].owner then
+    return credit[queue[q].owned_output] > 0;
   end;
-  for o: output_t do
+  if !route_enable then
+    return false;
+  end;
+  for o: link_t do
     if !busy(o) & credit[o] > 0 then
-      if !queue[i].entry[queue[i].front].valid | allows(queue[i].entry[queue[i].front].mask, o) then
+      if !queue[q].entry[f].valid | allows(queue[q].entry[f].mask, o) then
         return true;
       end;
     end;
@@ -265,36 +270,107 @@ begin
   return false;
 end;
 
+-- CHECKER
+-- Offset from the read pointer of the first head after the packet being
+-- sent and the packets of the valid entries, or OUT_OF_ORDER when the
+-- entries do not hold the oldest waiting heads in order.
+const
+  OUT_OF_ORDER: ENTRIES * LONG + DEPTH;
+
+function after_entries(q: queue_t): 0..OUT_OF_ORDER;
+var
+  position: 0..OUT_OF_ORDER;
+  count: entries_t;
+  e: entry_t;
+  s: slot_t;
+begin
+  position := 0;
+  if queue[q].sending then
+    position := queue[q].body_left;
+  end;
+  count := valid_entries(q);
+  for k: entry_t do
+    e := (queue[q].front + k) % ENTRIES;
+    if k < count then
+      if !queue[q].entry[e].valid | position >= queue[q].occupancy then
+        return OUT_OF_ORDER;
+      end;
+      s := (queue[q].read_pointer + position) % DEPTH;
+      if queue[q].entry[e].slot != s | queue[q].ram[s] != queue[q].entry[e].length then
+        return OUT_OF_ORDER;
+      end;
+      position := position + queue[q].entry[e].length;
+    elsif queue[q].entry[e].valid then
+      return OUT_OF_ORDER;
+    end;
+  end;
+  return position;
+end;
+
+-- Heads written behind the packets of the entries, or DEPTH + 1 when a
+-- packet boundary holds a body flit.
+function heads_behind(q: queue_t; start: 0..OUT_OF_ORDER): 0..DEPTH+1;
+var
+  position: 0..OUT_OF_ORDER;
+  count: 0..DEPTH+1;
+  s: slot_t;
+begin
+  position := start;
+  count := 0;
+  while position < queue[q].occupancy do
+    s := (queue[q].read_pointer + position) % DEPTH;
+    if queue[q].ram[s] = 0 then
+      return DEPTH + 1;
+    end;
+    count := count + 1;
+    position := position + queue[q].ram[s];
+  end;
+  return count;
+end;
+
+-- The scan pointer is the slot after the packets of the entries, and the
+-- heads written from there on are the heads in the SRAM.
+function scan_and_count_match(q: queue_t): boolean;
+var
+  position: 0..OUT_OF_ORDER;
+begin
+  position := after_entries(q);
+  return queue[q].scan = (queue[q].read_pointer + position) % DEPTH
+    & queue[q].heads_in_ram = heads_behind(q, position);
+end;
+
 -- START
--- Every pair of link priorities is a start state, so that the model is the
--- same with the inputs and the links swapped and timing one input covers
--- both.
-ruleset first_link: input_t; second_link: input_t do
+-- Every set of arbiter priorities is a start state, so that no arbiter
+-- starts in favour of one queue.
+ruleset first_link: queue_t; second_link: queue_t; input_first: queue_t; refill_first: queue_t do
   startstate "reset"
   begin
-    for i: input_t do
-      undefine queue[i];
-      queue[i].in_valid := false;
-      queue[i].bodies_to_send := 0;
-      queue[i].next_sequence := 0;
-      queue[i].packets := 0;
-      queue[i].front_sent := 0;
-      queue[i].back_written := 1;
+    for q: queue_t do
+      undefine queue[q];
+      queue[q].bodies_to_send := 0;
+      queue[q].read_pointer := 0;
+      queue[q].occupancy := 0;
       for e: entry_t do
-        queue[i].entry[e].valid := false;
+        queue[q].entry[e].valid := false;
       end;
-      queue[i].front := 0;
-      queue[i].heads_in_ram := 0;
-      queue[i].land_valid := false;
-      queue[i].refill_valid := false;
-      queue[i].refill_pending := false;
-      queue[i].sending := false;
-      queue[i].body_left := 0;
-      queue[i].owner := false;
-      queue[i].eligible := false;
+      queue[q].front := 0;
+      queue[q].load := 0;
+      queue[q].heads_in_ram := 0;
+      queue[q].scan := 0;
+      queue[q].fetch := 0;
+      queue[q].last_length := 1;
+      queue[q].reading.valid := false;
+      queue[q].landing.valid := false;
+      queue[q].sending := false;
+      queue[q].body_left := 0;
+      queue[q].owner := false;
+      queue[q].eligible := false;
     end;
-    stall := 0;
-    for o: output_t do
+    in_valid := false;
+    undefine in_queue;
+    undefine in_word;
+    route_enable := false;
+    for o: link_t do
       if o = 0 then
         link_priority[o] := first_link;
       else
@@ -303,63 +379,119 @@ ruleset first_link: input_t; second_link: input_t do
       credit[o] := CREDITS;
       downstream[o] := 0;
       out_left[o] := 0;
-      undefine out_input[o];
+      undefine out_queue[o];
+    end;
+    input_priority := input_first;
+    refill_priority := refill_first;
+    for q: queue_t do
+      stall[q] := 0;
     end;
   end;
 end;
 
--- ONE CLOCK CYCLE
--- Arrival code 0 is no flit, 1 a body, 2 a one-flit head and 3 a long head.
--- Return code bit o is a credit from the downstream queue of link o, and
--- route[i] picks the mask of the head that loads an entry of input i.
-procedure cycle(arrival: arrivals_t; code: code_t; route: routes_t);
+-- Slot numbers only enter compares and differences modulo the depth, and
+-- ring positions only their order, so each queue is rotated after every
+-- cycle to put its read pointer and its front at zero. That folds states
+-- that differ only by a rotation.
+procedure rotate(q: queue_t);
 var
-  written: array [input_t] of boolean;
-  capture: array [input_t] of boolean;
-  head_waiting: array [input_t] of boolean;
-  load_slot: array [input_t] of entry_t;
-  last_flit: array [input_t] of boolean;
-  next_valid: array [input_t] of boolean;
-  next_mask: array [input_t] of mask_t;
-  handover: array [input_t] of boolean;
-  other_waiting: array [input_t] of boolean;
-  own_ok_sent: array [input_t] of boolean;
-  own_ok_idle: array [input_t] of boolean;
-  eligible_if_granted: array [input_t] of boolean;
-  eligible_if_idle: array [input_t] of boolean;
-  picked: array [input_t] of array [output_t] of boolean;
-  link_grant: array [input_t] of array [output_t] of boolean;
-  blocked: array [output_t] of boolean;
-  vc_grant: array [input_t] of boolean;
-  vc_grant_output: array [input_t] of output_t;
-  grant: array [input_t] of boolean;
-  pop: array [input_t] of boolean;
-  commit: array [input_t] of boolean;
-  commit_head: array [input_t] of head_t;
-  requesters: 0..INPUTS;
-  grants: 0..OUTPUTS;
-  winner: input_t;
+  shift: slot_t;
+  first: entry_t;
+  ram: array [slot_t] of word_t;
+  entry: array [entry_t] of entry_state_t;
+begin
+  shift := queue[q].read_pointer;
+  ram := queue[q].ram;
+  for s: slot_t do
+    if isundefined(ram[(s + shift) % DEPTH]) then
+      undefine queue[q].ram[s];
+    else
+      queue[q].ram[s] := ram[(s + shift) % DEPTH];
+    end;
+  end;
+  queue[q].read_pointer := 0;
+  queue[q].scan := (queue[q].scan + DEPTH - shift) % DEPTH;
+  queue[q].fetch := (queue[q].fetch + DEPTH - shift) % DEPTH;
+  if queue[q].reading.valid then
+    queue[q].reading.slot := (queue[q].reading.slot + DEPTH - shift) % DEPTH;
+  end;
+  if queue[q].landing.valid then
+    queue[q].landing.slot := (queue[q].landing.slot + DEPTH - shift) % DEPTH;
+  end;
+
+  first := queue[q].front;
+  entry := queue[q].entry;
+  for e: entry_t do
+    queue[q].entry[e] := entry[(e + first) % ENTRIES];
+    if queue[q].entry[e].valid then
+      queue[q].entry[e].slot := (queue[q].entry[e].slot + DEPTH - shift) % DEPTH;
+    end;
+  end;
+  queue[q].front := 0;
+  queue[q].load := (queue[q].load + ENTRIES - first) % ENTRIES;
+end;
+
+-- ONE CLOCK CYCLE
+-- Arrival 0 is no flit, and arrival 1 + (LONG + 1) q + w puts word w of
+-- queue q on the receive pins. Return code bit o is a credit from the
+-- downstream queue of link o, route[q] picks the mask of a head that loads
+-- an entry of queue q, and enable sets ROUTE_ENABLE.
+procedure cycle(arrival: arrival_t; code: code_t; route: routes_t; enable: boolean);
+var
+  written: array [queue_t] of boolean;
+  entries: array [queue_t] of entries_t;
+  flights: array [queue_t] of 0..2;
+  capture: array [queue_t] of boolean;
+  head_stored: array [queue_t] of boolean;
+  land: array [queue_t] of boolean;
+  drop: array [queue_t] of boolean;
+  need: array [queue_t] of boolean;
+  issue: array [queue_t] of boolean;
+  last_flit: array [queue_t] of boolean;
+  next_valid: array [queue_t] of boolean;
+  next_mask: array [queue_t] of mask_t;
+  handover: array [queue_t] of boolean;
+  other_waiting: array [queue_t] of boolean;
+  own_ok_sent: array [queue_t] of boolean;
+  own_ok_idle: array [queue_t] of boolean;
+  eligible_if_granted: array [queue_t] of boolean;
+  eligible_if_idle: array [queue_t] of boolean;
+  picked: array [queue_t] of array [link_t] of boolean;
+  link_grant: array [queue_t] of array [link_t] of boolean;
+  blocked: array [link_t] of boolean;
+  vc_grant: array [queue_t] of boolean;
+  vc_grant_output: array [queue_t] of link_t;
+  grant: array [queue_t] of boolean;
+  pop: array [queue_t] of boolean;
+  write_at: array [queue_t] of slot_t;
+  start_occupancy: array [queue_t] of count_t;
+  guess: array [queue_t] of length_t;
+  read_word: array [queue_t] of word_t;
+  load_length: length_t;
+  load_mask: mask_t;
+  load_slot: slot_t;
+  requesters: 0..QUEUES;
+  grants: 0..LINKS;
+  winner: queue_t;
   found: boolean;
-  taken: array [output_t] of boolean;
-  o: output_t;
+  body_read: boolean;
+  taken: array [link_t] of boolean;
+  o: link_t;
   f: entry_t;
-  occ: flits_t;
-  scan: 0..DEPTH;
-  refill_on_pick: boolean;
-  refill_need: boolean;
-  refill_issue: boolean;
-  needs_grant: boolean;
-  full: boolean;
-  new_head: head_t;
+  n: entry_t;
+  q: queue_t;
+  s: slot_t;
+  occ: count_t;
+  bound: 0..SERVED_BOUND;
 begin
   -- VC ALLOCATION
-  -- Each requester picks the first free link of its mask, counting from its
-  -- own starting link, and each link grants one of the requesters that
+  -- Each head picks the first free link of its mask, counting from its
+  -- queue's starting link, and each link grants one of the queues that
   -- picked it. A link's priority moves only when the link is granted.
-  for i: input_t do
+  for i: queue_t do
     found := false;
-    for k: output_t do
-      o := (i + k) % OUTPUTS;
+    for k: link_t do
+      o := (i + k) % LINKS;
       picked[i][o] := !found & candidate(i, o, code);
       if picked[i][o] then
         found := true;
@@ -367,10 +499,10 @@ begin
     end;
   end;
 
-  for p: output_t do
+  for p: link_t do
     blocked[p] := link_waiting(p);
     requesters := 0;
-    for i: input_t do
+    for i: queue_t do
       link_grant[i][p] := false;
       if picked[i][p] then
         requesters := requesters + 1;
@@ -382,15 +514,15 @@ begin
     end;
     if requesters > 0 then
       link_grant[winner][p] := true;
-      link_priority[p] := (winner + 1) % INPUTS;
+      link_priority[p] := (winner + 1) % QUEUES;
     end;
   end;
 
-  for i: input_t do
+  for i: queue_t do
     vc_grant[i] := false;
     undefine vc_grant_output[i];
     grants := 0;
-    for p: output_t do
+    for p: link_t do
       if link_grant[i][p] then
         vc_grant[i] := true;
         vc_grant_output[i] := p;
@@ -401,10 +533,10 @@ begin
   end;
 
   -- Heads that picked different links are all granted in the cycle.
-  for p: output_t do
+  for p: link_t do
     requesters := 0;
     grants := 0;
-    for i: input_t do
+    for i: queue_t do
       if picked[i][p] then
         requesters := requesters + 1;
       end;
@@ -416,42 +548,52 @@ begin
   end;
 
   -- SWITCH ALLOCATION
-  -- With one hop class a link has one channel, which has one owner, so an
-  -- output stage never sees two requests and its priority is left out.
-  for i: input_t do
-    grant[i] := false;
-    assert !queue[i].eligible | queue[i].owner "eligible queue owns no channel";
+  -- Each channel has one owner, so the output stage sees at most one
+  -- request per output and grants the input stage's pick.
+  found := false;
+  for k: queue_t do
+    q := (input_priority + k) % QUEUES;
+    assert !queue[q].eligible | queue[q].owner "eligible queue owns no channel";
+    grant[q] := !found & queue[q].eligible;
+    if grant[q] then
+      found := true;
+      winner := q;
+    end;
   end;
-  for p: output_t do
-    requesters := 0;
-    for i: input_t do
-      if queue[i].eligible & queue[i].owned_output = p then
-        requesters := requesters + 1;
-        winner := i;
-      end;
-    end;
-    assert requesters <= 1 "two queues request one output";
-    if requesters > 0 then
-      grant[winner] := true;
-    end;
+  if found then
+    input_priority := (winner + 1) % QUEUES;
   end;
 
   -- PER QUEUE DECISIONS
-  for i: input_t do
+  for i: queue_t do
     f := queue[i].front;
-    occ := occupancy(i);
-    written[i] := queue[i].in_valid;
-    full := queue[i].entry[0].valid & queue[i].entry[1].valid;
+    n := (f + 1) % ENTRIES;
+    occ := queue[i].occupancy;
+    start_occupancy[i] := occ;
+    guess[i] := queue[i].last_length;
+    written[i] := in_valid & in_queue = i;
+    write_at[i] := write_slot(i);
+    entries[i] := valid_entries(i);
+    flights[i] := in_flight(i);
     pop[i] := grant[i] & !queue[i].sending;
 
-    -- capture on its own path, into an entry free at the start of the cycle
-    load_slot[i] := f;
-    if queue[i].entry[0].valid != queue[i].entry[1].valid then
-      load_slot[i] := 1 - f;
+    -- loads, each on its own path into an entry free at the start of the cycle
+    capture[i] := capture_loads(i);
+    head_stored[i] := written[i] & in_word > 0 & !capture[i];
+    land[i] := refill_loads(i);
+    drop[i] := queue[i].landing.valid & !land[i];
+    assert !(capture[i] & land[i]) "a capture and a refill load one queue in one cycle";
+    assert !queue[i].landing.valid | served(i) | entries[i] < ENTRIES
+      "a refill of a queue that is not served finds no free entry";
+
+    -- refill need, registered from the state at the start of the cycle
+    if served(i) then
+      bound := SERVED_BOUND;
+    else
+      bound := IDLE_BOUND;
     end;
-    capture[i] := written[i] & queue[i].in_head & !full & queue[i].heads_in_ram = 0;
-    head_waiting[i] := written[i] & queue[i].in_head & !capture[i];
-    assert !(capture[i] & queue[i].refill_valid) "a capture and a refill load one queue in one cycle";
+    need[i] := queue[i].heads_in_ram > flights[i] & holds_flit(i, queue[i].fetch)
+      & entries[i] + flights[i] < bound;
 
     -- hand-over at the tail
     undefine next_mask[i];
@@ -462,10 +604,10 @@ begin
         next_mask[i] := queue[i].entry[f].mask;
       end;
     else
-      last_flit[i] := queue[i].entry[f].valid & queue[i].entry[f].head.length = 1;
-      next_valid[i] := queue[i].entry[1 - f].valid;
+      last_flit[i] := queue[i].entry[f].valid & queue[i].entry[f].length = 1;
+      next_valid[i] := queue[i].entry[n].valid;
       if next_valid[i] then
-        next_mask[i] := queue[i].entry[1 - f].mask;
+        next_mask[i] := queue[i].entry[n].mask;
       end;
     end;
     handover[i] := false;
@@ -474,14 +616,14 @@ begin
     own_ok_idle[i] := false;
     if queue[i].owner then
       o := queue[i].owned_output;
-      for j: input_t do
+      for j: queue_t do
         if j != i & vc_request(j) & allows(queue[j].entry[queue[j].front].mask, o) then
           other_waiting[i] := true;
         end;
       end;
       own_ok_sent[i] := credit[o] > 1 | (credit[o] = 1 & returned(code, o));
       own_ok_idle[i] := credit[o] > 0 | returned(code, o);
-      if next_valid[i] then
+      if next_valid[i] & route_enable then
         if allows(next_mask[i], o) then
           handover[i] := !blocked[o];
         end;
@@ -503,56 +645,77 @@ begin
     else
       eligible_if_idle[i] := vc_grant[i];
     end;
+  end;
 
-    -- refill issue: with the head's pick, or alone when the read port is free
-    refill_on_pick := !queue[i].sending & queue[i].heads_in_ram != 0 & !queue[i].refill_pending;
-    refill_need := !full & queue[i].heads_in_ram != 0 & !queue[i].refill_pending;
-    refill_issue := (queue[i].eligible & refill_on_pick) | (!queue[i].eligible & refill_need);
-    needs_grant := queue[i].eligible & refill_on_pick & full;
-    commit[i] := refill_issue & (!needs_grant | grant[i]);
-    undefine commit_head[i];
-    if commit[i] then
-      scan := first_waiting(i) + valid_entries(i);
-      assert scan < queue[i].packets "refill of a head that is not in the queue";
-      commit_head[i] := queue[i].packet[scan];
+  -- READ PORT
+  -- A picked body flit takes the port. Otherwise the refill arbiter picks
+  -- one queue that needs a refill, leaving out a queue whose landed refill
+  -- is dropped in this cycle.
+  body_read := false;
+  for i: queue_t do
+    if grant[i] & queue[i].sending then
+      body_read := true;
+      s := queue[i].read_pointer;
+      assert holds_flit(i, s) & !isundefined(queue[i].ram[s]) "body read of a slot that holds no flit";
+      assert queue[i].ram[s] = 0 "body read of a head";
+      assert !(written[i] & write_at[i] = s) "body read of a slot that is written in the cycle";
     end;
+  end;
+
+  found := false;
+  for k: queue_t do
+    q := (refill_priority + k) % QUEUES;
+    issue[q] := !body_read & !found & need[q] & !drop[q];
+    undefine read_word[q];
+    if issue[q] then
+      found := true;
+      winner := q;
+      s := queue[q].fetch;
+      assert !isundefined(queue[q].ram[s]) "refill reads a slot before it is written";
+      assert !(written[q] & write_at[q] = s) "refill reads a slot that is written in the cycle";
+      read_word[q] := queue[q].ram[s];
+    end;
+  end;
+  if found then
+    refill_priority := (winner + 1) % QUEUES;
   end;
 
   -- DEADLOCK AND STARVATION
   -- A queue that can move must be granted within a bounded number of
-  -- cycles. The start states make the inputs symmetric, so only the first
-  -- is timed.
-  if must_progress(0) & !grant[0] then
-    stall := stall + 1;
-    assert stall < STALL_LIMIT "a queue that can move waits: deadlock or starvation";
-  else
-    stall := 0;
+  -- cycles.
+  for i: queue_t do
+    if must_progress(i) & !grant[i] then
+      stall[i] := stall[i] + 1;
+      assert stall[i] < STALL_LIMIT "a queue that can move waits: deadlock or starvation";
+    else
+      stall[i] := 0;
+    end;
   end;
 
   -- OUTPUT CHANNELS
-  for p: output_t do
+  for p: link_t do
     taken[p] := false;
   end;
-  for i: input_t do
+  for i: queue_t do
     if grant[i] then
       o := queue[i].owned_output;
       assert credit[o] > 0 "flit sent without credit";
       taken[o] := true;
       downstream[o] := downstream[o] + 1;
       if queue[i].sending then
-        assert out_left[o] > 0 & out_input[o] = i "body flit on a channel that another packet holds";
+        assert out_left[o] > 0 & out_queue[o] = i "body flit on a channel that another packet holds";
         out_left[o] := out_left[o] - 1;
       else
         assert out_left[o] = 0 "head flit inside another packet on its channel";
-        out_left[o] := queue[i].entry[queue[i].front].head.length - 1;
-        out_input[o] := i;
+        out_left[o] := queue[i].entry[queue[i].front].length - 1;
+        out_queue[o] := i;
       end;
       if out_left[o] = 0 then
-        undefine out_input[o];
+        undefine out_queue[o];
       end;
     end;
   end;
-  for p: output_t do
+  for p: link_t do
     if returned(code, p) then
       downstream[p] := downstream[p] - 1;
     end;
@@ -564,17 +727,20 @@ begin
   end;
 
   -- QUEUE STATE
-  for i: input_t do
+  for i: queue_t do
     f := queue[i].front;
 
-    -- grant: the head leaves from its entry, a body from the SRAM
+    -- grant: the head leaves from its entry and passes its slot, a body is
+    -- read from the SRAM
     if grant[i] then
-      assert occupancy(i) > 0 "flit granted from an empty queue";
+      s := queue[i].read_pointer;
+      assert queue[i].occupancy > 0 "flit granted from an empty queue";
       if !queue[i].sending then
         assert queue[i].entry[f].valid "head granted without an entry";
-        assert queue[i].front_sent = 0 & queue[i].entry[f].head = queue[i].packet[0] "head sent out of order";
-        queue[i].body_left := queue[i].entry[f].head.length - 1;
-        queue[i].sending := queue[i].entry[f].head.length > 1;
+        assert allows(queue[i].entry[f].mask, queue[i].owned_output) "head sent on a link outside its mask";
+        assert queue[i].entry[f].slot = s & queue[i].ram[s] = queue[i].entry[f].length "head sent out of order or with another head's data";
+        queue[i].body_left := queue[i].entry[f].length - 1;
+        queue[i].sending := queue[i].entry[f].length > 1;
       else
         queue[i].body_left := queue[i].body_left - 1;
         if queue[i].body_left = 0 then
@@ -584,7 +750,7 @@ begin
       if last_flit[i] then
         -- The link passes on to the next packet when it may use the link and
         -- no head of another queue waits for that link.
-        if next_valid[i] & allows(next_mask[i], queue[i].owned_output) then
+        if next_valid[i] & route_enable & allows(next_mask[i], queue[i].owned_output) then
           assert handover[i] | other_waiting[i] "tail releases a channel that its next packet could keep";
           assert !handover[i] | !other_waiting[i] "tail keeps a channel that a head of another queue waits for";
         end;
@@ -593,17 +759,9 @@ begin
           undefine queue[i].owned_output;
         end;
       end;
-      queue[i].front_sent := queue[i].front_sent + 1;
-      if queue[i].front_sent = queue[i].packet[0].length then
-        for p: slot_t do
-          if p < DEPTH - 1 then
-            queue[i].packet[p] := queue[i].packet[p + 1];
-          end;
-        end;
-        undefine queue[i].packet[DEPTH - 1];
-        queue[i].packets := queue[i].packets - 1;
-        queue[i].front_sent := 0;
-      end;
+      undefine queue[i].ram[s];
+      queue[i].read_pointer := (s + 1) % DEPTH;
+      queue[i].occupancy := queue[i].occupancy - 1;
     end;
 
     if vc_grant[i] then
@@ -617,108 +775,136 @@ begin
       queue[i].eligible := eligible_if_idle[i];
     end;
 
-    -- head entries
-    -- A refill loads the entry that the load slot names when it lands.
-    for e: entry_t do
-      if pop[i] & f = e then
-        queue[i].entry[e].valid := false;
-        undefine queue[i].entry[e].head;
-        undefine queue[i].entry[e].mask;
+    -- head entries: the front frees at its grant, a load takes the load
+    -- position
+    if pop[i] then
+      queue[i].entry[f].valid := false;
+      undefine queue[i].entry[f].length;
+      undefine queue[i].entry[f].mask;
+      undefine queue[i].entry[f].slot;
+      queue[i].front := (f + 1) % ENTRIES;
+    end;
+    if capture[i] | land[i] then
+      if capture[i] then
+        load_length := in_word;
+        load_slot := write_at[i];
+      else
+        s := queue[i].landing.slot;
+        assert s = queue[i].scan & !isundefined(queue[i].ram[s])
+          & queue[i].landing.word = queue[i].ram[s] & !queue[i].landing.stale
+          "a refill loads a word other than the oldest waiting head";
+        load_length := queue[i].landing.word;
+        load_slot := s;
       end;
+      load_mask := mask_of(i, route[i]);
+      assert !queue[i].entry[queue[i].load].valid "a load overwrites a waiting head";
+      queue[i].entry[queue[i].load].valid := true;
+      queue[i].entry[queue[i].load].length := load_length;
+      queue[i].entry[queue[i].load].mask := load_mask;
+      queue[i].entry[queue[i].load].slot := load_slot;
+      queue[i].load := (queue[i].load + 1) % ENTRIES;
+      queue[i].scan := (queue[i].scan + load_length) % DEPTH;
+      queue[i].last_length := load_length;
     end;
-    if capture[i] then
-      assert !queue[i].entry[load_slot[i]].valid "capture overwrites a waiting head";
-      queue[i].entry[load_slot[i]].valid := true;
-      queue[i].entry[load_slot[i]].head := queue[i].in_packet;
-      queue[i].entry[load_slot[i]].mask := mask_of(i, route[i]);
-    end;
-    if queue[i].refill_valid then
-      assert !queue[i].entry[load_slot[i]].valid "refill overwrites a waiting head";
-      queue[i].entry[load_slot[i]].valid := true;
-      queue[i].entry[load_slot[i]].head := queue[i].refill_head;
-      queue[i].entry[load_slot[i]].mask := mask_of(i, route[i]);
+    if land[i] then
       queue[i].heads_in_ram := queue[i].heads_in_ram - 1;
     end;
-    if pop[i] then
-      queue[i].front := 1 - f;
-    end;
-    if head_waiting[i] then
+    if head_stored[i] then
       queue[i].heads_in_ram := queue[i].heads_in_ram + 1;
     end;
 
-    -- refill pipeline: read, then route, then load
-    queue[i].refill_pending := (queue[i].refill_pending & !queue[i].refill_valid) | commit[i];
-    queue[i].refill_valid := queue[i].land_valid;
-    undefine queue[i].refill_head;
-    if queue[i].land_valid then
-      queue[i].refill_head := queue[i].land_head;
+    -- refill pipeline: read, then the refill register. A drop cancels the
+    -- read behind it, and with no refill in flight the fetch pointer
+    -- follows the scan pointer.
+    if drop[i] then
+      undefine queue[i].reading;
+      queue[i].reading.valid := false;
     end;
-    queue[i].land_valid := commit[i];
-    undefine queue[i].land_head;
-    if commit[i] then
-      queue[i].land_head := commit_head[i];
+    queue[i].landing := queue[i].reading;
+    undefine queue[i].reading;
+    queue[i].reading.valid := issue[i];
+    if issue[i] then
+      s := queue[i].fetch;
+      queue[i].reading.slot := s;
+      queue[i].reading.word := read_word[i];
+      queue[i].reading.stale := false;
+      queue[i].fetch := (s + guess[i]) % DEPTH;
+    end;
+    if !queue[i].reading.valid & !queue[i].landing.valid then
+      queue[i].fetch := queue[i].scan;
     end;
 
     -- SRAM write of the input register
     if written[i] then
-      assert occupancy(i) < DEPTH "flit written into a full queue";
-      if queue[i].in_head then
-        queue[i].packet[queue[i].packets] := queue[i].in_packet;
-        queue[i].packets := queue[i].packets + 1;
-        queue[i].back_written := 1;
-      else
-        assert queue[i].packets > 0 "body written without its head";
-        queue[i].back_written := queue[i].back_written + 1;
+      s := write_at[i];
+      assert start_occupancy[i] < DEPTH & isundefined(queue[i].ram[s]) "flit written over an unsent flit";
+      if in_word = 0 then
+        assert start_occupancy[i] > 0 | queue[i].sending "body written without its head";
+      end;
+      queue[i].ram[s] := in_word;
+      queue[i].occupancy := queue[i].occupancy + 1;
+      if queue[i].reading.valid & queue[i].reading.slot = s then
+        queue[i].reading.stale := true;
+      end;
+      if queue[i].landing.valid & queue[i].landing.slot = s then
+        queue[i].landing.stale := true;
       end;
     end;
+  end;
 
-    -- receive pins into the input register
-    queue[i].in_valid := arrival[i] != 0;
-    queue[i].in_head := arrival[i] >= 2;
-    undefine queue[i].in_packet;
-    if arrival[i] = 1 then
-      queue[i].bodies_to_send := queue[i].bodies_to_send - 1;
-    elsif arrival[i] >= 2 then
-      if arrival[i] = 2 then
-        new_head.length := 1;
-      else
-        new_head.length := LONG;
-      end;
-      new_head.sequence := queue[i].next_sequence;
-      queue[i].in_packet := new_head;
-      queue[i].bodies_to_send := new_head.length - 1;
-      queue[i].next_sequence := (queue[i].next_sequence + 1) % SEQUENCES;
+  -- RECEIVE PINS INTO THE INPUT REGISTER
+  in_valid := arrival != 0;
+  undefine in_queue;
+  undefine in_word;
+  if in_valid then
+    q := (arrival - 1) / (LONG + 1);
+    in_queue := q;
+    in_word := (arrival - 1) % (LONG + 1);
+    if in_word = 0 then
+      queue[q].bodies_to_send := queue[q].bodies_to_send - 1;
+    else
+      queue[q].bodies_to_send := in_word - 1;
     end;
-    if !queue[i].in_valid then
-      undefine queue[i].in_head;
-    end;
+  end;
+  if enable then
+    route_enable := true;
+  end;
+
+  for i: queue_t do
+    rotate(i);
   end;
 end;
 
--- The sender has a credit when the queue and the input register leave a slot.
-function arrival_allowed(i: input_t; a: arrival_t): boolean;
+-- The sender has a credit when the queue and the input register leave a
+-- slot, and keeps the flits of a packet together.
+function arrival_allowed(a: arrival_t): boolean;
 var
+  q: queue_t;
   used: 0..DEPTH+1;
 begin
   if a = 0 then
     return true;
   end;
-  used := occupancy(i);
-  if queue[i].in_valid then
+  q := (a - 1) / (LONG + 1);
+  used := queue[q].occupancy;
+  if in_valid & in_queue = q then
     used := used + 1;
   end;
   if used >= DEPTH then
     return false;
   end;
-  if a = 1 then
-    return queue[i].bodies_to_send > 0;
+  if (a - 1) % (LONG + 1) = 0 then
+    return queue[q].bodies_to_send > 0;
   end;
-  return queue[i].bodies_to_send = 0;
+  if q >= LONG_QUEUES & (a - 1) % (LONG + 1) > 1 then
+    return false;
+  end;
+  return queue[q].bodies_to_send = 0;
 end;
 
 function returns_allowed(code: code_t): boolean;
 begin
-  for o: output_t do
+  for o: link_t do
     if returned(code, o) & downstream[o] = 0 then
       return false;
     end;
@@ -726,73 +912,64 @@ begin
   return true;
 end;
 
--- A head loads an entry when it is captured or its refill lands. The two
--- never meet in one queue, which the cycle checks.
-function route_allowed(i: input_t; r: route_t): boolean;
-begin
-  if queue[i].refill_valid then
-    return true;
-  end;
-  if queue[i].in_valid & queue[i].in_head then
-    if !(queue[i].entry[0].valid & queue[i].entry[1].valid) & queue[i].heads_in_ram = 0 then
-      return true;
-    end;
-  end;
-  return r = 0;
-end;
-
-ruleset r0: route_t; r1: route_t; a0: arrival_t; a1: arrival_t; code: code_t do
+-- Heads of the other queues take either link. The route of the choosing
+-- queue only matters in a cycle in which it loads an entry.
+ruleset r: route_t; a: arrival_t; code: code_t; enable: boolean do
   rule "clock cycle"
-    route_allowed(0, r0) & route_allowed(1, r1)
-    & arrival_allowed(0, a0) & arrival_allowed(1, a1) & returns_allowed(code)
+    (!enable | !route_enable) & returns_allowed(code) & arrival_allowed(a)
+    & (r = 0 | capture_loads(CHOOSING_QUEUE) | refill_loads(CHOOSING_QUEUE))
   ==>
   var
-    arrival: arrivals_t;
     route: routes_t;
   begin
-    arrival[0] := a0;
-    arrival[1] := a1;
-    route[0] := r0;
-    route[1] := r1;
-    cycle(arrival, code, route);
+    for q: queue_t do
+      route[q] := 1;
+    end;
+    route[CHOOSING_QUEUE] := r;
+    cycle(a, code, route, enable);
   end;
 end;
 
 -- PROPERTIES
 invariant "an output channel has at most one owner"
-  forall i: input_t do
-    forall j: input_t do
+  forall i: queue_t do
+    forall j: queue_t do
       i = j | !queue[i].owner | !queue[j].owner
       | queue[i].owned_output != queue[j].owned_output
     end
   end;
 
 invariant "registered eligibility equals the eligibility it stands for"
-  forall i: input_t do
+  forall i: queue_t do
     queue[i].eligible = ideal_eligible(i)
   end;
 
 invariant "head entries hold the oldest waiting heads in order"
-  forall i: input_t do
-    entries_in_order(i)
+  forall i: queue_t do
+    after_entries(i) != OUT_OF_ORDER
   end;
 
-invariant "heads in the SRAM are the waiting heads without an entry"
-  forall i: input_t do
-    queue[i].heads_in_ram + valid_entries(i) + first_waiting(i) = queue[i].packets
+invariant "the load position follows the valid entries of the ring"
+  forall i: queue_t do
+    queue[i].load = (queue[i].front + valid_entries(i)) % ENTRIES
+  end;
+
+invariant "the scan pointer and the count of heads in the SRAM follow the entries"
+  forall i: queue_t do
+    scan_and_count_match(i)
+  end;
+
+invariant "refills in flight never outnumber the heads in the SRAM"
+  forall i: queue_t do
+    in_flight(i) <= queue[i].heads_in_ram
   end;
 
 invariant "a queue sends only while it owns its channel"
-  forall i: input_t do
+  forall i: queue_t do
     !queue[i].sending | queue[i].owner
   end;
 
-invariant "a pending refill is in the read pipeline"
-  forall i: input_t do
-    !queue[i].refill_pending | queue[i].land_valid | queue[i].refill_valid
-  end;
-
 invariant "credits and downstream flits add up to the depth"
-  forall o: output_t do
+  forall o: link_t do
     credit[o] + downstream[o] = CREDITS
   end;

@@ -4,14 +4,15 @@
 MODEL_DIR ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
-MODELS := credit_protocol allocator_pipeline
+MODELS := credit_protocol allocator_pipeline head_pipeline
 MODEL_FAULTS := $(wildcard tests/faults/model_*.patch)
 
 # The message model ends in a drained state that keeps a rule enabled, so a
-# state with no rule is a deadlock. The pipeline model always has a clock
-# rule and checks deadlock with its own bounded wait.
+# state with no rule is a deadlock. The pipeline models always have a clock
+# rule and check deadlock with their own bounded wait.
 deadlock_credit_protocol := stuck
 deadlock_allocator_pipeline := off
+deadlock_head_pipeline := off
 
 .PHONY: model model-faults
 .PRECIOUS: $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
