@@ -1,8 +1,16 @@
 diff --git a/tb/router_tb.sv b/tb/router_tb.sv
-index d4fe91c..d51711c 100644
+index d4fe91c..08a85f7 100644
 --- a/tb/router_tb.sv
 +++ b/tb/router_tb.sv
-@@ -1024,6 +1024,14 @@ module router_tb;
+@@ -11,6 +11,7 @@ module router_tb;
+   localparam int LATENCY_LIMIT = 7;
+   localparam int STARVATION_LIMIT = 200;    // cycles a head may wait beside streams of its class
+   localparam int HANDOVER_LIMIT = 24;       // cycles a local head may wait for a stream's tail
++  localparam int READ_BACK_LIMIT = 20;      // cycles a head read back after a credit stall may trail the one before
+   localparam real GOAL_GBPS = 30.0;
+ 
+   typedef struct {
+@@ -1024,6 +1025,14 @@ module router_tb;
      end
    endtask
  
@@ -17,7 +25,7 @@ index d4fe91c..d51711c 100644
    // Output port a one-bit difference or an ejection takes.
    function automatic logic [7:0] dest_toward(int out_port);
      return out_port == LOCAL_PORT ? model.node_id : model.node_id ^ (8'h1 << out_port);
-@@ -1070,8 +1078,9 @@ module router_tb;
+@@ -1070,8 +1079,9 @@ module router_tb;
    endtask
  
    // WORKLOAD
@@ -29,7 +37,7 @@ index d4fe91c..d51711c 100644
      int stream_tag [NUM_PORTS];
      int stream_out [NUM_PORTS];
      longint window_start;
-@@ -1079,8 +1088,6 @@ module router_tb;
+@@ -1079,8 +1089,6 @@ module router_tb;
      longint flits_start;
      longint flits_end;
      real flits_per_cycle;
@@ -38,7 +46,7 @@ index d4fe91c..d51711c 100644
      for (int port = 0; port < port_count; port++) begin
        credit_delay[port] = 1;
        if (port < 7) begin
-@@ -1101,7 +1108,7 @@ module router_tb;
+@@ -1101,7 +1109,7 @@ module router_tb;
          @(negedge clk);
          for (int port = 0; port < port_count; port++) begin
            if (pending_flits[port] < 96) begin
@@ -47,7 +55,7 @@ index d4fe91c..d51711c 100644
            end
          end
        end
-@@ -1125,13 +1132,21 @@ module router_tb;
+@@ -1125,13 +1133,21 @@ module router_tb;
      check_registers();
  
      gbps = flits_per_cycle * 32.0 / period_ns;
@@ -72,7 +80,7 @@ index d4fe91c..d51711c 100644
  
      shared_class_rate(4, gbps);
      $display("FIGURE throughput_shared_class_gbps %.2f", gbps);
-@@ -1244,6 +1259,8 @@ module router_tb;
+@@ -1244,6 +1260,8 @@ module router_tb;
          if (tag_is_legal(tag)) begin
            entry_reuse(port, tag);
            entry_reuse(port, tag);
@@ -81,7 +89,7 @@ index d4fe91c..d51711c 100644
          end
        end
      end
-@@ -1330,11 +1347,20 @@ module router_tb;
+@@ -1330,11 +1348,20 @@ module router_tb;
    endtask
  
    // Three one-flit packets eject from one queue, sampled at edges t, t + 1 and t + 3. The first
@@ -105,7 +113,7 @@ index d4fe91c..d51711c 100644
      first_edge = cycle + 4;
      for (int index = 0; index < 3; index++) begin
        ids.push_back(send_packet(port, tag, dest_toward(LOCAL_PORT), 0, first_edge + index + index / 2));
-@@ -1402,10 +1428,32 @@ module router_tb;
+@@ -1402,10 +1429,32 @@ module router_tb;
      end
      quiesce();
      check_registers();
@@ -139,7 +147,7 @@ index d4fe91c..d51711c 100644
    task automatic stream_case(input string label, input int in_port, input int tag, input int out_port,
                               input int length, input int count, input bit backlog, output int idle);
        int flits;
-@@ -1420,8 +1468,7 @@ module router_tb;
+@@ -1420,8 +1469,7 @@ module router_tb;
        void'(send_packet(in_port, tag, dest_toward(out_port), length - 1));
      end
      if (backlog) begin
@@ -149,7 +157,7 @@ index d4fe91c..d51711c 100644
        write_register(ADDR_CONTROL, 32'h1);
      end
      quiesce();
-@@ -1434,7 +1481,7 @@ module router_tb;
+@@ -1434,7 +1482,7 @@ module router_tb;
    endtask
  
    // Each queue gets six packets of 1, 2 and 4 flits with ejecting and forwarded destinations in a
@@ -158,7 +166,7 @@ index d4fe91c..d51711c 100644
    // and many queues of one input wait for a refill at once.
    task automatic every_queue(input bit backlog);
      int kind;
-@@ -1493,8 +1540,8 @@ module router_tb;
+@@ -1493,8 +1541,8 @@ module router_tb;
        end
        start = cycle;
        for (int port = 0; port < port_count; port++) begin
@@ -169,7 +177,7 @@ index d4fe91c..d51711c 100644
          for (int index = 0; index < (backlog ? (DEPTH / backlog_length) & ~1 : 12); index++) begin
            void'(send_packet(port, tags[port], dest_toward(outputs[port]), backlog ? backlog_length - 1 : 2 + index % 2));
          end
-@@ -1543,9 +1590,9 @@ module router_tb;
+@@ -1543,9 +1591,9 @@ module router_tb;
    endtask
  
    // Every input streams packets of one length from one queue to an output of its own, a new queue
@@ -182,7 +190,7 @@ index d4fe91c..d51711c 100644
    task automatic short_packet_rates(input int length, input bit backlog, input int rate_num, input int rate_den,
                                      output real lowest);
      int hop_class;
-@@ -1598,7 +1645,8 @@ module router_tb;
+@@ -1598,7 +1646,8 @@ module router_tb;
          if (rate < lowest) begin
            lowest = rate;
          end
@@ -192,7 +200,7 @@ index d4fe91c..d51711c 100644
          if (backlog && length == 1 && flits > 1
              && tx_log[4'(outputs[port])][1] != tx_log[4'(outputs[port])][0] + 1) begin
            bench_fail($sformatf("input %0d tag %0d to output %0d: idle cycle between the first two one-flit packets",
-@@ -1613,6 +1661,87 @@ module router_tb;
+@@ -1613,6 +1662,87 @@ module router_tb;
      end
    endtask
  
@@ -280,7 +288,7 @@ index d4fe91c..d51711c 100644
    task automatic test_back_to_back();
      int idle;
      real rate;
-@@ -1656,15 +1785,38 @@ module router_tb;
+@@ -1656,15 +1786,38 @@ module router_tb;
        one_flit_flood(tag, tag + 3 - VCS);
      end
  
@@ -323,7 +331,7 @@ index d4fe91c..d51711c 100644
      check_registers();
    endtask
  
-@@ -1744,16 +1896,16 @@ module router_tb;
+@@ -1744,16 +1897,16 @@ module router_tb;
      end
    endtask
  
@@ -347,7 +355,7 @@ index d4fe91c..d51711c 100644
      int tag;
      int other;
      int idle;
-@@ -1764,10 +1916,15 @@ module router_tb;
+@@ -1764,10 +1917,15 @@ module router_tb;
      tag = link_tag(port % 8, 0);
      for (int index = 0; index < 3; index++) begin
        ids.push_back(send_packet(port, tag, dest_toward(LOCAL_PORT), 0, first_edge + index));
@@ -364,7 +372,7 @@ index d4fe91c..d51711c 100644
      end
      log_tx[LOCAL_PORT] = 1'b1;
      tx_log[4'(LOCAL_PORT)].delete();
-@@ -1780,9 +1937,9 @@ module router_tb;
+@@ -1780,9 +1938,9 @@ module router_tb;
                               model.describe(ids[index])));
          return;
        end
@@ -376,7 +384,7 @@ index d4fe91c..d51711c 100644
        end
      end
      for (int index = 0; index < 3; index++) begin
-@@ -1813,6 +1970,82 @@ module router_tb;
+@@ -1813,6 +1971,156 @@ module router_tb;
      end
    endtask
  
@@ -456,10 +464,97 @@ index d4fe91c..d51711c 100644
 +    check_full_rate(label, out_port, release_edge + 12);
 +  endtask
 +
++  // Four one-flit heads of one empty queue, sampled at edges t to t + 3, wait for an output with no
++  // credit left on any channel they may take. Fillers from other inputs used the credits up, and
++  // the router samples the first returned credit at edge t + offset. From offset 2 on the fourth
++  // head finds the three entries full and stays in the SRAM. At offset 2 no refill of the queue is
++  // dropped before its own, so the fetch pointer must follow the scan pointer without one. No rate
++  // is promised for heads that arrived without a credit, so the fourth is held only to a bound
++  // after the third.
++  task automatic heads_behind_dry_channel(input int in_port, input int tag, input int out_port, input int offset);
++    int fillers [$];
++    int ids [$];
++    int fillers_needed;
++    int held;
++    longint first_edge;
++    longint departure [4];
++    for (int index = 0; index < tag_count; index++) begin
++      credit_hold[out_port][index] = 1'b1;
++    end
++    fillers_needed = out_port == LOCAL_PORT ? 1 : VCS;
++    for (int index = 0; index < fillers_needed; index++) begin
++      fillers.push_back(send_packet((in_port + 1 + index) % 8, tag, dest_toward(out_port), DEPTH - 1));
++    end
++    wait_delivered(fillers, 4 * DEPTH);
++    foreach (fillers[index]) begin
++      if (model.packets[fillers[index]].fate != FATE_DELIVERED) begin
++        bench_fail($sformatf("dry channel filler %s was not delivered", model.describe(fillers[index])));
++      end
++    end
++    held = 0;
++    for (int index = 0; index < tag_count; index++) begin
++      held += model.receiver_occupancy[out_port][index];
++    end
++    if (held != fillers_needed * DEPTH) begin
++      bench_fail($sformatf("output %0d holds %0d flits of its receiver instead of %0d", out_port, held,
++                           fillers_needed * DEPTH));
++    end
++
++    first_edge = cycle + 6;
++    for (int index = 0; index < 4; index++) begin
++      ids.push_back(send_packet(in_port, tag, dest_toward(out_port), 0, first_edge + index));
++    end
++
++    // Credit bits are sampled two edges after the receiver stops holding them.
++    while (cycle < first_edge + offset - 2) begin
++      @(negedge clk);
++    end
++    for (int index = 0; index < tag_count; index++) begin
++      credit_hold[out_port][index] = 1'b0;
++    end
++    wait_delivered(ids, 100);
++
++    foreach (ids[index]) begin
++      if (model.packets[ids[index]].fate != FATE_DELIVERED) begin
++        bench_fail($sformatf("output %0d, credits from edge t + %0d: %s was not delivered", out_port, offset,
++                             model.describe(ids[index])));
++        report_stuck();
++        return;
++      end
++      if (model.packets[ids[index]].head_rx_edge != first_edge + index) begin
++        bench_fail($sformatf("%s was not sampled at edge %0d", model.describe(ids[index]), first_edge + index));
++      end
++      departure[index] = model.packets[ids[index]].head_tx_edge;
++    end
++    $display("four heads for output %0d, credits from edge t + %0d: out at t + %0d, %0d, %0d, %0d", out_port,
++             offset, departure[0] - first_edge, departure[1] - first_edge, departure[2] - first_edge,
++             departure[3] - first_edge);
++    if (departure[3] > departure[2] + READ_BACK_LIMIT) begin
++      bench_fail($sformatf("output %0d, credits from edge t + %0d: %s left %0d cycles after the head before it",
++                           out_port, offset, model.describe(ids[3]), departure[3] - departure[2]));
++    end
++    while (links_busy()) begin
++      @(negedge clk);
++    end
++  endtask
++
    // Every input sends on one tag toward the ejection channel of that tag and toward a link
    // channel, more flits than a channel holds, while the receivers withhold their credits. Then
    // the credits come back one at a time, a few cycles apart, so that each transmit counter
-@@ -2067,14 +2300,28 @@ module router_tb;
+@@ -2037,6 +2345,12 @@ module router_tb;
+     quiesce();
+     check_full_rate("credits withheld on the local output", LOCAL_PORT, release_edge + 12);
+ 
++    // a head left in the SRAM behind three that wait for credits
++    for (int offset = 0; offset <= 5; offset++) begin
++      heads_behind_dry_channel(0, link_tag(2, 0), 5, offset);
++      heads_behind_dry_channel(6, link_tag(1, 0), LOCAL_PORT, offset);
++    end
++
+     // other inputs hold every virtual channel of the class on link 5
+     tx_log[4'(5)].delete();
+     for (int vc = 0; vc < VCS; vc++) begin
+@@ -2067,14 +2381,28 @@ module router_tb;
      check_fair_share("links 0 and 7 sharing output link 4 on two classes", '{0, 7}, '{link_tag(2, 0), link_tag(3, 0)},
                       '{4, 4});
  
@@ -489,7 +584,7 @@ index d4fe91c..d51711c 100644
  
      // one credit left on every output channel, with every input queue as its owner once
      for (int round = 0; round < 8; round++) begin
-@@ -2227,6 +2474,69 @@ module router_tb;
+@@ -2227,6 +2555,69 @@ module router_tb;
      quiesce();
    endtask
  
@@ -559,7 +654,7 @@ index d4fe91c..d51711c 100644
    task automatic test_core_reset();
      int offsets [6] = '{0, 3, 1, -1, 0, 2};
      int lengths [6] = '{1, 1, 2, 3, 5, 2};
-@@ -2313,6 +2623,13 @@ module router_tb;
+@@ -2313,6 +2704,13 @@ module router_tb;
      traffic_on = 1'b0;
      quiesce();
      check_registers();
@@ -573,7 +668,7 @@ index d4fe91c..d51711c 100644
      check_output_credits_full();
      check_registers();
    endtask
-@@ -2356,6 +2673,83 @@ module router_tb;
+@@ -2356,6 +2754,83 @@ module router_tb;
      end
    endtask
  
@@ -657,7 +752,7 @@ index d4fe91c..d51711c 100644
    task automatic test_axi_reset();
      bring_up(8'hC3, 8'h7F);
      traffic_defaults();
-@@ -2378,6 +2772,15 @@ module router_tb;
+@@ -2378,6 +2853,15 @@ module router_tb;
      quiesce();
      check_registers();
  
