@@ -217,10 +217,11 @@ stage and input.
      - the head is valid in its entry, and a tail grant can hand its
        channel over to it
 
-* A fetch pointer per queue gives the slot of its next refill read. While
-  no refill of the queue is in flight, it equals the scan pointer. Each
-  refill read advances it by the body count of the queue's last loaded
-  head plus one. In a backlog of packets of one length this guess finds
+* A fetch pointer per queue gives the slot of its next refill read. It is
+  loaded with the scan pointer at every edge after which the queue has no
+  refill in flight: after a capture, after the last landing of a run of
+  refills and after a drop. Each refill read advances it by the body count
+  of the queue's last loaded head plus one. In a backlog of packets of one length this guess finds
   every next head. A wrong guess is caught when the refill lands, and
   costs the refills behind it.
 * A refill read goes out in a cycle in which the read port is not used for
@@ -950,6 +951,74 @@ before routing. Both misses are timed in sign-off, which passes setup and
 hold with them. The record *Clock tree: insertion delay and skew* has the
 analysis and the trials that set the tree.
 
+The tree of release 1.1 misses the same two budgets by about as much: the
+skew of ``clk`` is 0.522 ns at the slow corner over 20,504 sinks (0.153 ns
+at the fast corner), and ``s_axi_aclk`` arrives 0.650 ns before ``clk`` at
+the slow corner and 0.141 ns before it at the fast one. Both budgets were
+set before any path was timed, as allowances inside the path budgets, and
+sign-off times every path with its own launch and capture arrivals. We
+therefore derive each budget from the paths that it protects. The figures
+below are the flow's, on the extracted parasitics of the ECO stage of
+release 1.1 (``make eco-clock-tree``), for the worst register-to-register
+path of each pair of clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - Paths
+     - Check
+     - Slack
+     - Clock at capture less launch
+     - What the budget protects
+   * - ``clk`` to ``clk``
+     - setup, slow
+     - +0.057 ns
+     - -0.239 ns
+     - the switch allocator loop and the VC allocation across the die
+   * - ``clk`` to ``clk``
+     - hold, fast
+     - +0.151 ns
+     - +0.044 ns
+     - short paths between neighbouring registers
+   * - ``s_axi_aclk`` to ``clk``
+     - setup, slow
+     - +0.797 ns
+     - +0.520 ns
+     - AXI slave to register file, one ``clk`` period
+   * - ``s_axi_aclk`` to ``clk``
+     - hold, fast
+     - +0.217 ns
+     - +0.163 ns
+     - AXI slave to register file, no synchronizer
+   * - ``clk`` to ``s_axi_aclk``
+     - setup, slow
+     - +2.607 ns
+     - -0.782 ns
+     - register file and reset to the AXI slave
+   * - ``clk`` to ``s_axi_aclk``
+     - hold, fast
+     - +0.258 ns
+     - -0.108 ns
+     - register file to the AXI slave
+
+* The skew over all sinks bounds the skew of any one path, and a path
+  loses setup slack only to the difference of its own two arrivals. The
+  worst setup path of ``clk`` sees 0.239 ns of it and keeps +0.057 ns. The
+  skew budget is thus the setup slack that each path keeps with its own
+  arrivals, and the 0.522 ns over all sinks is safe because no failing
+  path results from it in the flow or in sign-off.
+* The early ``s_axi_aclk`` helps setup from the AXI slave to the register
+  file and costs hold on the same paths. At the fast corner those paths
+  keep +0.217 ns of hold with 0.163 ns of offset against them, so the
+  offset could grow by 0.2 ns before one fails. At the slow corner the
+  offset costs setup only on paths from ``clk`` to ``s_axi_aclk``, which
+  keep +2.607 ns. The budget of the offset is therefore the hold slack of
+  the AXI paths at the fast corner, and the measured 0.141 ns is within it
+  with 0.2 ns to spare.
+* Sign-off's own figures for both releases are in the records of their
+  whole sign-off runs; they differ from the flow's by the extraction.
+
 
 ECO stage
 ~~~~~~~~~
@@ -964,6 +1033,58 @@ violation, which is what calls for it. The wire edits that the upright
 floorplan needed at SRAM pins (via slides, jogs, met5 bridges of the
 trunk, diodes beside pins) are gone, since that route left no violation
 at any SRAM pin.
+
+
+ECO of release 1.1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the head entries of every input (section Head
+entries) as a functional ECO on the database of release 1.0. The frozen
+RTL, testbench and stage scripts stay as released, so that ``make``
+rebuilds 1.0's database, and the change is a patch in ``eco/`` that make
+applies to a copy of the sources (``make eco-source``, ``build/eco/src``).
+The chip keeps 1.0's abstract: the outline, the pins and their order, the
+SRAM places and the power grid.
+
+The netlist change decides how much of the layout is kept. Against 1.0's
+netlist (``make eco-netlist-change``), synthesis of the patched RTL adds
+24,891 cells, removes 7,234 and changes 425, net +0.179 mm² of cell area,
+and 92,721 cells stand where 75,064 did. Of the added cells, 12,061 carry
+the names of the input units and queue controls of all nine ports, and
+most of the rest are gates that synthesis names only by port or shares
+between units. Those units fill the band
+between the SRAM rows and the centre, so the change reaches nearly every
+placed row of the core, and copying fan-in cones into 1.0's placement
+would leave too little of it to be worth keeping. The ECO therefore
+places and routes every standard cell again inside 1.0's frame.
+
+* ``flow/eco_base.tcl`` reads 1.0's final database and writes its frame
+  (SRAMs, taps, ports and power grid) as a DEF, with a list of its facts.
+* The floorplan and scan stages run on the patched netlist as for 1.0.
+  The floorplan stage measures 61.10% utilization on the frozen core,
+  below its stop at 62%.
+* ``flow/eco_frame.tcl`` takes the pins, taps and power grid from that
+  DEF in place of 1.0's pin, tap and grid stages, and stops unless every
+  one of the 116,227 facts of outline, tracks, rows, blockages, SRAMs,
+  taps, pins and grid equals 1.0's.
+* Placement, clock tree, routing, the timing ECO stage and the final stage
+  are 1.0's scripts. Scan chains are stitched again through every flop and
+  the clock tree is built again, since its sinks changed.
+* The denser netlist filled the sites of the trunk's centre and half
+  buffers, and legalizing moved the centre buffer 11 um off its line
+  between two met5 straps. The router then laid the whole root net of the
+  trunk on met2 and met3. The frame stage holds those three sites free
+  with soft blockages, and the ECO's placement stage
+  (``flow/eco_place.tcl``) releases them after placement.
+* ``make eco-check-frame`` compares the frame of the final database with
+  1.0's again, and sign-off's ``frozen`` check compares pins, pin order,
+  outline and the met5 and via4 shapes of the power grid with 1.0's final
+  DEF.
+
+The placement reaches 67.66% without padding, against 1.0's 63.40%. The
+route has no overflow and no router or antenna violation, and after the
+timing ECO stage the flow reads +0.057 ns of setup slack at the slow corner
+and +0.139 ns of hold slack at the fast one.
 
 
 Technology rules
@@ -1210,13 +1331,13 @@ at both.
 Model checking
 ~~~~~~~~~~~~~~
 
-The credit protocol and the allocator pipeline are checked in two Murphi
+The credit protocol and the allocator pipeline are checked in three Murphi
 models. ``make model`` translates each with Rumur 2025.02.02 (the Debian
 package), compiles the C with ``-O2 -mcx16`` and runs it on four threads,
 outside CI. A model that finds an error, gives no verdict or runs past five
 minutes fails the target. ``make model-faults`` applies each fault patch in
 ``tests/faults/`` to a copy of the models and passes only when the model
-then fails. Both models were seen to fail on their planted faults, listed
+then fails. Every model was seen to fail on its planted faults, listed
 below.
 
 The credit model has one link with two tags and a queue depth of two, two
@@ -1245,55 +1366,215 @@ arrives after the receiver has left reset and a body flit is taken as a
 head. With a sender delay of three, a credit arrives at a counter that is
 already full.
 
-The pipeline model follows the present allocator at one VC per class,
-cycle by cycle. It has two inputs of one queue each, two links of one hop
-class with one channel each, and a round-robin arbiter per link whose
-priority moves only when that link is granted. Each head picks the first
-free link of its mask, starting from its input's own link, and a tail hands
-its link over unless a waiting head whose mask includes that link is
-blocked by it. A captured head loads its entry on its own path, and a
-refill loads the entry named when it lands. The model holds the
-eligibility registered one grant ahead, link allocation gated by credit,
-and a refill going out with the head's pick or alone when the read port is
-free, at most one in flight, landing three cycles after issue.
+Two pipeline models follow the head pipeline of release 1.1 at one VC per
+class, cycle by cycle. They share their code and differ only in size.
 
-It checks that every channel has one owner, that the registered
-eligibility equals the ideal one in every cycle, that the entries hold the
-oldest waiting heads in order, that the count of heads in the SRAM
-matches, that heads leave from their entry in order, that no packets
-interleave on an output channel, that credits are conserved, that a tail
-never releases a channel its next packet could keep (R1), and that a queue
-that can move is granted within seven cycles. For the fix of review rows
-A1 to A5 it also checks that no queue is granted two links, that every link
-that a head picked grants one of them in that cycle, that a tail keeps its
-link only while no head of another queue waits for it, and that a capture
-and a refill never load one queue in one cycle. A head's mask is chosen
-when the head loads its entry and allows either the input's own link or
-both links, so the model is unchanged when the inputs and links are
-swapped.
+* ``allocator_pipeline`` has one input with two queues whose heads ask for
+  the same two links of one hop class, as the local input's queues do. Each
+  link has one channel with one credit, and each queue has four slots.
+  Queue 0 carries packets of one and two flits, so that a refill's guess of
+  the body count is sometimes wrong, and its heads may take either link.
+  Queue 1 carries one-flit packets, and each of its heads may take its own
+  link or either link.
+* ``head_pipeline`` has one queue of six slots with packets of one to three
+  flits and two credits per channel. With four slots a queue whose head
+  waits in the SRAM is full or nearly so, and every slot lies in the fetch
+  window. With six, slots can lie outside the window, and a queue can
+  reach the refill bound of five.
 
-The pipeline model is cut down to run within five minutes: a queue depth
-of three, packets of one or two flits, one slot in each downstream queue
-and no packet numbers, so the eligibility path with two or more credits is
-not exercised. Two credits per channel, or three masks with three-flit
-packets, ran past that limit. It also leaves out the following:
+Both hold the head pipeline as section Head entries gives it:
 
-* a second queue per input, so the case of row A4 itself (a capture held
-  back by another queue's refill), the input arbiter and the refill arbiter
-* the starvation case of row A2, which needs more than two requesters on
-  one link
-* two VCs per class, several hop classes on one output, and a head that
-  may use only the other input's link
-* drops, ejection and ``ROUTE_ENABLE``
-* the streaming of three-flit packets from a backed-up queue, which the
-  testbench run ``back_to_back`` checks instead
+* the three entries of a queue as a ring with a front and a load position,
+  and the capture rule
+* refill reads that land two cycles later in the refill register, and the
+  fetch pointer that guesses the body count from the last loaded head
+* the refill need with its bounds of three and five, the landing check, and
+  the drop with the cancel of the refill behind it
+* the read port, which a picked body flit takes before any refill, and a
+  round-robin arbiter among the queues that need a refill
 
-Its credits may return in the cycle after a grant, which is faster than
-any real link.
+The allocation is kept from release 1.0. Each head picks the first free
+link of its mask with a credit, starting from its queue's own link, and a
+round-robin arbiter per link moves its priority only when that link is
+granted. A tail hands its link over to the next packet of its queue when
+that packet may use the link and no head of another queue waits for it.
+Eligibility is registered one grant ahead, and a round-robin arbiter picks
+among the eligible queues of the input. ``ROUTE_ENABLE`` starts clear and
+may be set in any cycle.
 
-Four fault patches make their model fail: a channel granted to a second
-owner, a queue granted two links, a head captured past one still in the
-SRAM (pipeline model), and a reset delay one stage short (credit model).
+The models check the following in every cycle or state:
+
+* Every channel has one owner, no queue is granted two links, and every
+  link that a head picked grants one of them.
+* A tail keeps its link only while no head of another queue waits for it,
+  and never releases a link that its next packet could keep (R1).
+* The registered eligibility equals the ideal one.
+* The entries hold the oldest waiting heads in order, the load position
+  follows the valid entries, the scan pointer is the slot after the packets
+  of the entries, and the count of heads in the SRAM matches the heads
+  written there.
+* A landed refill loads only the oldest waiting head, with the word read
+  from its slot, and that slot was not written again while the refill was
+  in flight.
+* Heads leave from their entries in order, with their own data and on a
+  link of their mask, and packets do not interleave on a channel.
+* A body read or a refill read only finds a written, unsent flit, never the
+  slot written in the same cycle, and no flit is written over an unsent
+  one.
+* Credits and flits downstream add up to the depth.
+* Refills in flight never outnumber the heads in the SRAM, and a refill of
+  a queue that is not served always finds a free entry.
+* A queue that can move is granted within seven cycles (two queues) or
+  five cycles (one queue).
+
+Their writer had to decide the following:
+
+* The fetch pointer is loaded with the scan pointer at every edge after
+  which the queue has no refill in flight, so after every capture, after
+  the last landing of a run of refills and after every drop. Section Head
+  entries states that the two are equal then, but names only the drop.
+* The refill need is that of the state at the start of the cycle. Both
+  stages count as refills in flight, including the refill that lands in
+  that cycle.
+* A queue whose landed refill is dropped is left out of the refill arbiter
+  in that cycle, so another queue of the input can take the port.
+* A refill carries the SRAM word that its slot held in the cycle of its
+  read.
+* A queue is served while it owns a channel or its front head waits for VC
+  allocation with ``ROUTE_ENABLE`` set. Drops are not modelled. The RTL
+  reads ahead of its free entries under a narrower rule (row H1 of the
+  review table), so it issues a subset of the model's refills, and the
+  landing check keeps the order with either rule.
+* With one input, the output stage grants every pick, so the input
+  arbiter's priority moves at every pick. The refill arbiter's priority
+  moves at every refill read.
+* Credits may return in the cycle after a grant, and a slot that a grant
+  frees may be sent again in the next cycle, which is faster than any real
+  link.
+* A head's mask is chosen when the head loads its entry. Slot numbers are
+  kept relative to the read pointer and ring positions relative to the
+  front, which folds states that differ only by a rotation.
+
+With the rules of section Head entries and these decisions no check fails.
+Runs with an added assertion or a changed rule, which are not kept, also
+show the following:
+
+* The longest wait of a queue that can move is six cycles with two queues
+  and four with one. The six are a lost refill arbitration, the refill's
+  read, SRAM and landing cycles, VC allocation and a lost input
+  arbitration.
+* A capture into one queue meets a refill of the other queue landing or
+  being read in the same cycle, and both go ahead (the case of row A4).
+* A capture and a landing never meet in one queue. A capture needs no
+  head in the SRAM, and refills in flight never outnumber those heads, so
+  no refill is then in flight. For the same reason the landing's condition
+  that a head waits in the SRAM never decides.
+* From reset until ``ROUTE_ENABLE`` is set no refill goes out. While it is
+  clear, a head stays in the SRAM only when three entries are valid, and
+  the bound of three then stops the queue's refills.
+* The bound of five is reached only with six one-flit packets in a queue,
+  so only ``head_pipeline`` reaches it.
+* A refill can read a slot behind the scan pointer. A wrong guess carries
+  the fetch pointer past the written flits of a full queue, and the window
+  check, made modulo the depth, passes on an older flit. The landing check
+  drops that refill.
+* A served queue whose three entries are valid while its front head waits
+  keeps issuing refills that are dropped, in up to two of every three
+  cycles. They use only read port cycles that no body read wanted, but
+  they take turns of the refill arbiter from the other queues of the input.
+* The cancel of the refill behind a drop is not needed for the order and
+  data checks. Without it that refill lands and is dropped in the next
+  cycle, and the longest wait grows beyond six cycles.
+* No slot is written again while a refill of it is in flight.
+
+The fetch rule of the first decision is needed. If only a drop sets the
+fetch pointer to the scan pointer, ``head_pipeline`` deadlocks, as one of
+the fault patches below shows. The counterexample is the testbench case
+``heads_behind_dry_channel`` of the run ``blocked_output``, for one queue
+that is empty at the start and an output channel that has no credit
+before cycle 3, tried with the credits back at six different cycles on a
+link and on the ejection output. On a copy of the RTL whose fetch pointer
+only a drop or a refill read moves, the fourth head of that case is never
+sent and the run fails; with the RTL's rule it leaves 12 cycles after the
+first head arrived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Events
+   * - 0 to 3
+     - one-flit heads A, B, C and D are on the receive pins, one per cycle
+   * - 1 to 3
+     - A, B and C are captured into the three entries, and the scan and
+       fetch pointers move to slot 3
+   * - 3
+     - credits return, and A is allocated its output channel
+   * - 4
+     - D is written into slot 3 with three entries valid at the start of
+       the cycle and waits in the SRAM, while A is granted and frees slot 0
+   * - 5
+     - B is granted, and D's refill reads slot 3
+   * - 6
+     - C is granted and releases the channel
+   * - 7
+     - D's refill lands and loads an entry
+   * - 8 and 9
+     - D is allocated the channel and granted
+
+A fetch pointer that only a drop moves stays at slot 0 through the
+captures. Slot 0 leaves the fetch window in cycle 4, so D's refill never
+goes out and D is never sent.
+
+The pipeline models leave out the following:
+
+* more than one input or two queues, two VCs per class, several hop
+  classes on one output, and arbitration between inputs at an output, so
+  the starvation case of row A2 too
+* drops, ejection, a ``ROUTE_ENABLE`` that is cleared again, and resets
+* two-flit packets on queue 1 and a choice of mask for each head of
+  queue 0, with which ``allocator_pipeline`` ran past five minutes
+* more than one credit per channel in ``allocator_pipeline``
+* the real depths of 64 and 32 slots, since pointers wrap at four and six
+  slots
+* body data and head fields other than the length, and a real credit
+  round trip
+* the rates, which the testbench run ``back_to_back`` measures
+
+Eight fault patches make their model fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - Fault
+     - Model
+     - Check that fails
+   * - a channel offered to a second owner
+     - ``allocator_pipeline``
+     - registered eligibility
+   * - a head that asks every free link of its mask
+     - ``allocator_pipeline``
+     - a queue granted two links
+   * - a head captured past one still in the SRAM
+     - ``allocator_pipeline``
+     - order of the entries
+   * - a landing without the compare of its slot with the scan pointer
+     - ``allocator_pipeline``
+     - a refill loads the oldest waiting head
+   * - a refill read without the fetch window check
+     - ``allocator_pipeline``
+     - slot read before it is written
+   * - the bound of five for a queue that is not served
+     - ``allocator_pipeline``
+     - a free entry for such a refill
+   * - a fetch pointer that only a drop sets to the scan pointer
+     - ``head_pipeline``
+     - bounded wait (deadlock)
+   * - a reset delay one stage short
+     - ``credit_protocol``
+     - credits, flits and slots add up
 
 Model results
 ~~~~~~~~~~~~~
@@ -1308,14 +1589,17 @@ Model results
      - Result
    * - ``credit_protocol``
      - 5,977,205
-     - 123 s
+     - 111 to 121 s
      - no error
    * - ``allocator_pipeline``
-     - 1,566,576
-     - 212 to 223 s
+     - 1,722,237
+     - 133 to 137 s
+     - no error
+   * - ``head_pipeline``
+     - 386,368
+     - 18 to 19 s
      - no error
 
-The figures come from ``make model`` at commit ``7d3f553``. The times are
-wall-clock on four threads, with the machine's load average between 9 and
-18, and vary with the load by 10% or more, so the pipeline model has little margin to the five-minute
-limit.
+The figures come from ``make model`` at commit ``992458e``, on four
+threads with the machine's load average between 5 and 12. The times vary
+with the load by 10% or more.
