@@ -21,3 +21,26 @@ router,setup_slack_ns,0.314387
 router,synth_cells,75055
 router,timed_endpoints,67230
 router,wire_length_um,6.64678e+06
+router_eco,bench_back_to_back_1flit_backlog_flits_per_cycle,1
+router_eco,bench_back_to_back_1flit_stream_flits_per_cycle,1
+router_eco,bench_back_to_back_2flit_backlog_flits_per_cycle,1
+router_eco,bench_back_to_back_2flit_stream_flits_per_cycle,1
+router_eco,bench_cycles,10660
+router_eco,bench_head_latency_cycles,6
+router_eco,bench_throughput_1flit_gbps,30.24
+router_eco,bench_throughput_gbps,30.24
+router_eco,bench_throughput_shared_class_3flit_gbps,30.24
+router_eco,bench_throughput_shared_class_6flit_gbps,30.24
+router_eco,bench_throughput_shared_class_gbps,30.24
+router_eco,cell_area_um2,1.25387e+06
+router_eco,core_area_um2,5.63109e+06
+router_eco,die_area_um2,5.77735e+06
+router_eco,excepted_endpoints,0
+router_eco,exceptions,2
+router_eco,hold_slack_ns,0.078715
+router_eco,period_ns,9.523
+router_eco,power_mw,259.37
+router_eco,setup_slack_ns,0.117504
+router_eco,synth_cells,92712
+router_eco,timed_endpoints,86130
+router_eco,wire_length_um,7.68068e+06
