@@ -127,16 +127,45 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 0 (0 by sign-off)
      - 5.777
+   * - Release 1.1 ECO: netlist change, frame and first layouts
+       (patched RTL of ``2436f92``)
+     - ECO, ``VCS_PER_CLASS`` 1, 92,470 cells
+     - detailed route, ECO stage; trunk, scan and equivalence checks fail
+     - +0.058
+     - 0
+     - not read
+     - 0
+     - 0
+     - 5.777
+   * - the same, trunk sites held free (``8662a78``)
+     - ECO, ``VCS_PER_CLASS`` 1, 92,721 cells
+     - detailed route, ECO stage, GDS; project's checks pass
+     - +0.057
+     - 0
+     - +0.139
+     - 0
+     - 0
+     - 5.777
+   * - Release 1.1: sign-off, release run and hand-off views (``b14fdcc``)
+     - ECO, ``VCS_PER_CLASS`` 1, 92,721 cells
+     - GDS, sign-off, SIGNOFF PASS; release run; hand-off views
+     - +0.118
+     - 0
+     - +0.079
+     - 0
+     - 0 (0 by sign-off)
+     - 5.777
 
 The records are ``first_placement.rst``, ``placement_one_vc.rst``,
 ``route_first.rst``, ``signoff_first.rst``, ``route_allocator_fix.rst``,
 ``signoff_frozen.rst``, ``route_pin_access.rst``, ``signoff_eco.rst``,
-``turned_srams.rst``, ``clock_tree.rst``, ``signoff_turned.rst`` and
-``release.rst``.
+``turned_srams.rst``, ``clock_tree.rst``, ``signoff_turned.rst``,
+``release.rst``, ``eco_1_1_layout.rst`` and ``release_1_1.rst``.
 The scan shift simulation has its own record, ``scan_shift.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
 layer adjustments that steer the placer. The routing stage keeps back less
 capacity and routes without overflow. The slack of the sign-off run is
-sign-off's own, on its extraction. The last layout is signed off (SIGNOFF
-PASS at ``1d3530a`` and again at the release commit ``f2fb7d5``); none
-before it is.
+sign-off's own, on its extraction. Release 1.0's layout is signed off
+(SIGNOFF PASS at ``1d3530a``, at the release commit ``f2fb7d5`` and again
+at ``b14fdcc``), and so is the ECO's layout of release 1.1 (SIGNOFF PASS
+at ``b14fdcc``); no other layout is.
