@@ -11,8 +11,9 @@ and 19.04 um at top and bottom.
 
 What has been signed off, and what has not, is kept in the README. These
 notes describe the layout of release 1.0 (commit ``f2fb7d5``), which
-repeats that of commit ``1d3530a`` with the same figures. Figures name the
-run that made them.
+repeats that of commit ``1d3530a`` with the same figures, and the last
+section says what changes with release 1.1. Figures name the run that made
+them.
 
 
 Pins and edges
@@ -325,3 +326,71 @@ released GDS, but it bounds each metal only from above over the whole die
 chip's fill adds shapes inside the outline, they must keep off the reserved
 met4 tracks, and the block's timing must then be checked again with them,
 since the SPEF and the timing models are of the block without fill.
+
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the database of 1.0 (specification,
+section ECO of release 1.1). It keeps 1.0's outline, pins and their order,
+SRAM places, tap cells, power grid and reserved met4 tracks, so the
+chip's floorplan, pin connections, power connections and bus routes over
+the block stay as they are. Sign-off's frozen check found no change in the
+pins, their order, the outline or the power grid's met5 and via4 shapes
+against 1.0's final layout, and the project's frame check found all
+116,227 facts of the frame equal.
+
+The chip must take the new views, built by ``make eco-handoff`` into
+``build/eco/flow/handoff`` with the same names as 1.0's. The LEF keeps
+1.0's pins and obstructions, and differs in the antenna figures of its
+pins. The timing models, SPEF and netlist are new, since every standard
+cell was placed and routed again. The functional behaviour at the pins is
+1.0's, with the short-packet rates of the interface document (section
+Latency and throughput) raised to one flit per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Clock, corner
+     - Earliest sink
+     - Mean
+     - Latest sink
+     - Skew
+   * - ``clk``, slow
+     - 4.373 ns
+     - 4.604 ns
+     - 4.895 ns
+     - 0.522 ns
+   * - ``clk``, fast
+     - 1.532 ns
+     - 1.605 ns
+     - 1.685 ns
+     - 0.153 ns
+   * - ``s_axi_aclk``, slow
+     - 3.946 ns
+     - 3.954 ns
+     - 3.963 ns
+     - 0.017 ns
+   * - ``s_axi_aclk``, fast
+     - 1.461 ns
+     - 1.464 ns
+     - 1.468 ns
+     - 0.007 ns
+
+The clock figures are from ``make eco-clock-tree`` in the whole sign-off of
+the ECO at commit ``b14fdcc``, over 20,504 sinks of ``clk`` and 104 of
+``s_axi_aclk``. The mean insertion delay of ``clk`` is 0.063 ns later at
+the slow corner and 0.015 ns later at the fast corner than in 1.0, so the
+chip's clock balance must follow it. ``s_axi_aclk`` reaches its registers
+0.650 ns before ``clk`` at the slow corner and 0.141 ns at the fast one.
+The smallest hold margin of the block in sign-off is on the paths from the
+AXI slave to the register file, +0.079 ns at the fast corner, so any skew
+that the chip adds between the two clock pins must stay below that.
+
+The 16 scan chains on ``clk`` hold 1,280 or 1,281 flops each, and the chain
+on ``s_axi_aclk`` 104, so a full load takes 51.2 us at 25 MHz. The scan
+ports are unchanged. The power at the workload's activity is 259.4 mW at
+the typical corner (1.0: 254.7 mW), and the static drop stays at 0.67% on
+VGND and 0.59% on VPWR.
+

@@ -1010,14 +1010,19 @@ path of each pair of clocks.
   path results from it in the flow or in sign-off.
 * The early ``s_axi_aclk`` helps setup from the AXI slave to the register
   file and costs hold on the same paths. At the fast corner those paths
-  keep +0.217 ns of hold with 0.163 ns of offset against them, so the
-  offset could grow by 0.2 ns before one fails. At the slow corner the
-  offset costs setup only on paths from ``clk`` to ``s_axi_aclk``, which
-  keep +2.607 ns. The budget of the offset is therefore the hold slack of
-  the AXI paths at the fast corner, and the measured 0.141 ns is within it
-  with 0.2 ns to spare.
-* Sign-off's own figures for both releases are in the records of their
-  whole sign-off runs; they differ from the flow's by the extraction.
+  keep +0.217 ns of hold in the flow with 0.163 ns of offset against them.
+  At the slow corner the offset costs setup only on paths from ``clk`` to
+  ``s_axi_aclk``, which keep +2.607 ns. The budget of the offset is
+  therefore the hold slack of the AXI paths at the fast corner, after the
+  flow's hold repair has added delay for the offset that it sees.
+* Sign-off extracts the layout again and reads less: the worst hold path
+  of release 1.1 in sign-off is such an AXI path (``wr_data[13]`` of the
+  AXI slave to a counter of the register file) at +0.079 ns, and the worst
+  setup path is the VC allocation at +0.118 ns. Both offsets are safe
+  because sign-off times every path with its real arrivals and passes, but
+  the hold margin of the AXI paths is the smallest in the block and would
+  be the first to go if the offset grew (record *Release 1.1: sign-off,
+  release run and hand-off views*).
 
 
 ECO stage

@@ -1,5 +1,80 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Broadway-RTR streams packets of one and two flits at one
+flit per cycle, where release 1.0 reached 0.35 and 0.68 flits per cycle
+(review case C1). Each queue has three head entries in place of two, and
+heads that wait in the SRAM are read back by pipelined refills that guess
+the next head's slot (specification, section Head entries). It is a
+functional ECO on the database of 1.0: the frozen RTL and testbench stay
+as released, the changes are the patches ``eco/rtl.patch`` and
+``eco/tb.patch``, and the layout keeps 1.0's outline, pins, pin order,
+SRAM places and power grid while every standard cell is placed and routed
+again (section ECO of release 1.1).
+
+Verdict
+~~~~~~~
+
+From a clean checkout of ``b14fdcc`` (record *Release 1.1: sign-off,
+release run and hand-off views*), ``make signoff`` first signed off 1.0
+again::
+
+    SIGNOFF PASS router: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with ``runs/signoff.csv`` rewritten unchanged, and then the ECO::
+
+    SIGNOFF PASS router_eco: 31 passed; not applicable: rebuilt, levels, record
+
+The project's own checks passed for both: the rule check, the route gate,
+the four-state reset check, the scan shift simulation through all 17
+chains and the equivalence proof of the routed netlist, and for the ECO
+also the frame check, the floorplan and scan target check and the clock
+tree measurement. The goals of 1.1 are met: 1.000 flits per cycle for
+one-flit and two-flit packets, streaming and from a backlog, and 30.24
+Gb/s for nine streams of one-flit packets. The release run of the sign-off
+command is described in the record.
+
+Changes at the pins and in timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No pin, pin position, outline, SRAM place or power grid shape changed.
+  The LEF differs from 1.0's in its pins' antenna figures only.
+* Setup slack at the slow corner is +0.118 ns (1.0: +0.314 ns), on the VC
+  allocation path from a queue's front pointer to a channel's busy
+  register. Hold slack at the fast corner is +0.079 ns (1.0: +0.109 ns),
+  on a path from the AXI slave to the register file.
+* The mean insertion delay of ``clk`` is 4.604 ns slow and 1.605 ns fast
+  (1.0: 4.541 and 1.590 ns). The scan chains hold up to 1,281 flops (1.0:
+  990). Power at the workload's activity is 259.4 mW (1.0: 254.7 mW).
+* The interface document promises one flit per cycle for a queue that
+  streams alone, also for short packets and from a backlog of packets of
+  one length. The integration notes (section Release 1.1) list what the
+  chip takes over.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. These limits stand:
+
+* A backlog of packets of mixed lengths runs below one flit per cycle,
+  and alternating one-flit and two-flit packets send 0.342 flits per cycle,
+  below 1.0's 0.504 (review row W1). No rate is promised for it.
+* After a backed-up one-flit queue has shared the local output, the output
+  can idle one or two cycles (review row W2).
+* The plan's clock budgets are missed as figures (skew 0.522 ns against
+  0.50 ns at the slow corner, ``s_axi_aclk`` 0.650 ns early against 0.3
+  ns); the specification derives them from the paths they protect, and
+  sign-off passes with them.
+* One mutant of the front entry's valid bit survives, since no reachable
+  state can tell it apart.
+* SRAM timing, power and IR rest on the macro's typical view, DRC does not
+  look inside the SRAM macros, and the block carries no metal fill.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Broadway-RTR is the ``router`` block at commit ``f2fb7d5``.
 The RTL is that of the freeze at ``41673eb``. The layout
@@ -9,7 +84,7 @@ run records and a comment in the tools' settings, and the release build
 reproduced it with the same figures.
 
 Verdict
--------
+~~~~~~~
 
 From a clean checkout of ``f2fb7d5`` (record *Release 1.0: sign-off,
 release run and hand-off views*), ``make signoff`` ended in::
@@ -30,7 +105,7 @@ the fast corner, with 5% OCV and the specification's uncertainties.
 read back in the tool that uses it. CI passes on the release commit.
 
 Delivered
----------
+~~~~~~~~~
 
 Every view is built by make from a clean checkout; none is committed.
 
@@ -73,7 +148,7 @@ clocks with their insertion delay at each corner, port budgets, resets,
 scan, power and the reserved tracks.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` is empty. These limits stand, each with its figure:
 
