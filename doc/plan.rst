@@ -1314,7 +1314,9 @@ by someone other than the RTL's author.
 
 The testbench has twelve runs, named by their ``+test=`` plusarg. All
 twelve pass at both settings. The two figures with a target are the same
-at both.
+at both. Release 1.1's testbench is a patch (``eco/tb.patch``) with the
+same twelve runs, which fails on the 1.0 RTL and passes on the 1.1 RTL at
+both settings, and adds the figures of its goals.
 
 .. list-table::
    :header-rows: 1
@@ -1332,6 +1334,14 @@ at both.
      - head latency
      - at most 7 cycles
      - 6 cycles
+   * - ``workload`` (release 1.1)
+     - throughput of nine one-flit streams
+     - at least 30.0 Gb/s
+     - 30.24 Gb/s
+   * - ``back_to_back`` (release 1.1)
+     - one-flit and two-flit packets, streaming and from a backlog
+     - one flit per cycle
+     - 1.000 in all four
 
 Model checking
 ~~~~~~~~~~~~~~
