@@ -415,8 +415,8 @@ A fifth round worked through the head pipeline of release 1.1 (three
 entries per queue and pipelined refills), from the requirements and the
 changed plan and interface document alone. Rows H1 to H8 are its findings.
 Rows T1 to T3 name the testbench checks that changed with the interface
-document's promise, and rows W1 to W2 weaknesses that the patched
-testbench showed and that stay open. Every run named here is a run of the
+document's promise, and rows W1 to W6 weaknesses that the patched
+testbench, its review and the models showed and that stay open. Every run named here is a run of the
 patched testbench (``eco/tb.patch``) on the patched RTL, and passes with
 one and with two VCs per class.
 
@@ -544,3 +544,40 @@ one and with two VCs per class.
      - The interface document's rule for three one-flit packets still
        holds. The idle cycles are reported, not failed.
      - ``blocked_output`` reports the idle cycles
+   * - W3
+     - The 1.0 testbench's AXI reset case presents its transfers of the
+       first cycle after the reset one ``s_axi_aclk`` cycle late, so that
+       cycle itself is not tried there.
+     - open
+     - The 1.0 check stays as released. The 1.1 patch adds a case that
+       presents a write and a read at the first edge after the reset.
+     - ``axi_reset`` (1.1)
+   * - W4
+     - Every rate check of the short packets runs with a credit delay of
+       zero or one cycle. Slow credit return with one-flit streams is
+       tried only in ``random`` with seed 2, which checks order and
+       content, not rate.
+     - open
+     - The rate promise holds while the credit round trip stays below the
+       queue depth; no longer round trip is measured for rate.
+     - ``random`` (seed 2)
+   * - W5
+     - A queue that owns a channel with a credit but loses its output to
+       other inputs keeps reading ahead, and its refills land on three
+       full entries and are dropped, in up to two of every three cycles.
+       They take turns of the refill arbiter from the other queues of the
+       input, never a body read.
+     - open
+     - Correct by the landing check. The cost is read port cycles and
+       SRAM power while the output is contended.
+     - the ``allocator_pipeline`` model (observed, not failed)
+   * - W6
+     - The counterexample case ``heads_behind_dry_channel`` fails a wrong
+       fetch rule only when the credits return in one particular cycle;
+       at later cycles the wrong rule recovers through a dropped refill
+       and the fourth head leaves three cycles late, inside the case's
+       bound.
+     - open
+     - The case tries six return cycles, including the failing one; eight
+       other runs of the testbench also fail on that wrong rule.
+     - ``blocked_output``
