@@ -35,7 +35,13 @@ also the frame check, the floorplan and scan target check and the clock
 tree measurement. The goals of 1.1 are met: 1.000 flits per cycle for
 one-flit and two-flit packets, streaming and from a backlog, and 30.24
 Gb/s for nine streams of one-flit packets. The release run of the sign-off
-command is described in the record.
+command, at ``158ed18``, which adds one testbench case, ended in::
+
+    SIGNOFF PASS router_eco: 32 passed; not applicable: rebuilt, levels
+
+``make eco-handoff`` built every view of 1.0's list (Delivered, below) into
+``build/eco/flow/handoff``, and each read back in the tool that uses it. CI
+passes on both releases together in about 16 minutes.
 
 Changes at the pins and in timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

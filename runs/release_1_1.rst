@@ -85,3 +85,64 @@ rests on the macro's typical view and is an estimate.
 
 Not run or not checked: the density deck bounds each metal only from
 above over the whole die; DRC does not look inside the SRAM macros.
+
+Release run
+-----------
+
+``signoff run signoff/router_eco.toml --release -j 12`` at ``158ed18``,
+after ``make eco-source`` had applied the changed testbench patch, ran
+from 01:54 to 02:40 (46 minutes)::
+
+    PASS  bench        16 of 16 items passed, 85 s
+    PASS  frozen       6 of 6 items passed, 487 s
+    PASS  coverage     3 of 3 items passed, 546 s
+    PASS  mutants      2 of 2 items passed, 671 s
+    PASS  drc          3 of 3 items passed, 2288 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 251 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS router_eco: 32 passed; not applicable: rebuilt, levels
+
+The record check compared the run's figures with the rows of
+``router_eco`` that the whole sign-off wrote, so the testbench case added
+after it moved none of them. The mutants check left the same survivor as
+before (record *Release 1.1 ECO: netlist change, frame and first
+layouts*). The three planted faults were each caught through the ECO's
+copy: the SRAM read on the write address by the bench, a transmit valid
+without reset by the four-state check, and a scan chain one flop short by
+the scan shift simulation.
+
+Hand-off views
+--------------
+
+``make eco-handoff`` (``NUM_CORES=4``, 02:03 to 02:09 at ``158ed18``) built
+every view of the ECO's final database into ``build/eco/flow/handoff`` and
+read each back::
+
+    abstract and GDS read back
+    netlist with supplies read back
+    pin list read back
+    timing model slow read back
+    timing model typical read back
+    timing model fast read back
+    netlist, SPEF and SDC at slow in func read back
+    netlist, SPEF and SDC at fast in func read back
+    ok   abstract outline                   0 differences, SIZE 2740.680 x 2108.000 um against the die's 2740.680 x 2108.000 um
+    ok   abstract pins                      0 faults among 1101 ports, 1174 pin shapes
+    ok   reserved tracks in abstract        0 obstructed spans on 0 of 745 tracks (1762 open spans), clearance 0.45 um
+    abstract check passed
+
+The timing read-back gives +0.055 ns of setup slack at the slow corner
+and +0.141 ns of hold slack at the fast corner in functional mode, on the
+flow's extraction. Compared line by line with the LEF of release 1.0, the
+ECO's LEF differs only in its pins' antenna lines (4,260 lines); the
+outline, every pin shape and every obstruction are 1.0's.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of ``35cf331`` with an empty build folder and
+an empty HOME passed in 937 s. It ran the function checks, the flow through
+routing with the route gate and the project's checks for 1.0, and the
+same for the ECO with its frame check.
+
