@@ -98,7 +98,7 @@ var
   out_left: array [link_t] of 0..LONG-1;
   out_queue: array [link_t] of queue_t;
 
--- HELPERS
+-- FUNCTIONS
 function mask_of(q: queue_t; r: route_t): mask_t;
 begin
   if r = 1 then
