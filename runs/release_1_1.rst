@@ -142,7 +142,8 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` on a fresh clone of ``35cf331`` with an empty build folder and
-an empty HOME passed in 937 s. It ran the function checks, the flow through
+an empty HOME passed in 937 s, and again on ``36f495c``, the commit that
+records the release run, in 948 s. It ran the function checks, the flow through
 routing with the route gate and the project's checks for 1.0, and the
 same for the ECO with its frame check.
 
