@@ -473,7 +473,7 @@ are ignored. Unused bits read as 0 and ignore writes.
      - ``PARAMS``
      - RO
      - see text
-     - [3:0] ``VCS_PER_CLASS``, [15:8] ``QUEUE_DEPTH``
+     - [3:0] ``VCS_PER_CLASS``, [15:8] ``QUEUE_DEPTH``, [31:24] ``RELEASE``
    * - 0x100 + 4p
      - ``RX_FLITS[p]``
      - RW
@@ -496,7 +496,33 @@ are ignored. Unused bits read as 0 and ignore writes.
      - flits rejected at input p
 
 Port index p runs from 0 to 8 as in the parameters. ``PARAMS`` reads
-0x00002002 with two virtual channels per class and 0x00004001 with one.
+0x00002002 with two virtual channels per class and 0x00004001 with one,
+with the ``RELEASE`` field added.
+
+``RELEASE`` tells software which release of the layout it runs on. The
+upper four bits hold the major and the lower four the minor release
+number, so that release 1.2 reads 0x12 and ``PARAMS`` then reads
+0x12004001 with one virtual channel per class. Releases 1.0 and 1.1 read 0
+there. Every later release, one that changes metal only included, reads its
+own number. The field is wired to constants in the layout, so no reset
+and no write changes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - ``RELEASE``
+     - ``PARAMS``, one virtual channel per class
+   * - 1.0
+     - 0x00
+     - 0x00004001
+   * - 1.1
+     - 0x00
+     - 0x00004001
+   * - 1.2
+     - 0x12
+     - 0x12004001
 
 The counters are 32 bits and wrap. ``RX_FLITS`` counts flits written into a
 queue, dropped ones included and rejected ones not. Writing a counter loads
