@@ -18,7 +18,10 @@ again (section ECO of release 1.1).
 Verdict
 ~~~~~~~
 
-From a clean checkout of ``b14fdcc`` (record *Release 1.1: sign-off,
+Release 1.1 is commit ``158ed18``. Its figures come from the release run
+of the sign-off command at that commit, below, which runs every check of
+the whole sign-off and the release bars. Before it, from a clean checkout
+of ``b14fdcc`` (record *Release 1.1: sign-off,
 release run and hand-off views*), ``make signoff`` first signed off 1.0
 again::
 
@@ -35,9 +38,14 @@ also the frame check, the floorplan and scan target check and the clock
 tree measurement. The goals of 1.1 are met: 1.000 flits per cycle for
 one-flit and two-flit packets, streaming and from a backlog, and 30.24
 Gb/s for nine streams of one-flit packets. The release run of the sign-off
-command, at ``158ed18``, which adds one testbench case, ended in::
+command at ``158ed18``, whose testbench patch adds the case
+``heads_behind_dry_channel`` and which changes nothing else of the ECO's
+inputs, ended in::
 
     SIGNOFF PASS router_eco: 32 passed; not applicable: rebuilt, levels
+
+with setup slack +0.118 ns, hold slack +0.079 ns, 259.4 mW and 92,712
+cells, the same figures as at ``b14fdcc``.
 
 ``make eco-handoff`` built every view of 1.0's list (Delivered, below) into
 ``build/eco/flow/handoff``, and each read back in the tool that uses it. CI
