@@ -17,8 +17,8 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/router.v SY
   RTL_DIR=$(ECO_SRC_DIR)/rtl
 
 .PHONY: eco-source eco-synth eco-place eco-route eco-layout eco-views eco-handoff eco-check-frame eco-check-floorplan \
-  eco-check-rules eco-check-route eco-four-state eco-scan-shift eco-equiv eco-clock-tree eco-signoff-function eco-signoff eco-ci \
-  eco-netlist-change
+  eco-check-rules eco-check-route eco-four-state eco-scan-shift eco-equiv eco-clock-tree eco-signoff-function eco-signoff-early \
+  eco-signoff eco-ci eco-netlist-change
 
 # SOURCES
 # Copies of rtl/, tb/ and design.json with the patches applied, remade when
@@ -117,6 +117,10 @@ eco-clock-tree:
 eco-signoff-function: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ECO_DIR)/signoff_function
 
+# Constraints and taps of the ECO's placed design, as CI runs them for 1.0
+eco-signoff-early: eco-place
+	signoff run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/6_place.def
+
 eco-signoff:
 	status=0; \
 	$(MAKE) -k eco-layout eco-views || status=1; \
@@ -126,10 +130,11 @@ eco-signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# As for 1.0: the function checks, the layout through detailed routing with
-# the rule check and the route gate, the frame, floorplan and scan targets,
+# As for 1.0: the function checks, the early sign-off on the placed design,
+# the layout through detailed routing with the rule check and the route gate, the frame, floorplan and scan targets,
 # and the checks of the last netlist.
 eco-ci: eco-signoff-function
+	$(MAKE) eco-place eco-signoff-early
 	$(MAKE) eco-route
 	$(MAKE) eco-check-rules || echo "the rule check failed; the route gate decides"
 	$(MAKE) eco-check-route eco-check-frame eco-check-floorplan
