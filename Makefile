@@ -103,19 +103,31 @@ ci: signoff-function
 # Every step runs even after one fails, and the target fails if any did.
 # The layout goes on to its views when the rule check fails, hence -k.
 SIGNOFF_OPTIONS ?=
-signoff-router:
+.PHONY: signoff-router-layout signoff-router-judge
+signoff-router: signoff-router-layout
+	$(MAKE) signoff-router-judge
+
+signoff-router-layout:
+	$(MAKE) -k layout views
+
+signoff-router-judge:
 	status=0; \
-	$(MAKE) -k layout views || status=1; \
 	$(MAKE) check-route || status=1; \
 	signoff run signoff/router.toml $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) four-state scan-shift equiv || status=1; \
 	exit $$status
 
-# Release 1.0, then the functional ECO of release 1.1 on its database
+# Every release. The layouts are built one after the other, since each
+# ECO starts from the final database of the release before it. The
+# sign-off runs and project checks of the releases then run side by side,
+# SIGNOFF_JOBS at a time, so give SIGNOFF_OPTIONS a share of the cores.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LAYOUTS ?= signoff-router-layout eco-signoff-layout
+SIGNOFF_JUDGES ?= signoff-router-judge eco-signoff-judge
 signoff:
 	status=0; \
-	$(MAKE) signoff-router || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	for target in $(SIGNOFF_LAYOUTS); do $(MAKE) $$target || status=1; done; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(SIGNOFF_JUDGES) || status=1; \
 	exit $$status
 
 clean-flow:

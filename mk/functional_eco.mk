@@ -18,7 +18,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/router.v SY
 
 .PHONY: eco-source eco-synth eco-place eco-route eco-layout eco-views eco-handoff eco-check-frame eco-check-floorplan \
   eco-check-rules eco-check-route eco-four-state eco-scan-shift eco-equiv eco-clock-tree eco-signoff-function eco-signoff-early \
-  eco-signoff eco-ci eco-netlist-change
+  eco-signoff eco-signoff-layout eco-signoff-judge eco-ci eco-netlist-change
 
 # SOURCES
 # Copies of rtl/, tb/ and design.json with the patches applied, remade when
@@ -121,9 +121,14 @@ eco-signoff-function: eco-source
 eco-signoff-early: eco-place
 	signoff run $(ECO_CONFIG) --early $(ECO_FLOW_DIR)/6_place.def
 
-eco-signoff:
+eco-signoff: eco-signoff-layout
+	$(MAKE) eco-signoff-judge
+
+eco-signoff-layout:
+	$(MAKE) -k eco-layout eco-views
+
+eco-signoff-judge:
 	status=0; \
-	$(MAKE) -k eco-layout eco-views || status=1; \
 	$(MAKE) eco-check-route || status=1; \
 	signoff run $(ECO_CONFIG) --out $(ECO_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k eco-check-frame eco-check-floorplan eco-four-state eco-scan-shift eco-equiv eco-clock-tree || status=1; \
