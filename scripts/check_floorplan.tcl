@@ -367,6 +367,9 @@ foreach inst [$block getInsts] {
       [$master findMTerm GATE_N] ne "NULL"} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    continue                    ;# counted with the spares
+  }
   if {[is_scan_flop $master]} {
     incr scan_flops
     set in_chain([$inst getName]) 0
@@ -380,7 +383,7 @@ check "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops sc
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set enable_faults 0
 foreach inst [$block getInsts] {
-  if {![is_scan_flop [$inst getMaster]]} {
+  if {![is_scan_flop [$inst getMaster]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SCE] getNet]
@@ -459,7 +462,11 @@ foreach bterm [$block getBTerms] {
     }
     set next [lindex $next 0]
     incr length
-    set in_chain([$next getName]) 1
+    if {[string match spare_* [$next getName]]} {
+      set spare_in_chain([$next getName]) $index
+    } else {
+      set in_chain([$next getName]) 1
+    }
     lappend clocks [clock_source [$next findITerm CLK]]
     set net [[$next findITerm Q] getNet]
   }
@@ -480,6 +487,66 @@ foreach name [array names in_chain] {
 set longest [expr {[llength $lengths] ? max(0, [tcl::mathfunc::max {*}$lengths]) : 0}]
 check "scan chains" [expr {[llength $lengths] > 0 && [llength $chain_faults] == 0 && $unchained == 0 && $longest <= $chain_limit}] \
   "[llength $lengths] chains, longest $longest, $unchained flops in no chain [lrange $chain_faults 0 3]"
+
+# SPARE CELLS
+# Spares are found by name and must also be wired as spares. A spare flop
+# is a scan cell in no chain and off the clock tree, and every input of a
+# spare is tied low by its group's tie cell (spare_<group>_tie).
+proc spare_tie_prefix {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  set tie [$driver getInst]
+  if {[[$tie getMaster] getName] ne $::tie_master || [[$driver getMTerm] getName] ne "LO" ||
+      ![regexp {^(spare_.+_)tie$} [$tie getName] -> prefix]} {
+    return ""
+  }
+  return $prefix
+}
+
+set spare_flops 0
+set spare_gates 0
+set spare_ties 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  if {[$master getName] eq $tie_master && [string match *_tie $name]} {
+    incr spare_ties
+    continue
+  }
+  if {[$master isSequential] && [$master findMTerm GATE] eq "NULL" && [$master findMTerm GATE_N] eq "NULL"} {
+    incr spare_flops
+    if {![is_scan_flop $master]} {
+      lappend spare_faults "$name not a scan cell"
+    }
+    if {[info exists spare_in_chain($name)]} {
+      lappend spare_faults "$name in chain $spare_in_chain($name)"
+    }
+    set clock [expr {[$master findMTerm CLK] eq "NULL" ? "" : [clock_source [$inst findITerm CLK]]}]
+    if {$clock ne ""} {
+      lappend spare_faults "$name clocked by $clock"
+    }
+  } else {
+    incr spare_gates
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set prefix [spare_tie_prefix $iterm]
+    if {$prefix eq "" || [string first $prefix $name] != 0} {
+      lappend spare_faults "$name/[[$iterm getMTerm] getName] not on its group's tie"
+    }
+  }
+}
+check "spare cells" [expr {[llength $spare_faults] == 0}] \
+  "$spare_flops flops and $spare_gates gates on $spare_ties tie cells, [llength $spare_faults] faults [lrange $spare_faults 0 3]"
 
 if {$failures > 0} {
   error "$failures floorplan and scan checks failed on $checked_db"
