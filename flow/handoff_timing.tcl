@@ -171,6 +171,7 @@ switch $::env(READBACK) {
     # no wire and is left out of the SPEF.
     set reported {}
     set unannotated {}
+    set spare_outputs 0
     foreach line [lines_of $work_dir/annotation_${corner}_$mode.rpt] {
       set line [string trim $line]
       if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count kind]} {
@@ -182,20 +183,62 @@ switch $::env(READBACK) {
             [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
             [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0)} {
           lappend unannotated $line
+        } elseif {[string match spare_* $line]} {
+          incr spare_outputs
         }
       }
     }
     check "parasitics" [expr {[llength $reported] == 2 && [llength $unannotated] == 0}] \
-      "[llength $unannotated] drivers with loads not fully annotated (found [join $reported {, }])"
+      "[llength $unannotated] drivers with loads not fully annotated (found [join $reported {, }]), $spare_outputs spare outputs among those without loads"
     foreach name [lrange $unannotated 0 9] {
       puts "       $name"
     }
 
     read_sdc $sdc_file
     check_setup -verbose > $work_dir/setup_${corner}_$mode.rpt
-    set warnings [lines_of $work_dir/setup_${corner}_$mode.rpt]
+    set sections {}
+    foreach line [lines_of $work_dir/setup_${corner}_$mode.rpt] {
+      if {[string match " *" $line] && [llength $sections] > 0} {
+        set section [lindex $sections end]
+        lappend section $line
+        lset sections end $section
+      } else {
+        lappend sections [list $line]
+      }
+    }
+
+    # Spare flops are unclocked by design. The clock pin of a spare flop is
+    # left out when a tie cell holds it low, and every other pin still fails.
+    set tie_cell sky130_fd_sc_hd__conb_1
+    set warnings {}
+    set spare_clocks 0
+    foreach section $sections {
+      set header [lindex $section 0]
+      set pins [lrange $section 1 end]
+      if {[string match "*unclocked register/latch pin*" $header]} {
+        set others {}
+        foreach line $pins {
+          set pin [get_pins -quiet [string trim $line]]
+          set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+          set drivers [expr {$net in {"" NULL} ? "" : [get_pins -quiet -of_objects $net -filter "direction == output"]}]
+          if {[string match "spare_*" [string trim $line]] && [llength $drivers] == 1 &&
+              [get_property $pin is_register_clock] &&
+              [get_property [get_cells -of_objects $drivers] ref_name] eq $tie_cell &&
+              [get_property $drivers lib_pin_name] eq "LO"} {
+            incr spare_clocks
+          } else {
+            lappend others $line
+          }
+        }
+        if {[llength $others] == 0 && [llength $pins] > 0} {
+          continue
+        }
+        set pins $others
+      }
+      lappend warnings $header {*}$pins
+    }
     check "constraints" [expr {[llength $warnings] == 0}] \
-      "[llength $warnings] lines of check_setup (unconstrained endpoints and the rest)"
+      "[llength $warnings] lines of check_setup (unconstrained endpoints and the rest), $spare_clocks spare flop clock pins left out"
     foreach line [lrange $warnings 0 9] {
       puts "       $line"
     }
