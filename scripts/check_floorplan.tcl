@@ -175,7 +175,7 @@ foreach inst [$block getInsts] {
 check "SRAM halos" [expr {$in_halo == 0}] "$in_halo cells within $sram_halo um of an SRAM"
 
 # Channels between the columns of a side: soft blockages, and only repair
-# buffers in them
+# buffers in them. Fill cells, which a routed database holds, are left out.
 set channel_area 0.0
 set channel_cells 0.0
 set soft_blockages 0
@@ -193,7 +193,8 @@ foreach blockage [$block getBlockages] {
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box xMin] >= $x_low && [$box xMax] <= $x_high && [$box yMin] >= $y_low && [$box yMax] <= $y_high &&
-        ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_master} {
+        ![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $tap_master &&
+        [[$inst getMaster] getType] ne "CORE_SPACER"} {
       set channel_cells [expr {$channel_cells + [microns [$box dx]] * [microns [$box dy]]}]
     }
   }
