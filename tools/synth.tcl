@@ -19,7 +19,14 @@ set_dont_use {
 # DESIGN
 set defines {}
 foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
-read_rtl -top router {*}$defines $::env(SYNTH_RTL)
+
+# Modules in SYNTH_BLACKBOXES stay instances with their bodies unbuilt, so that constants inside them are not folded
+# into the logic that reads them.
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach module $::env(SYNTH_BLACKBOXES) { lappend blackboxes -blackbox $module }
+}
+read_rtl -top router {*}$defines {*}$blackboxes $::env(SYNTH_RTL)
 set_reset_inputs {rst_n s_axi_aresetn}
 
 # Registers keep their names and their stored polarity, so that the netlist pairs with the RTL register by register.
