@@ -18,9 +18,12 @@ for file in "$netlist" "$report"; do
   fi
 done
 
-# Scan flops are the kit's sdf* and sedf* cells.
-scan_flops=$(grep -cE '^\s*sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+ ' "$netlist")
-echo "netlist $netlist: $scan_flops scan flops; chain report $report"
+# Scan flops are the kit's sdf* and sedf* cells. Spare flops (spare_*) are
+# scan cells in no chain until a metal change puts one to use.
+scan_cells=$(grep -E '^\s*sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+ ' "$netlist")
+spare_flops=$(grep -cE '^\s*\S+ \\?spare_' <<<"$scan_cells")
+scan_flops=$(grep -cvE '^\s*\S+ \\?spare_' <<<"$scan_cells")
+echo "netlist $netlist: $scan_flops scan flops and $spare_flops spare flops; chain report $report"
 
 timeout 600 poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY=#0 \
   "$package" "$netlist" sim/sky130_sram_2kbyte_1rw1r_32x512_8.sv "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
