@@ -1092,6 +1092,62 @@ timing ECO stage the flow reads +0.057 ns of setup slack at the slow corner
 and +0.139 ns of hold slack at the fast one.
 
 
+ECO of release 1.2
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds the ``RELEASE`` field of ``PARAMS`` (interface document,
+section Registers) and the spare cells (section Spare cells) as an ECO on
+release 1.1's final database that moves no cell of 1.1. Its function is
+1.1's apart from the field. The RTL change is a patch of its own in
+``eco/release_1_2/``, applied after 1.1's patches to a copy of the
+sources, and the layout change is one stage script on 1.1's final
+database, which ``make`` rebuilds.
+
+The field's eight bits come from the wrapper ``release_field``, one
+``conb_1`` tie cell per bit with the bit's output on its ``HI`` or ``LO``
+pin, so that a metal change can flip any bit. Synthesis folds a constant
+into the logic that reads it, even from a kept cell, so it reads the
+wrapper as a black box and the wrapper's cells join the netlist after it.
+The netlist then holds, for every bit and whatever its value, a gate of
+that bit's ``PARAMS`` read logic fed by the bit's own tie cell. A project
+check holds that on the synthesized and the routed netlist.
+
+In 1.1 the eight bits read 0, so the ECO needs no 1.1 cell removed. The
+read data register loads ``read_value`` when a read is captured, and for a
+capture at ``PARAMS`` those bits were 0. For each bit i the ECO puts one
+``a21o`` in front of the D pin of ``rd_data[24+i]``, which ORs the old D
+net with the AND of the field bit and a ``PARAMS`` capture term. That term
+is built by new gates from the registers that hold the read request, its
+acknowledge, the read address and the core reset. The registers and their
+names stay 1.1's, so sign-off's equivalence check compares the routed
+netlist with the synthesized 1.2 netlist register by register.
+
+The stage script:
+
+* reads 1.1's final database and locks every 1.1 instance in place;
+* adds the field's tie cells, the capture term and the eight gates, and
+  the spare groups, each cell on the nearest free sites to its point;
+* takes out only the fill cells under the new cells and their padding;
+* routes the new and changed nets incrementally;
+* fills the gaps again under the prefix ``ECO12_FILL_`` and writes the
+  final database, netlist, DEF and GDS.
+
+Timing repair, where the incremental route needs it, may only add cells in
+free sites. Every 1.1 instance is ``dont_touch`` during repair and stays
+locked through legalization, and the bar is sign-off's slack. A 1.1 cell
+that must still change is listed with its path and reason under
+``except`` in the sign-off configuration, as are the fill cells that give
+way.
+
+Sign-off of 1.2 has its own configuration, ``signoff/router_1_2.toml``,
+with the locked limits, 1.1's goals and a ``[frozen]`` table against 1.1's
+final database that keeps placement, clock tree, pins, pin order and
+outline, and the met5 and via4 shapes. New nets put wire on met1 to met4,
+so those layers are held by the frame check's comparison of the grid, not
+by ``[frozen]``. Setup and hold slack in sign-off must stay within 0.02 ns
+of 1.1's (+0.118 ns and +0.079 ns).
+
+
 Technology rules
 ----------------
 
@@ -1293,6 +1349,203 @@ the scan ports are pins of the released abstract, so its 16 chains on
 ``clk`` are 1,280 or 1,281 flops long and shift in 51.2 us. The floorplan
 and scan target check holds them to 1,400, 1.0's margin of 10% over the
 length, where it holds 1.0's to 1,100.
+
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a fault found after tape-out can
+be mended by a change of metal alone. Such a change keeps the base layers
+(well, diffusion, poly, local interconnect and every cell's own shapes) and
+may change the contacts from li1 to met1, the signal metals met1 to met4
+and the vias between them. A fix disconnects a spare's inputs from its tie
+cell, wires them to the logic it mends and wires its output in. Met5 and
+via4 carry the power grid and the clock trunk and are not changed.
+
+Mix
+~~~
+
+The mix follows the cells that the control logic uses. Of the 92,721
+cells of release 1.1's netlist, two-input gates are 26%, flip-flops 22%,
+and-or gates 21%, or-and gates 12%, inverters 9% and three- and four-input
+gates 8%. Synthesis maps selects to and-or gates, so the netlist holds
+almost no multiplexers, and buffers are under 1%. Every flip-flop is a
+scan cell without a reset pin (``sdfxtp``, 20,059, and ``sedfxtp`` with a
+load enable, 456), because every reset of the design is synchronous and
+is a gate ahead of D. A spare flip-flop with a reset pin would therefore
+serve no fix that the design's own style calls for, and a reset is added
+to a spare flip-flop through a spare gate.
+
+Each group of spares stands together with one tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Serves
+   * - ``nand2_1``, ``nor2_1``
+     - 2 each
+     - two-input gates
+   * - ``inv_1``
+     - 2
+     - inverters, and the inverted input of a gate
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+     - and-or and or-and terms, a synchronous reset or enable
+   * - ``mux2_1``
+     - 1
+     - a select or a hold in one cell
+   * - ``buf_4``
+     - 1
+     - a wire to a spare that stands farther than the distance below
+   * - ``sdfxtp_1``
+     - 1
+     - a register
+   * - ``sedfxtp_1``
+     - 1
+     - a register with a load enable
+   * - ``conb_1``
+     - 1
+     - tie cell of the group
+
+A group is 12 spares and a tie cell, 117.6 um² of cells.
+
+* Every input of a spare is tied low through the group's tie cell, and its
+  output is open. The spares and tie cells are ``dont_touch`` and are named
+  ``spare_<group>_<kind>_<n>`` and ``spare_<group>_tie``, so that a query
+  on ``spare_*`` finds them all.
+* Spare flip-flops are scan cells whose data, scan input, scan enable, load
+  enable and clock pins are all tied. They load no clock tree and stand in
+  no scan chain while unused, so they are unclocked by design. A fix that
+  uses one wires its clock to the nearest leaf net of the tree and its
+  scan input and enable into the nearest chain in the same metal change,
+  so that full scan holds for every functional flip-flop.
+* The floorplan and scan target check counts the spares on their own (a
+  scan cell, its clock pin on a tie net, in no chain) and holds every other
+  flip-flop to its present rules. The timing read-back of the hand-off
+  views leaves the unclocked pins of spare flip-flops out of its check and
+  prints their count. The sign-off command needs no entry for spares.
+* The technology rules hold for spares as for every cell: one site of
+  padding beside every spare flip-flop, and the tie cell's own site of
+  padding on each side that the placement stage gives every tie cell. No
+  other spare has five signal pins.
+
+Distance
+~~~~~~~~
+
+A fix adds two wires: from the logic to the spare and from the spare back.
+At the slow corner the signal wire of the flow (met2 and met3 averaged)
+has 0.176 fF and 0.525 ohm per um. Over a few hundred um the delay is set
+by the driver's resistance charging the wire, 0.5 r c L² being 1.8 ps at
+200 um. The weakest drivers that a fix uses, a ``nand2_1`` or an ``inv_1``,
+have about 10 kOhm at the slow corner (their delay grows by about 10 ns per
+pF), so each um of wire costs about 1.8 ps. We allow a fix 0.5 ns of added
+wire delay for both wires, which gives
+
+    2 x 10 kOhm x 0.176 fF/um x d <= 0.5 ns, so d <= 142 um.
+
+Every standard cell of the function logic must therefore have a spare of
+each kind within 140 um (Manhattan distance between cell centres). Where a
+fix needs a spare farther away, the group's ``buf_4`` (3.7 kOhm) drives
+the long wire at 0.65 ps per um.
+
+Regions and count
+~~~~~~~~~~~~~~~~~
+
+The floorplan has four kinds of region, and each function cell belongs to
+the region of the registers that it feeds:
+
+* each input unit's part of the band (input unit and queue control of one
+  port, nine regions);
+* the centre (VC and switch allocators, credit matrix, crossbar, reset
+  delay);
+* the AXI slave and register file, south of the centre;
+* the output registers where the band meets the centre.
+
+We sized the input units' spares from a real change, the fix of review
+row W5 written as a patch on 1.2's copy (``eco/next/refill_rtl.patch``),
+the candidate of the next release. We chose W5 over W2 because W5 costs on
+every input whose output is contended, in read port cycles taken from the
+other queues of that input and in SRAM power, while W2 costs one or two
+idle cycles at the local output alone after it was shared. The fix also
+lies inside the input units, where most of the control logic stands.
+
+The fix adds one register per queue, ``output_lost``, set when the queue's
+pick lost its output to another input in the last cycle. While it is set
+the queue reads ahead only into free entries. As a metal change on 1.2,
+each queue needs:
+
+* a flip-flop, and a ``nand2`` and a ``nor2`` for its D term (reset, pick
+  and the input's grant);
+* two inverters, two ``nand2`` and an ``a21oi`` to take the register
+  into the read-ahead term, rebuilt from the old term's net as (served and
+  not lost) or dropping or (requested and not waited).
+
+With eight queues per input (one VC per class) an input unit needs 8
+flip-flops, 24 ``nand2``, 8 ``nor2``, 16 inverters and 8 ``a21oi``. At 18
+groups per input unit the region holds 36 flip-flops, 36 ``nand2``, 36
+``nor2``, 36 inverters and 18 ``a21oi``, 1.5 times the need or more of
+every kind. The other regions have no trial change and are sized by the
+distance rule below, with a least count of 6 groups in the centre, 2 at
+the AXI slave and 4 among the output registers.
+
+Synthesis of the patched copy gives another picture: against 1.1's
+netlist it adds 4,479 cells, removes 3,494 and changes 588, spread over
+every module, although the RTL adds 8 registers and about 8 gates per
+port. That is synthesis choosing other gates, and a metal change copies
+only the logic of the changed registers by hand. The run record of the
+trial lists both counts.
+
+Placement
+~~~~~~~~~
+
+* A region's groups stand at the centres of a k-means partition of its
+  cells, so that each group serves the cells nearest to it. Groups are
+  then added, each at the function cell farthest from a spare of some
+  kind, until every function cell is within 140 um of a spare of every
+  kind.
+* Each spare takes the nearest run of free sites to its group's point
+  that holds it and its padding. Free sites are those that hold only fill
+  cells. Sites in the SRAMs' halos, under the channel blockages between
+  the SRAM columns and under the clock trunk's buffer sites are never
+  taken, so a spare beside a halo stands on the first free row outside
+  it, and the channels keep their tracks for routing.
+* Only the fill cells under a spare and its padding are taken out, and
+  the gaps are filled again under a name prefix of the ECO's own.
+
+Utilization
+~~~~~~~~~~~
+
+The ECO of release 1.2 placed 254 groups, 3,302 spare and tie cells of
+29,874 um², and the field's 20 cells. Every input unit has 23 to 26
+groups, the centre 13, the AXI slave 7 and the output registers 14. Every
+function cell has a spare of each kind within 139.5 um, apart from 285
+repair buffers and port cells that stand in the channels between the SRAM
+columns and in the SRAM halos, where no spare may stand, up to 414 um from
+one. A fix there takes a spare at the channel's mouth and drives the long
+wire with the group's ``buf_4``.
+
+With the spares the cells fill 61.63% of the frozen core, against 1.1's
+61.10%, below the floorplan stage's stop at 62%. The spares are 3.4% of
+the cells and 3.3% of the cell area.
+
+Use and limits
+~~~~~~~~~~~~~~
+
+A metal change on 1.2 can use the spares for a fix of the trial's size in
+every input unit at once, and for fixes of a few tens of gates and a few
+registers anywhere in the function logic. It cannot:
+
+* add more registers to a region than its groups hold (36 to 52 per input
+  unit);
+* add a clock gate, since the mix has none; a register with a new enable
+  takes a ``sedfxtp`` or a ``mux2`` ahead of a ``sdfxtp``;
+* widen a datapath, add SRAM capacity or change a port;
+* put a spare on a path whose slack is smaller than the wire of the
+  distance rule and the spare's own delay, such as the VC allocation path
+  at +0.118 ns.
 
 
 Verification
