@@ -138,3 +138,5 @@ clean-flow:
 -include mk/eco.mk
 -include mk/handoff.mk
 include mk/functional_eco.mk
+include mk/release_1_2_source.mk
+include mk/release_1_2.mk

@@ -1,25 +1,26 @@
 # SPARE GROUPS
 # Cells of one group, as kind, master and count. Every group also holds one
-# tie cell, whose LO output holds the spares' inputs and HI their resets.
+# tie cell, whose LO output holds every input of the spares. The design's
+# flops have no reset pin, so neither have the spare flops.
 set spare_kinds {
-  nand2  sky130_fd_sc_hd__nand2_1  2
-  nor2   sky130_fd_sc_hd__nor2_1   2
-  inv    sky130_fd_sc_hd__inv_1    2
-  a21oi  sky130_fd_sc_hd__a21oi_1  1
-  o21ai  sky130_fd_sc_hd__o21ai_1  1
-  mux2   sky130_fd_sc_hd__mux2_1   1
-  buf    sky130_fd_sc_hd__buf_2    1
-  sdfxtp sky130_fd_sc_hd__sdfxtp_1 1
-  sdfrtp sky130_fd_sc_hd__sdfrtp_1 1
+  nand2   sky130_fd_sc_hd__nand2_1   2
+  nor2    sky130_fd_sc_hd__nor2_1    2
+  inv     sky130_fd_sc_hd__inv_1     2
+  a21oi   sky130_fd_sc_hd__a21oi_1   1
+  o21ai   sky130_fd_sc_hd__o21ai_1   1
+  mux2    sky130_fd_sc_hd__mux2_1    1
+  buf     sky130_fd_sc_hd__buf_4     1
+  sdfxtp  sky130_fd_sc_hd__sdfxtp_1  1
+  sedfxtp sky130_fd_sc_hd__sedfxtp_1 1
 }
-set spare_high_pins {RESET_B SET_B}
+set spare_high_pins {}
 
 # Least number of groups in each region of the floorplan, placed at the
 # centres of the region's cells. Groups are then added until every function
 # cell has a spare of each kind within the distance below.
-set spare_min_groups {input 6 centre 6 axi 2 output 4}
-set spare_max_distance 150.0   ;# um, Manhattan
-set spare_max_groups 200
+set spare_min_groups {input 18 centre 6 axi 2 output 4}
+set spare_max_distance 140.0   ;# um, Manhattan
+set spare_max_groups 300
 
 # Modules of each region, by the hierarchical name of their registers
 set spare_region_patterns {

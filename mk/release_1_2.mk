@@ -8,7 +8,9 @@ R12_BASE_DB ?= build/eco/flow/9_final.odb
 
 .PHONY: r12-layout r12-check-spares r12-check-rules r12-check-frame
 
-r12-layout: $(R12_FLOW_DIR)/final.odb $(R12_FLOW_DIR)/final.def $(R12_FLOW_DIR)/final.v $(R12_FLOW_DIR)/final.gds
+# 1.1's final database first, which its own targets rebuild
+r12-layout: eco-route
+	$(MAKE) $(R12_FLOW_DIR)/final.odb $(R12_FLOW_DIR)/final.def $(R12_FLOW_DIR)/final.v $(R12_FLOW_DIR)/final.gds
 
 # The stage is redone when the content of its inputs changes, the base
 # database included, as for the stages of the flow.
