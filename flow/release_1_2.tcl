@@ -453,10 +453,10 @@ set address_high [new_inst sky130_fd_sc_hd__nor4_1 eco12_field_address_high]
 set request [new_inst [expr {$reset_best_inverted ? "sky130_fd_sc_hd__and4bb_1" : "sky130_fd_sc_hd__and4b_1"}] \
   eco12_field_request]
 set capture [new_inst sky130_fd_sc_hd__and4_1 eco12_field_capture]
-set address_low_net [new_net eco12_field_address_low]
-set address_high_net [new_net eco12_field_address_high]
-set request_out_net [new_net eco12_field_request]
-set capture_net [new_net eco12_field_capture]
+set address_low_net [new_net eco12_field_address_low_out]
+set address_high_net [new_net eco12_field_address_high_out]
+set request_out_net [new_net eco12_field_request_out]
+set capture_net [new_net eco12_field_capture_out]
 foreach pin {A B C D} low_bit {4 5 6 7} high_bit {8 9 10 11} {
   connect $address_low $pin $address_net($low_bit)
   connect $address_high $pin $address_net($high_bit)
@@ -1055,6 +1055,41 @@ write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v
 step_done "outputs" $start
+
+# SIZE
+# The floorplan check reads the netlist's cell area from this report: 1.1's
+# synthesized netlist and the cells that the ECO added.
+set base_report [file join [file dirname $base_db] reports floorplan.rpt]
+set handle [open $base_report]
+set base_area ""
+foreach line [split [read $handle] "\n"] {
+  regexp {^cell area of the netlist\s+([\d.]+)} $line -> base_area
+}
+close $handle
+if {$base_area eq ""} {
+  error "no cell area in $base_report"
+}
+set added_area 0.0
+foreach inst $new_insts {
+  set master [$inst getMaster]
+  set added_area [expr {$added_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set report [open $reports_dir/floorplan.rpt w]
+puts $report [format "cell area of the netlist    %12.1f um2" [expr {$base_area + $added_area}]]
+puts $report [format "cell area of release 1.1    %12.1f um2" $base_area]
+puts $report [format "cell area added             %12.1f um2" $added_area]
+close $report
+
+# ROUTE GATE REPORT
+# The lines that the route gate reads, in the ECO stage's form. The
+# antenna check runs once, after the one detailed route.
+set report [open $reports_dir/route_gate.rpt w]
+puts $report [format "router violations            %d" $router_violations]
+puts $report [format "antenna violations           %d (%d after the first detailed route)" $antenna_violations \
+  $antenna_violations]
+puts $report "detailed route, extracted:"
+puts $report [slack_lines $eco_slacks]
+close $report
 
 # REPORT
 set report [open $reports_dir/release_1_2.rpt w]
