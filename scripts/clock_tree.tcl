@@ -45,12 +45,34 @@ set report_file [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) 
 # Every register clock pin that the timer knows, and every clock pin of
 # every macro by its Liberty. Each must be reached from exactly one clock
 # port below.
+# Spare flops (spare_*) have their clock pin on a tie cell's LO output by
+# design, and are counted apart.
+proc tied_low {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [expr {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::tie_master] &&
+                    [[$iterm getMTerm] getName] eq "LO"}]
+    }
+  }
+  return 0
+}
+
 set expected {}
+set spare_clock_pins 0
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  if {![get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
-    dict set expected [get_full_name $pin] 1
+  if {[get_property [get_lib_cells -of_objects $cell] is_clock_gate]} {
+    continue
   }
+  if {[string match "spare_*" [get_full_name $cell]] && [tied_low $pin]} {
+    incr spare_clock_pins
+    continue
+  }
+  dict set expected [get_full_name $pin] 1
 }
 set macro_count 0
 foreach inst [$block getInsts] {
@@ -364,6 +386,7 @@ foreach {name entry} $network_cells {
   dict incr cell_counts [lindex $entry 1]
 }
 lappend lines ""
+lappend lines "spare flops, their clock pins tied low and left out: $spare_clock_pins"
 lappend lines "clock network cells: [dict size $network_cells] ([join [lmap {name count} [lsort -stride 2 $cell_counts] {format "%s %d" $name $count}] ", "]), antenna diodes $diodes"
 lappend lines {*}$detail
 
