@@ -97,6 +97,7 @@ ci: signoff-function
 	$(MAKE) check-route
 	$(MAKE) four-state scan-shift equiv
 	$(MAKE) eco-ci
+	$(MAKE) r12-ci
 
 # SIGN-OFF
 # The whole sign-off on the routed layout, then the project's own checks.
@@ -122,8 +123,8 @@ signoff-router-judge:
 # sign-off runs and project checks of the releases then run side by side,
 # SIGNOFF_JOBS at a time, so give SIGNOFF_OPTIONS a share of the cores.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_LAYOUTS ?= signoff-router-layout eco-signoff-layout
-SIGNOFF_JUDGES ?= signoff-router-judge eco-signoff-judge
+SIGNOFF_LAYOUTS ?= signoff-router-layout eco-signoff-layout r12-signoff-layout
+SIGNOFF_JUDGES ?= signoff-router-judge eco-signoff-judge r12-signoff-judge
 signoff:
 	status=0; \
 	for target in $(SIGNOFF_LAYOUTS); do $(MAKE) $$target || status=1; done; \

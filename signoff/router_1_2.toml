@@ -13,8 +13,21 @@ gds = "build/r12/flow/final.gds"
 [decks]
 density = true
 
-# FROZEN
-# The comparison with release 1.1's final layout goes here.
+# The chip keeps release 1.1's layout: every cell of 1.1 in its place, the
+# clock tree, the pins and their order, the outline, and the power grid on
+# met5 and via4. The clock network's wires may change where the router
+# makes room for new nets: its tree nets all have clk in their names. The
+# spare flops are new registers that the clock tree comparison counts,
+# although their clock pins are tied and no clock reaches them. Sign-off's
+# placement comparison leaves fill cells out, so the fill cells that gave
+# way (build/r12/flow/reports/fill_removed.txt) need no entry, and the
+# numbered gated clock nets, which 1.1 listed, changed no shape here.
+[frozen]
+start = "build/eco/flow/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+except = ["*clk*", "spare_*_sdfxtp_*", "spare_*_sedfxtp_*"]
+reason = "release 1.2 adds the release field and spare cells on free sites of 1.1's layout and routes their nets incrementally, so clock nets beside them may be rerouted, and its spare flops are unclocked registers"
 
 [[mode]]
 name = "func"
