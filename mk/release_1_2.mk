@@ -95,8 +95,11 @@ r12-clock-tree:
 r12-views:
 	$(R12_MAKE) views
 
-r12-picture:
-	$(R12_MAKE) picture-route
+# The routed layout's metal from the GDS, with each group of spares marked
+r12-picture: r12-spare-list
+	@mkdir -p $(R12_FLOW_DIR)/views
+	$(PYTHON_EXE) flow/views_picture.py $(R12_FLOW_DIR)/final.gds $(R12_FLOW_DIR)/views/router_spares.png 900 \
+	  $(R12_FLOW_DIR)/handoff/spares.csv
 
 # HAND-OFF
 # 1.0's list of views, and the list of spares with their cells and places
