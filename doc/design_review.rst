@@ -581,3 +581,115 @@ one and with two VCs per class.
      - The case tries six return cycles, including the failing one; eight
        other runs of the testbench also fail on that wrong rule.
      - ``blocked_output``
+
+
+A sixth round worked through release 1.2: the ``RELEASE`` field and the
+spare cells, from the requirements and the changed plan. It ran on the
+1.2 layout of ``f84cc14`` (whose stage script is unchanged since), after
+the RTL patch and the layout stage of 1.2 had first been committed, so its
+findings changed the plan's text after the layout was made and the layout
+was not made again for them. It worked these cases through on copies of
+the database: a metal-only fix of the size of the trial patch of row W5 in
+one input unit, timed to the nearest spares; spares next to an SRAM halo
+and a channel; a bit of the field flipped in metal; the padding rule;
+timing repair beside locked cells; and the scan chains and clock tree
+after insertion. It found sound: the field bit flip needs only a change of
+the li1 to met1 contact and met1, and the changed copy's netlist is
+equivalent to the 1.2 RTL with that bit inverted (17 s) and not
+equivalent to the unchanged RTL (on ``s_axi_rdata[24]``); the field check
+passes on the value 0x13 against an expected 0x13 and fails it against
+0x12; the 774 padded cells that the ECO adds have their padding, no side
+under one site; every input unit has free sites for repair cells except two AXI port
+cells; a group takes 117.61 um² of cells; a chain with its input unit's
+spare flops joined would be 1,281 + 72 flops long, under the 1,400 of the
+scan plan. Rows S1 to S9 are its faults. Each fix is in the specification,
+section Spare cells, unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The trial's fix of row W5 as a metal change on 1.2: the served
+       term that it rebuilds feeds the SRAM's read address through the
+       refill arbiter, on paths of +0.108 to +0.583 ns. Wired to the
+       nearest spares of each kind, those paths end at -0.215 to -1.189
+       ns. The plan said the spares held a fix of the trial's size in
+       every input unit.
+     - serious
+     - Open. The plan lists the fix among what a metal change on 1.2
+       cannot do: it waits for a release that places new cells, or for a
+       form off the read address path. The trial's run record says so.
+     - the review's timing of the fix on a copy of the database; run
+       record *Release 1.2 ECO*
+   * - S2
+     - The regions were sized by count: 148 ``nand2`` stand within
+       140 um of the 72 queues' served gates, where the fix takes 216, and
+       input 3 has 12 within 140 um of its queue control against 24.
+     - medium
+     - Open. The plan says the count holds by region, not near each
+       queue, and does not claim the trial fits. No groups were added,
+       since row S1 rules the fix out in metal.
+     - the review's count on the 1.2 layout
+   * - S3
+     - The distance rule took 10 kOhm for the weakest driver. At the slow
+       corner ``a21oi_1`` has 23.1 kOhm and ``nor2_1`` 20.4, which reach
+       62 to 70 um by the same formula; the rule also left out the
+       spare's own delay and the load of its inputs.
+     - medium
+     - The plan gives each kind's drive and reach, says the 140 um rule
+       is derived for the strong kinds and places spares, and that every
+       fix is timed on the database before it is taken. The spares were
+       not placed again.
+     - the Liberty tables of the slow corner
+   * - S4
+     - SRAM address and data drivers in the column channels, such as a
+       repair buffer at +0.186 ns whose nearest spare is 255 um away,
+       cannot be mended: a group has one ``buf_4``.
+     - medium
+     - Listed under what a metal change cannot do.
+     - the stage's report of cells held to no distance (285)
+   * - S5
+     - The plan wired a used spare flop to the nearest leaf clock net,
+       which near the queues is mostly behind a head entry's clock gate.
+       Two groups of input 3 stand 395 to 538 um from any clock sink.
+     - medium
+     - The plan takes the nearest leaf of the same clock and gating, an
+       ungated one for a register that loads in every cycle. The two
+       groups were not moved.
+     - the review's search of the clock tree's leaf nets
+   * - S6
+     - The incremental route of the ECO also routed again 3,409 nets of
+       1.1 (about 130 clock nets) and moved via4 on two clock nets, while
+       the stage's report counted the 549 nets it gave the router. A
+       metal change done the same way would touch met5 and via4.
+     - medium
+     - The plan and the integration notes say so, give both counts, and
+       keep the clock network among the exceptions of met5 and via4 in
+       sign-off, with every other shape of those layers held.
+     - sign-off's ``[frozen]`` check of 1.2 (3,611 nets routed again,
+       placement unchanged)
+   * - S7
+     - The plan counted 456 ``sedfxtp`` in 1.1; its netlist has 531.
+     - minor
+     - Corrected.
+     - the 1.1 final netlist
+   * - S8
+     - The plan gave the synthesized cells' utilization (61.63%) but not
+       that of the placed cells, which the floorplan check holds to 70%.
+     - minor
+     - Section Utilization gives both (69.09% placed).
+     - the floorplan and scan target check of 1.2
+   * - S9
+     - Some groups spread 460 to 490 um from their tie cell, where free
+       sites run out beside halos and channels, while the plan said each
+       group stands together.
+     - minor
+     - The plan says where and how a fix ties the inputs that it leaves
+       unused. The groups were not placed again.
+     - the stage's log (spread of each group)

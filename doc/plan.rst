@@ -1360,7 +1360,8 @@ be mended by a change of metal alone. Such a change keeps the base layers
 may change the contacts from li1 to met1, the signal metals met1 to met4
 and the vias between them. A fix disconnects a spare's inputs from its tie
 cell, wires them to the logic it mends and wires its output in. Met5 and
-via4 carry the power grid and the clock trunk and are not changed.
+via4 carry the power grid and the clock trunk and are not changed by the
+fix itself (section Use and limits says what the router does to them).
 
 Mix
 ~~~
@@ -1371,7 +1372,7 @@ and-or gates 21%, or-and gates 12%, inverters 9% and three- and four-input
 gates 8%. Synthesis maps selects to and-or gates, so the netlist holds
 almost no multiplexers, and buffers are under 1%. Every flip-flop is a
 scan cell without a reset pin (``sdfxtp``, 20,059, and ``sedfxtp`` with a
-load enable, 456), because every reset of the design is synchronous and
+load enable, 531), because every reset of the design is synchronous and
 is a gate ahead of D. A spare flip-flop with a reset pin would therefore
 serve no fix that the design's own style calls for, and a reset is added
 to a spare flip-flop through a spare gate.
@@ -1419,9 +1420,13 @@ A group is 12 spares and a tie cell, 117.6 um² of cells.
 * Spare flip-flops are scan cells whose data, scan input, scan enable, load
   enable and clock pins are all tied. They load no clock tree and stand in
   no scan chain while unused, so they are unclocked by design. A fix that
-  uses one wires its clock to the nearest leaf net of the tree and its
-  scan input and enable into the nearest chain in the same metal change,
-  so that full scan holds for every functional flip-flop.
+  uses one wires its clock to the nearest leaf net of the same clock and
+  the same gating as the registers it joins (most leaf nets near the
+  queues are behind a head entry's clock gate, so a register that must
+  load in every cycle takes the nearest ungated leaf, which can stand
+  farther away), and its scan input and enable into the nearest chain in
+  the same metal change, so that full scan holds for every functional
+  flip-flop.
 * The floorplan and scan target check counts the spares on their own (a
   scan cell, its clock pin on a tie net, in no chain) and holds every other
   flip-flop to its present rules. The timing read-back of the hand-off
@@ -1437,19 +1442,59 @@ Distance
 
 A fix adds two wires: from the logic to the spare and from the spare back.
 At the slow corner the signal wire of the flow (met2 and met3 averaged)
-has 0.176 fF and 0.525 ohm per um. Over a few hundred um the delay is set
-by the driver's resistance charging the wire, 0.5 r c L² being 1.8 ps at
-200 um. The weakest drivers that a fix uses, a ``nand2_1`` or an ``inv_1``,
-have about 10 kOhm at the slow corner (their delay grows by about 10 ns per
-pF), so each um of wire costs about 1.8 ps. We allow a fix 0.5 ns of added
-wire delay for both wires, which gives
+has 0.176 fF and 0.525 ohm per um. Over a few hundred um the wire's own
+delay, 0.5 r c L², is 1.8 ps at 200 um, so the delay is set by each
+driver's resistance charging its wire. The drive resistance of each kind
+at the slow corner is the growth of its delay with load in the Liberty
+(worse edge, middle input slew):
 
-    2 x 10 kOhm x 0.176 fF/um x d <= 0.5 ns, so d <= 142 um.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
 
-Every standard cell of the function logic must therefore have a spare of
-each kind within 140 um (Manhattan distance between cell centres). Where a
-fix needs a spare farther away, the group's ``buf_4`` (3.7 kOhm) drives
-the long wire at 0.65 ps per um.
+   * - Cell
+     - kOhm
+     - Reach for 0.5 ns on both wires
+   * - ``buf_4``
+     - 3.0
+     - 473 um
+   * - ``inv_1``
+     - 8.4
+     - 169 um
+   * - ``mux2_1``, ``sedfxtp_1``, ``sdfxtp_1``
+     - 9.6 to 10.2
+     - 139 to 148 um
+   * - ``nand2_1``
+     - 11.5
+     - 123 um
+   * - ``nor2_1``
+     - 20.4
+     - 70 um
+   * - ``o21ai_1``
+     - 21.8
+     - 65 um
+   * - ``a21oi_1``
+     - 23.1
+     - 62 um
+
+We allow a fix 0.5 ns of added wire delay for both wires. With both wires
+driven through about 10 kOhm (the logic's own driver and a strong spare)
+that gives
+
+    2 x 10 kOhm x 0.176 fF/um x d <= 0.5 ns, so d <= 142 um,
+
+and the placement rule is that every standard cell of the function logic
+has a spare of each kind within 140 um (Manhattan distance between cell
+centres). The rule is derived for the strong kinds. The ``nor2`` and
+three-input spares are two to two and a half times weaker and reach 62 to
+70 um within the same budget, or 86 to 93 um when the logic's own 10 kOhm
+driver takes the first wire. Farther away, a fix lets the weak spare drive
+a short wire to the group's ``buf_4`` (0.53 ps per um) or to an ``inv_1``
+pair, which adds that cell's own delay. The budget leaves out the spare's
+own delay and the load that its input pins add to the logic's net. The
+distance rule therefore says where spares stand, not that a fix meets
+timing: every fix is timed on the database before it is taken (section
+Use and limits).
 
 Regions and count
 ~~~~~~~~~~~~~~~~~
@@ -1487,7 +1532,13 @@ With eight queues per input (one VC per class) an input unit needs 8
 flip-flops, 24 ``nand2``, 8 ``nor2``, 16 inverters and 8 ``a21oi``. At 18
 groups per input unit the region holds 36 flip-flops, 36 ``nand2``, 36
 ``nor2``, 36 inverters and 18 ``a21oi``, 1.5 times the need or more of
-every kind. The other regions have no trial change and are sized by the
+every kind. That count holds for the region as a whole, not near each
+queue. On the layout, 148 ``nand2`` stand within 140 um of the 72 queues'
+served gates, where the fix takes 216 (three per queue), and input 3 has
+12 ``nand2`` within 140 um of its queue control against 24. The count by
+region therefore does not show that the trial fits in metal, and the fix
+cannot be made in metal on 1.2 for its timing anyway (section Use and
+limits). The other regions have no trial change and are sized by the
 distance rule below, with a least count of 6 groups in the centre, 2 at
 the AXI slave and 4 among the output registers.
 
@@ -1514,6 +1565,12 @@ Placement
   it, and the channels keep their tracks for routing.
 * Only the fill cells under a spare and its padding are taken out, and
   the gaps are filled again under a name prefix of the ECO's own.
+* A group's spares stand around its tie cell, most within a few tens of
+  um. Where the free sites near the group's point run out, beside the
+  SRAM halos and the channels, a spare takes the nearest free run farther
+  away, and some groups spread 460 to 490 um from their tie cell. A fix
+  that takes such a spare ties the inputs it leaves unused to the nearest
+  group's tie cell.
 
 Utilization
 ~~~~~~~~~~~
@@ -1527,25 +1584,50 @@ columns and in the SRAM halos, where no spare may stand, up to 414 um from
 one. A fix there takes a spare at the channel's mouth and drives the long
 wire with the group's ``buf_4``.
 
-With the spares the cells fill 61.63% of the frozen core, against 1.1's
-61.10%, below the floorplan stage's stop at 62%. The spares are 3.4% of
+With the spares the synthesized cells fill 61.63% of the frozen core,
+against 1.1's 61.10%, below the floorplan stage's stop at 62%. Every placed
+cell but the fill, with the SRAMs and without padding, fills 69.09% (the
+flow's repair buffers, clock tree and tap cells included), under the
+floorplan check's limit of 70%. The spares are 3.4% of
 the cells and 3.3% of the cell area.
 
 Use and limits
 ~~~~~~~~~~~~~~
 
-A metal change on 1.2 can use the spares for a fix of the trial's size in
-every input unit at once, and for fixes of a few tens of gates and a few
-registers anywhere in the function logic. It cannot:
+A metal change on 1.2 can use the spares for fixes of a few tens of gates
+and a few registers in the function logic, on paths with the slack for a
+spare's own delay and its wires. Each fix is timed on a copy of the
+database with its wires routed before it is taken. A change cannot:
 
-* add more registers to a region than its groups hold (36 to 52 per input
-  unit);
+* take the trial's fix of row W5 (section Regions and count). The served
+  term that the fix rebuilds feeds the SRAM's read address through the
+  refill arbiter, on paths with +0.108 to +0.583 ns at the slow corner.
+  With its gates and register wired to the nearest spares of each kind,
+  those paths end at -0.215 to -1.189 ns. The fix waits for a release
+  that places new cells, or for a form of it off the read address path;
+* add more registers to a region than its groups hold (46 to 52 per input
+  unit), or more of a kind near one queue than stand within reach of it;
+* mend a path of the SRAM address and data drivers in the column
+  channels: they stand up to 414 um from a spare, for example a repair
+  buffer at +0.186 ns whose nearest spare is 255 um away, and a group has
+  one ``buf_4``;
 * add a clock gate, since the mix has none; a register with a new enable
   takes a ``sedfxtp`` or a ``mux2`` ahead of a ``sdfxtp``;
 * widen a datapath, add SRAM capacity or change a port;
-* put a spare on a path whose slack is smaller than the wire of the
-  distance rule and the spare's own delay, such as the VC allocation path
-  at +0.118 ns.
+* put a spare on a path whose slack is smaller than the spare's own delay
+  and its wires, such as the VC allocation path at +0.118 ns.
+
+The router's incremental mode does not keep to the nets it is given. The
+ECO of release 1.2 asked it to route the field's and the spares' nets, and
+it also took up and routed again 3,409 nets of release 1.1, about 130 of
+them clock nets, and moved via4 shapes on two clock nets
+(``clock_tap_s_axi_aclk_00_out`` and
+``clknet_4_2__f_clock_tap_clk_01_out``). The stage's report counts the 549
+nets that it handed to the router; sign-off's ``[frozen]`` check counts
+3,611 nets routed again in all. A later metal change done the same way
+would touch met5 and via4 on clock nets too, so its sign-off keeps the
+clock network among the exceptions of those layers, as 1.2's does, and
+holds every other met5 and via4 shape.
 
 
 Verification
