@@ -122,7 +122,9 @@ signoff-router-judge:
 # ECO starts from the final database of the release before it. The
 # sign-off runs and project checks of the releases then run side by side,
 # SIGNOFF_JOBS at a time, so give SIGNOFF_OPTIONS a share of the cores.
-SIGNOFF_JOBS ?= 3
+# One sign-off run holds up to about 14 GB, and three side by side ran a
+# 47 GB machine out of memory, so two run at a time and the third follows.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUTS ?= signoff-router-layout eco-signoff-layout r12-signoff-layout
 SIGNOFF_JUDGES ?= signoff-router-judge eco-signoff-judge r12-signoff-judge
 signoff:
