@@ -1542,10 +1542,10 @@ limits). The other regions have no trial change and are sized by the
 distance rule below, with a least count of 6 groups in the centre, 2 at
 the AXI slave and 4 among the output registers.
 
-Synthesis of the patched copy gives another picture: against 1.1's
-netlist it adds 4,479 cells, removes 3,494 and changes 588, spread over
-every module, although the RTL adds 8 registers and about 8 gates per
-port. That is synthesis choosing other gates, and a metal change copies
+Synthesis of the patched copy gives another picture: against 1.2's
+netlist it adds 4,395 cells, removes 4,042 and changes 429 (against
+1.1's, 4,879, 4,132 and 505), spread over every module, although the RTL
+adds 8 registers and about 8 gates per port. That is synthesis choosing other gates, and a metal change copies
 only the logic of the changed registers by hand. The run record of the
 trial lists both counts.
 

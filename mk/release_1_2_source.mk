@@ -64,3 +64,35 @@ r12-signoff-function: r12-source
 # Cells added, removed and changed against release 1.1's netlist, by module
 r12-netlist-change: r12-synth eco-synth
 	python3 scripts/netlist_change.py $(ECO_SYNTH_DIR)/router.v $(R12_SYNTH_DIR)/router.v
+
+# CANDIDATE OF THE NEXT RELEASE
+# The refill fix of eco/next/ (design review row W5) on 1.2's copy of the
+# sources, applied to no release. It is synthesized with the same script
+# and settings, and its netlist change is counted against 1.2's netlist
+# and against 1.1's, by module.
+NEXT_DIR := build/next
+NEXT_SRC_DIR := $(NEXT_DIR)/src
+NEXT_SYNTH_DIR := $(NEXT_DIR)/synth
+NEXT_RTL_PATCH ?= eco/next/refill_rtl.patch
+NEXT_SOURCE_INPUTS = $(R12_SOURCE_INPUTS) $(NEXT_RTL_PATCH)
+.PHONY: next-source next-synth next-netlist-change
+
+next-source: $(NEXT_SRC_DIR)/design.json
+
+$(NEXT_DIR)/src.inputs: $(NEXT_SOURCE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(NEXT_SOURCE_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NEXT_SRC_DIR)/design.json: $(NEXT_DIR)/src.inputs
+	python3 scripts/eco_source.py $(NEXT_SRC_DIR) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(R12_RTL_PATCH) $(R12_TB_PATCH) \
+	  $(NEXT_RTL_PATCH)
+
+next-synth: next-source
+	$(MAKE) synth SYNTH_DIR=$(NEXT_SYNTH_DIR)/boxed RTL_DIR=$(NEXT_SRC_DIR)/rtl SYNTH_BLACKBOXES="$(R12_BOXES)"
+	python3 scripts/insert_box_body.py $(NEXT_SYNTH_DIR)/boxed/router.v $(NEXT_SRC_DIR)/rtl/release_field.sv \
+	  $(NEXT_SYNTH_DIR)/router.v
+
+next-netlist-change: next-synth r12-synth eco-synth
+	python3 scripts/netlist_change.py $(R12_SYNTH_DIR)/router.v $(NEXT_SYNTH_DIR)/router.v
+	python3 scripts/netlist_change.py $(ECO_SYNTH_DIR)/router.v $(NEXT_SYNTH_DIR)/router.v
