@@ -128,7 +128,7 @@ r12-signoff-judge:
 	$(MAKE) r12-check-route || status=1; \
 	signoff run $(R12_CONFIG) --out $(R12_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k r12-check-frame r12-check-floorplan r12-check-spares r12-check-field-synth r12-check-field-route \
-	  r12-four-state r12-scan-shift r12-equiv r12-clock-tree || status=1; \
+	  r12-four-state r12-scan-shift r12-equiv r12-clock-tree r12-clock-tree-fault || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -141,3 +141,20 @@ r12-ci: r12-signoff-function
 	$(MAKE) r12-check-rules || echo "the rule check failed; the route gate decides"
 	$(MAKE) r12-check-route r12-signoff-early r12-check-frame r12-check-floorplan r12-check-spares
 	$(MAKE) r12-check-field-route r12-four-state r12-scan-shift r12-equiv
+
+# CLOCK TREE MEASUREMENT ON A BAD INPUT
+# A spare flop whose clock pin is on a floating net instead of its tie
+# cell must stop the measurement on that pin; the target fails if the
+# measurement passes or stops for another reason.
+R12_CLOCK_FAULT_DB := $(R12_DIR)/faults/spare_clock_floating.odb
+.PHONY: r12-clock-tree-fault
+r12-clock-tree-fault:
+	@mkdir -p $(R12_DIR)/faults
+	CHECK_DB=$(R12_FLOW_DIR)/release_1_2.odb FAULT_DB=$(R12_CLOCK_FAULT_DB) \
+	  $(PLACE_ROUTE) -threads 1 -no_splash -exit tests/faults/spare_clock_floating.tcl
+	if CHECK_DB=$(R12_CLOCK_FAULT_DB) CHECK_SPEF= CORNER=slow CLOCK_REPORT=$(R12_DIR)/faults/clock_tree.rpt \
+	  $(PLACE_ROUTE) -threads $(NUM_CORES) -no_splash -exit scripts/clock_tree.tcl > $(R12_DIR)/faults/clock_tree.log 2>&1; \
+	then echo "the clock tree measurement passed a spare flop on a floating clock net"; exit 1; fi
+	grep "reached from no clock port: 1, among them spare_input3_0_sdfxtp_0/CLK" $(R12_DIR)/faults/clock_tree.log \
+	  || { tail -n 5 $(R12_DIR)/faults/clock_tree.log; echo "the clock tree measurement stopped, but not on the fault"; exit 1; }
+	@echo "the clock tree measurement stopped on the fault, as it must"
