@@ -12,8 +12,8 @@ and 19.04 um at top and bottom.
 What has been signed off, and what has not, is kept in the README. These
 notes describe the layout of release 1.0 (commit ``f2fb7d5``), which
 repeats that of commit ``1d3530a`` with the same figures, and the last
-section says what changes with release 1.1. Figures name the run that made
-them.
+two sections say what changes with releases 1.1 and 1.2. Figures name the
+run that made them.
 
 
 Pins and edges
@@ -394,3 +394,79 @@ ports are unchanged. The power at the workload's activity is 259.4 mW at
 the typical corner (1.0: 254.7 mW), and the static drop stays at 0.67% on
 VGND and 0.59% on VPWR.
 
+
+
+Release 1.2
+-----------
+
+Release 1.2 is an ECO on the final database of 1.1 (specification,
+sections ECO of release 1.2 and Spare cells). It adds the ``RELEASE``
+field of ``PARAMS`` and 254 groups of spare cells in free sites, and no
+cell of 1.1 moves. Sign-off's frozen check against 1.1's final layout
+found no change in the placement of 1.1's cells, the clock tree, the pins,
+their order or the outline, and met5 and via4 changed only on two clock
+nets (``clock_tap_s_axi_aclk_00_out`` and
+``clknet_4_2__f_clock_tap_clk_01_out``), which the router took up and
+routed again; the project's frame check found the frame equal to 1.0's.
+
+What the chip takes over:
+
+* Nothing changes at the pins. The LEF's pins, obstructions and supply
+  pins are 1.1's, and so are the function at the pins and every figure of
+  the interface document, apart from ``PARAMS``.
+* ``PARAMS[31:24]`` reads 0x12 in 1.2, and 0 in 1.0 and 1.1, so software
+  can tell the releases apart (interface document, section Registers).
+  Each later release, a metal-only one included, reads its own number.
+* New views, built by ``make r12-handoff`` into ``build/r12/flow/handoff``
+  with the names of 1.0's, and the spare list ``spares.csv`` beside them:
+  every spare and tie cell by name, cell, place (lower left corner, um)
+  and orientation. Every spare is ``dont_touch`` and named ``spare_*``.
+  The spare flops are unclocked by design: their clock pins are tied low
+  and they stand in no scan chain, so the timing models and a timing
+  check of the block see 508 flops without a clock, which the block's own
+  read-back counts and leaves out.
+* The clock tree is 1.1's. ``make r12-clock-tree`` measured, from a clean
+  work tree of ``4c7b8c3``, ``clk`` at 4.376, 4.607 and 4.897 ns
+  (earliest, mean and latest sink; skew 0.521 ns) at the slow corner and
+  1.532, 1.606 and 1.686 ns at the fast one, and ``s_axi_aclk`` at
+  3.957 ns and 1.465 ns mean, within 0.003 ns of 1.1's. The chip's clock
+  balance stays as for 1.1.
+
+A metal-only ECO on 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later fix that changes metal alone keeps the base layers of 1.2: well,
+diffusion, poly, local interconnect, the cells' own shapes and every cell
+in its place, fill included. It may change the contacts from li1 to met1,
+met1 to met4 and the vias between them. Met5 and via4 hold the power grid
+and the clock trunk and are kept. The fix:
+
+1. starts from 1.2's final database, which ``make r12-layout`` rebuilds;
+2. disconnects the inputs of the spares it takes from their group's tie
+   net, wires them to the logic it mends and wires each spare's output
+   in, and clears the ``dont_touch`` of those spares alone; a spare flop
+   takes the nearest leaf of the same clock and gating, and joins the
+   nearest scan chain, with its chain report updated;
+3. times the fix on the database with its new wires routed before it is
+   taken (specification, section Use and limits, lists what spares cannot
+   mend, the refill fix of row W5 among them);
+4. routes the changed nets incrementally and repairs nothing by new cells;
+5. changes the field's tie cells in metal, each bit to its new level by
+   moving its output from the ``LO`` to the ``HI`` pin of its ``conb_1``
+   or back, so that ``PARAMS`` reads the new release.
+
+Its sign-off configuration includes the locked limits and 1.1's goals,
+with a ``[frozen]`` table whose start is 1.2's final DEF and whose
+``keep`` holds ``base_layers`` (the same cells in the same places, fill
+too), ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, and whose
+``layers`` hold met5 and via4. The router's incremental mode takes up and
+routes again nets beyond those it is given, clock nets among them (1.2's
+own ECO moved via4 on two), so the clock network stays among the
+exceptions of those layers with its reason, as in 1.2's configuration,
+and every other met5 and via4 shape is held. The project's checks run on
+it as on 1.2: the field check with the new value, the frame check, the
+floorplan and scan target check, scan shift, equivalence of the routed
+netlist to the changed RTL, and the clock tree measurement. The spare
+check and the floorplan check's count of spares hold every ``spare_*``
+cell to its tie cell, so they fail on a spare in use until they are given
+the list of spares that the fix takes; that list does not exist yet.
