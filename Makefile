@@ -103,6 +103,10 @@ ci: signoff-function
 # The whole sign-off on the routed layout, then the project's own checks.
 # Every step runs even after one fails, and the target fails if any did.
 # The layout goes on to its views when the rule check fails, hence -k.
+# SIGNOFF_CORES is each run's -j: a sign-off run's memory grows with the
+# checks it runs at once, so it is the lever on memory when runs share the
+# machine (see SIGNOFF_JOBS below). SIGNOFF_OPTIONS adds other options.
+SIGNOFF_CORES ?= 3
 SIGNOFF_OPTIONS ?=
 .PHONY: signoff-router-layout signoff-router-judge
 signoff-router: signoff-router-layout
@@ -114,16 +118,17 @@ signoff-router-layout:
 signoff-router-judge:
 	status=0; \
 	$(MAKE) check-route || status=1; \
-	signoff run signoff/router.toml $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run signoff/router.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) four-state scan-shift equiv || status=1; \
 	exit $$status
 
 # Every release. The layouts are built one after the other, since each
 # ECO starts from the final database of the release before it. The
 # sign-off runs and project checks of the releases then run side by side,
-# SIGNOFF_JOBS at a time, so give SIGNOFF_OPTIONS a share of the cores.
-# One sign-off run holds up to about 14 GB, and three side by side ran a
-# 47 GB machine out of memory, so two run at a time and the third follows.
+# SIGNOFF_JOBS at a time, each on SIGNOFF_CORES cores. On the 47 GB
+# machine, three runs side by side at -j 4, and two at -j 6, ran out of
+# memory and the kernel killed a run; two at -j 3 is the setting that
+# make signoff runs with.
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LAYOUTS ?= signoff-router-layout eco-signoff-layout r12-signoff-layout
 SIGNOFF_JUDGES ?= signoff-router-judge eco-signoff-judge r12-signoff-judge

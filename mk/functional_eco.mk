@@ -130,7 +130,7 @@ eco-signoff-layout:
 eco-signoff-judge:
 	status=0; \
 	$(MAKE) eco-check-route || status=1; \
-	signoff run $(ECO_CONFIG) --out $(ECO_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(ECO_CONFIG) --out $(ECO_DIR)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k eco-check-frame eco-check-floorplan eco-four-state eco-scan-shift eco-equiv eco-clock-tree || status=1; \
 	exit $$status
 

@@ -126,7 +126,7 @@ r12-signoff-judge:
 	status=0; \
 	$(MAKE) r12-check-rules || status=1; \
 	$(MAKE) r12-check-route || status=1; \
-	signoff run $(R12_CONFIG) --out $(R12_DIR)/signoff $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(R12_CONFIG) --out $(R12_DIR)/signoff -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) -k r12-check-frame r12-check-floorplan r12-check-spares r12-check-field-synth r12-check-field-route \
 	  r12-four-state r12-scan-shift r12-equiv r12-clock-tree r12-clock-tree-fault || status=1; \
 	exit $$status
