@@ -1,6 +1,18 @@
 Releases
 ========
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 adds the ``RELEASE`` field of ``PARAMS`` (0x12 in bits
+31:24) and 254 groups of spare cells as an ECO on 1.1's final database
+that moves no cell of 1.1 (specification, sections ECO of release 1.2 and
+Spare cells; integration notes, section Release 1.2). It has no release
+commit: its sign-off at ``e57ff71`` fails the electrical check on the
+slew of the field's read gates, with every other check passing (record
+*Release 1.2: sign-off attempt at e57ff71*). Its release run and hand-off
+views wait for the fix.
+
 Release 1.1
 -----------
 
