@@ -36,10 +36,10 @@ and the workload 30.24 Gb/s. The record step wrote its figures to the
 work tree's ``runs/signoff.csv``; they are not committed, since the run
 failed.
 
-Cause of the failure: the stage script builds the field's address decode
-as a ``sky130_fd_sc_hd__nor4_1``, whose four-high pull-up drives the
-``A1`` pins of the eight ``a21o_1`` read gates and their wire, too much
-load for it at the slow corner. The fix is a stronger decode gate or a
+Cause of the failure: the stage script builds the field's capture gate
+(``eco12_field_capture``) as a ``sky130_fd_sc_hd__and4_1``, which drives
+the ``A1`` pins of the eight ``a21o_1`` read gates, spread over the eight
+read registers, and their wire: too much load for it at the slow corner. The fix is a stronger decode gate or a
 buffer in a free site, made in ``flow/release_1_2.tcl``; it has not been
 made or run yet, so 1.2's sign-off, release run and hand-off views stay
 open.
