@@ -448,11 +448,11 @@ lassign [mean_point [list [centre_of [register u_axi_slave.rd_request]] [centre_
 lassign [mean_point [list [list $address_x $address_y] [list $request_x $request_y] [list $data_x $data_y]]] \
   capture_x capture_y
 
-set address_low [new_inst sky130_fd_sc_hd__nor4_1 eco12_field_address_low]
-set address_high [new_inst sky130_fd_sc_hd__nor4_1 eco12_field_address_high]
+set address_low [new_inst sky130_fd_sc_hd__nor4_2 eco12_field_address_low]
+set address_high [new_inst sky130_fd_sc_hd__nor4_2 eco12_field_address_high]
 set request [new_inst [expr {$reset_best_inverted ? "sky130_fd_sc_hd__and4bb_1" : "sky130_fd_sc_hd__and4b_1"}] \
   eco12_field_request]
-set capture [new_inst sky130_fd_sc_hd__and4_1 eco12_field_capture]
+set capture [new_inst sky130_fd_sc_hd__and4_4 eco12_field_capture]
 set address_low_net [new_net eco12_field_address_low_out]
 set address_high_net [new_net eco12_field_address_high_out]
 set request_out_net [new_net eco12_field_request_out]

@@ -43,3 +43,17 @@ read registers, and their wire: too much load for it at the slow corner. The fix
 buffer in a free site, made in ``flow/release_1_2.tcl``; it has not been
 made or run yet, so 1.2's sign-off, release run and hand-off views stay
 open.
+
+Fix after the attempt
+---------------------
+
+After this run, the stage script builds the capture gate as an
+``and4_4`` and the two address decode gates as ``nor4_2`` (commit after
+``68a107f``). With the ``and4_4`` alone, the stage ran clean (0 router
+and antenna violations, 433,912 instances of 1.1 in place, flow slack as
+before) and ``signoff run signoff/router_1_2.toml --only electrical``, a
+partial run and no sign-off, left 4 pins over the limit, the worst
+``eco12_field_capture/B`` at 0.931 ns from the ``nor4_1`` decode gate
+``eco12_field_address_high``; hence the ``nor4_2``. The partial run on the
+script with both changes, and the whole sign-off of 1.2, have not
+completed; the figures above are those of ``e57ff71``'s layout.
