@@ -54,6 +54,14 @@ and antenna violations, 433,912 instances of 1.1 in place, flow slack as
 before) and ``signoff run signoff/router_1_2.toml --only electrical``, a
 partial run and no sign-off, left 4 pins over the limit, the worst
 ``eco12_field_capture/B`` at 0.931 ns from the ``nor4_1`` decode gate
-``eco12_field_address_high``; hence the ``nor4_2``. The partial run on the
-script with both changes, and the whole sign-off of 1.2, have not
-completed; the figures above are those of ``e57ff71``'s layout.
+``eco12_field_address_high``; hence the ``nor4_2``. With both changes (``4ac1f3c``), the stage ran
+clean again (0 router and antenna violations, flow slack +0.056 ns setup
+and +0.141 ns hold) and the partial electrical run passed::
+
+    PASS  electrical   19 of 19 items passed, 614 s
+    SIGNOFF PARTIAL router_1_2 (not signed off): 1 passed
+
+The stage then counted 433,910 instances of 1.1 in place, two fewer than
+before; which two were left out is not yet read. The whole sign-off of
+this layout has not run; the figures above are those of ``e57ff71``'s
+layout.
