@@ -21,6 +21,29 @@ router,setup_slack_ns,0.314387
 router,synth_cells,75055
 router,timed_endpoints,67230
 router,wire_length_um,6.64678e+06
+router_1_2,bench_back_to_back_1flit_backlog_flits_per_cycle,1
+router_1_2,bench_back_to_back_1flit_stream_flits_per_cycle,1
+router_1_2,bench_back_to_back_2flit_backlog_flits_per_cycle,1
+router_1_2,bench_back_to_back_2flit_stream_flits_per_cycle,1
+router_1_2,bench_cycles,10660
+router_1_2,bench_head_latency_cycles,6
+router_1_2,bench_throughput_1flit_gbps,30.24
+router_1_2,bench_throughput_gbps,30.24
+router_1_2,bench_throughput_shared_class_3flit_gbps,30.24
+router_1_2,bench_throughput_shared_class_6flit_gbps,30.24
+router_1_2,bench_throughput_shared_class_gbps,30.24
+router_1_2,cell_area_um2,1.28388e+06
+router_1_2,core_area_um2,5.63109e+06
+router_1_2,die_area_um2,5.77735e+06
+router_1_2,excepted_endpoints,0
+router_1_2,exceptions,2
+router_1_2,hold_slack_ns,0.078443
+router_1_2,period_ns,9.523
+router_1_2,power_mw,259.426
+router_1_2,setup_slack_ns,0.116478
+router_1_2,synth_cells,93106
+router_1_2,timed_endpoints,86130
+router_1_2,wire_length_um,7.70798e+06
 router_eco,bench_back_to_back_1flit_backlog_flits_per_cycle,1
 router_eco,bench_back_to_back_1flit_stream_flits_per_cycle,1
 router_eco,bench_back_to_back_2flit_backlog_flits_per_cycle,1
