@@ -164,13 +164,24 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 0 (0 by sign-off)
      - 5.777
+   * - Release 1.2: sign-off, release run and hand-off views (``258f0dd``,
+       release commit ``c63d3e1``)
+     - ECO, ``VCS_PER_CLASS`` 1, 93,106 cells
+     - GDS, sign-off, SIGNOFF PASS; hand-off views
+     - +0.116
+     - 0
+     - +0.078
+     - 0
+     - 0 (0 by sign-off)
+     - 5.777
 
 The records are ``first_placement.rst``, ``placement_one_vc.rst``,
 ``route_first.rst``, ``signoff_first.rst``, ``route_allocator_fix.rst``,
 ``signoff_frozen.rst``, ``route_pin_access.rst``, ``signoff_eco.rst``,
 ``turned_srams.rst``, ``clock_tree.rst``, ``signoff_turned.rst``,
 ``release.rst``, ``eco_1_1_layout.rst``, ``release_1_1.rst``,
-``release_1_2_eco.rst`` and ``release_1_2_signoff.rst``.
+``release_1_2_eco.rst``, ``release_1_2_signoff.rst`` and
+``release_1_2.rst``.
 The scan shift simulation has its own record, ``scan_shift.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
 layer adjustments that steer the placer. The routing stage keeps back less

@@ -123,7 +123,12 @@ script ``flow/release_1_2.tcl`` on it. The stage printed::
     router violations            0
     antenna violations           0
 
-The cell added by the router is an antenna diode. The stage takes its
+The cell added by the router is an antenna diode. After the sign-off
+attempt at ``e57ff71``, the stage builds the field's capture and decode
+gates stronger (``4ac1f3c``); its printout for that layout, which is
+release 1.2's, is in the record *Release 1.2: sign-off, release run and
+hand-off views* (3,322 cells added, none by the router, 4,909 fill cells
+taken out). The stage takes its
 figures from the flow's own timing, whose margins differ from sign-off's;
 sign-off's slack is in the record *Release 1.2: sign-off, release run and
 hand-off views*. No timing repair was needed, so the stage added no

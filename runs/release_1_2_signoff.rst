@@ -62,6 +62,8 @@ and +0.141 ns hold) and the partial electrical run passed::
     SIGNOFF PARTIAL router_1_2 (not signed off): 1 passed
 
 The stage then counted 433,910 instances of 1.1 in place, two fewer than
-before; which two were left out is not yet read. The whole sign-off of
-this layout has not run; the figures above are those of ``e57ff71``'s
-layout.
+before: the two fill cells that the wider gates displace, which the stage
+counts among the fill cells taken out (4,909 against 4,907). The whole
+sign-off of this layout passed from a clean checkout of ``258f0dd``
+(record *Release 1.2: sign-off, release run and hand-off views*); the
+figures above are those of ``e57ff71``'s layout.
