@@ -402,12 +402,14 @@ Release 1.2
 Release 1.2 is an ECO on the final database of 1.1 (specification,
 sections ECO of release 1.2 and Spare cells). It adds the ``RELEASE``
 field of ``PARAMS`` and 254 groups of spare cells in free sites, and no
-cell of 1.1 moves. Sign-off's frozen check against 1.1's final layout
-found no change in the placement of 1.1's cells, the clock tree, the pins,
-their order or the outline, and met5 and via4 changed only on two clock
-nets (``clock_tap_s_axi_aclk_00_out`` and
-``clknet_4_2__f_clock_tap_clk_01_out``), which the router took up and
-routed again; the project's frame check found the frame equal to 1.0's.
+cell of 1.1 moves. In 1.2's sign-off from a clean checkout of
+``258f0dd`` (record *Release 1.2: sign-off, release run and hand-off
+views*), the frozen check against 1.1's final layout found no change in
+the placement of 1.1's cells, the clock tree, the pins, their order or
+the outline, and met5 and via4 changed only on one clock net
+(``clknet_4_2__f_clock_tap_clk_01_out``), which the router took up and
+routed again; the project's frame check found the frame equal to
+1.0's.
 
 What the chip takes over:
 
@@ -425,11 +427,11 @@ What the chip takes over:
   and they stand in no scan chain, so the timing models and a timing
   check of the block see 508 flops without a clock, which the block's own
   read-back counts and leaves out.
-* The clock tree is 1.1's. ``make r12-clock-tree`` measured, from a clean
-  work tree of ``4c7b8c3``, ``clk`` at 4.376, 4.607 and 4.897 ns
-  (earliest, mean and latest sink; skew 0.521 ns) at the slow corner and
-  1.532, 1.606 and 1.686 ns at the fast one, and ``s_axi_aclk`` at
-  3.957 ns and 1.465 ns mean, within 0.003 ns of 1.1's. The chip's clock
+* The clock tree is 1.1's. ``make r12-clock-tree`` measured, in the same
+  run, ``clk`` at 4.376, 4.606 and 4.896 ns (earliest, mean and latest
+  sink; skew 0.520 ns) at the slow corner and 1.532, 1.605 and 1.685 ns
+  at the fast one, and ``s_axi_aclk`` at 3.954 ns and 1.464 ns mean,
+  within 0.003 ns of 1.1's. The chip's clock
   balance stays as for 1.1.
 
 A metal-only ECO on 1.2
@@ -461,7 +463,8 @@ with a ``[frozen]`` table whose start is 1.2's final DEF and whose
 too), ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, and whose
 ``layers`` hold met5 and via4. The router's incremental mode takes up and
 routes again nets beyond those it is given, clock nets among them (1.2's
-own ECO moved via4 on two), so the clock network stays among the
+own ECO moved via4 on one in its signed-off layout, and on two in the
+layout of its first sign-off attempt), so the clock network stays among the
 exceptions of those layers with its reason, as in 1.2's configuration,
 and every other met5 and via4 shape is held. The project's checks run on
 it as on 1.2: the field check with the new value, the frame check, the

@@ -1,17 +1,41 @@
 Releases
 ========
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds the ``RELEASE`` field of ``PARAMS`` (0x12 in bits
-31:24) and 254 groups of spare cells as an ECO on 1.1's final database
-that moves no cell of 1.1 (specification, sections ECO of release 1.2 and
-Spare cells; integration notes, section Release 1.2). It has no release
-commit: its sign-off at ``e57ff71`` fails the electrical check on the
-slew of the field's read gates, with every other check passing (record
-*Release 1.2: sign-off attempt at e57ff71*). Its release run and hand-off
-views wait for the fix.
+31:24, where 1.0 and 1.1 read 0) and 254 groups of spare cells as an ECO
+on 1.1's final database that moves no cell of 1.1 (specification,
+sections ECO of release 1.2 and Spare cells; integration notes, section
+Release 1.2). Its function is 1.1's apart from the field.
+
+Verdict
+~~~~~~~
+
+Release 1.2 is commit ``c63d3e1``. From a clean checkout of ``258f0dd``,
+whose inputs equal ``c63d3e1``'s but for 1.2's rows of
+``runs/signoff.csv``, ``make signoff`` rebuilt the three layouts and
+signed off all three releases (record *Release 1.2: sign-off, release run
+and hand-off views*)::
+
+    SIGNOFF PASS router: 30 passed; not applicable: frozen, rebuilt, levels, record
+    SIGNOFF PASS router_eco: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF PASS router_1_2: 31 passed; not applicable: rebuilt, levels, record
+
+with the frozen check of 1.2 against 1.1's final layout passing (no cell
+of 1.1 moved), its goals met (every short-packet figure 1.000, the
+one-flit workload 30.24 Gb/s), setup slack +0.116 ns and hold slack
++0.078 ns (1.1: +0.118 and +0.079), 259.4 mW and 93,106 cells, and every
+project check of 1.2 passing. ``make r12-handoff`` built and read back
+every view and the spare list. The first sign-off attempt, at
+``e57ff71``, had failed the electrical check on the field's read gates
+(record *Release 1.2: sign-off attempt at e57ff71*); ``4ac1f3c`` builds
+those gates stronger.
+
+Release run: ``signoff run signoff/router_1_2.toml --release`` at
+``c63d3e1`` had not ended when this was written; its verdict is in the
+record.
 
 Release 1.1
 -----------
