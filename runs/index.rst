@@ -167,7 +167,7 @@ the slack is on the global route estimate, and hold is not timed.
    * - Release 1.2: sign-off, release run and hand-off views (``258f0dd``,
        release commit ``c63d3e1``)
      - ECO, ``VCS_PER_CLASS`` 1, 93,106 cells
-     - GDS, sign-off, SIGNOFF PASS; hand-off views
+     - GDS, sign-off, SIGNOFF PASS; release run; hand-off views
      - +0.116
      - 0
      - +0.078

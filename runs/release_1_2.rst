@@ -203,9 +203,26 @@ Release run
 -----------
 
 ``signoff run signoff/router_1_2.toml --release --out
-build/r12/signoff_release -j 10`` at ``c63d3e1`` started at 23:56, alone
-but for the last of 1.2's project checks. Its verdict is in the section
-below when it has ended.
+build/r12/signoff_release -j 10`` at ``c63d3e1`` ran from 23:56 to 01:33
+(97 minutes), alone but for the last of 1.2's project checks in its
+first minutes; used memory reached 40.4 GB. It ran every check of the
+whole sign-off and the release bars, and ended in::
+
+    PASS  frozen       8 of 8 items passed, 1186 s
+    PASS  coverage     3 of 3 items passed, 1210 s
+    PASS  mutants      2 of 2 items passed, 1269 s
+    PASS  lvs          10 of 10 items passed, 2926 s
+    PASS  drc          3 of 3 items passed, 5225 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 547 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS router_1_2: 32 passed; not applicable: rebuilt, levels
+
+The record check compared the run's figures with the rows of
+``router_1_2`` that ``c63d3e1`` commits, and every figure equals the
+whole sign-off's (setup +0.11648 ns, hold +0.078443 ns, 259.43 mW, 93,106
+cells). The four planted faults were each caught through the project's
+copy.
 
 Continuous integration
 ----------------------
