@@ -33,9 +33,13 @@ every view and the spare list. The first sign-off attempt, at
 (record *Release 1.2: sign-off attempt at e57ff71*); ``4ac1f3c`` builds
 those gates stronger.
 
-Release run: ``signoff run signoff/router_1_2.toml --release`` at
-``c63d3e1`` had not ended when this was written; its verdict is in the
-record.
+The release run at ``c63d3e1``, ``signoff run signoff/router_1_2.toml
+--release``, which runs every check of the whole sign-off and the release
+bars, ended in::
+
+    SIGNOFF PASS router_1_2: 32 passed; not applicable: rebuilt, levels
+
+with its figures equal to the recorded ones.
 
 Release 1.1
 -----------
