@@ -233,4 +233,6 @@ in 51 min 51 s. It ran the function checks, the flow through routing
 with the route gate and the early sign-off of each release (on the
 placed database of 1.0 and 1.1, on the ECO's database of 1.2), and the project's checks of 1.0, 1.1 and 1.2. The CI service's
 own run at ``258f0dd`` passed in 2,218 s (37 min), over the about 30
-minutes that the plan gives CI.
+minutes that the plan gives CI. ``.ci/run`` on a fresh clone of
+``ead7f21``, which records the release run, passed alone on this machine
+in 49 min 7 s.
