@@ -182,7 +182,8 @@ The records are ``first_placement.rst``, ``placement_one_vc.rst``,
 ``release.rst``, ``eco_1_1_layout.rst``, ``release_1_1.rst``,
 ``release_1_2_eco.rst``, ``release_1_2_signoff.rst`` and
 ``release_1_2.rst``.
-The scan shift simulation has its own record, ``scan_shift.rst``. The overflow of the two
+The scan shift simulation has its own record, ``scan_shift.rst``, and so has
+CI's time, ``ci_time.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
 layer adjustments that steer the placer. The routing stage keeps back less
 capacity and routes without overflow. The slack of the sign-off run is
