@@ -15,7 +15,7 @@ SDC ?= constraints/func.sdc
 PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
-.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow ci signoff-function four-state signoff signoff-router handoff FORCE
+.PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow signoff-function four-state signoff signoff-router handoff FORCE
 all: place picture check-floorplan
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -29,6 +29,8 @@ picture: $(FLOW_DIR)/6_place.png
 # LAYOUT STAGES
 # A stage is redone when the content of its inputs changes: the list of their
 # hashes is rewritten only then, and each checkpoint depends on that list.
+# The new list takes the shell's process number, since in CI several makes
+# compare the same list at once.
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(LAYOUT_OPTIONS)
 inputs_1_floorplan = $(NETLIST) $(SRAM_LIB) $(SRAM_LEF) flow/floorplan.tcl flow/rules.tcl $(FLOW_COMMON)
 inputs_2_scan = $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
@@ -47,8 +49,8 @@ STAGES := 1_floorplan 2_scan 3_pins 4_tapcell 5_pdn 6_place 7_cts 8_route 8_eco 
 .SECONDEXPANSION:
 $(STAGES:%=$(FLOW_DIR)/%.inputs): $(FLOW_DIR)/%.inputs: $$(inputs_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(inputs_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(inputs_$*) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(STAGES:%=$(FLOW_DIR)/%.odb): $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.inputs
 	@mkdir -p $(FLOW_DIR)/logs
@@ -86,18 +88,22 @@ scan-shift:
 # routing, the early sign-off on the placed design, the floorplan and scan
 # targets, and the last netlist against the RTL. The route gate reads the
 # rule check's log and fails unless each failure stands in signoff/pending,
-# so the rule check's own exit is left to it.
+# so the rule check's own exit is left to it. The steps of each release are
+# targets of their own, which ci (mk/ci.mk) runs beside the layouts.
+FUNCTION_CORES ?= $(NUM_CORES)
+.PHONY: ci-function ci-placed ci-rules ci-netlist
 signoff-function:
-	signoff run signoff/router.toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run signoff/router.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out build/signoff_function
 
-ci: signoff-function
-	$(MAKE) place picture check-floorplan signoff-early
-	$(MAKE) route final
+ci-function: signoff-function four-state
+
+ci-placed: picture check-floorplan signoff-early
+
+ci-rules:
 	$(MAKE) check-rules || echo "the rule check failed; the route gate decides"
 	$(MAKE) check-route
-	$(MAKE) four-state scan-shift equiv
-	$(MAKE) eco-ci
-	$(MAKE) r12-ci
+
+ci-netlist: scan-shift equiv
 
 # SIGN-OFF
 # The whole sign-off on the routed layout, then the project's own checks.
@@ -148,3 +154,4 @@ clean-flow:
 include mk/functional_eco.mk
 include mk/release_1_2_source.mk
 include mk/release_1_2.mk
+include mk/ci.mk

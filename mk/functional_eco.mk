@@ -29,8 +29,8 @@ eco-source: $(ECO_SRC_DIR)/design.json
 
 $(ECO_DIR)/src.inputs: $(ECO_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO_SOURCE_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_SRC_DIR)/design.json: $(ECO_DIR)/src.inputs
 	python3 scripts/eco_source.py $(ECO_SRC_DIR) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
@@ -115,7 +115,7 @@ eco-clock-tree:
 # The sign-off command on its own configuration and folders, so that the
 # frozen design's record and results stay as they are
 eco-signoff-function: eco-source
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(ECO_DIR)/signoff_function
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(ECO_DIR)/signoff_function
 
 # Constraints and taps of the ECO's placed design, as CI runs them for 1.0
 eco-signoff-early: eco-place
@@ -136,14 +136,26 @@ eco-signoff-judge:
 
 # CONTINUOUS INTEGRATION
 # As for 1.0: the function checks, the early sign-off on the placed design,
-# the layout through detailed routing with the rule check and the route gate, the frame, floorplan and scan targets,
-# and the checks of the last netlist.
-eco-ci: eco-signoff-function
+# the layout through detailed routing with the rule check and the route
+# gate, the frame, floorplan and scan targets, and the checks of the last
+# netlist. eco-ci runs them one after the other, ci beside the layouts.
+.PHONY: eco-ci-function eco-ci-rules eco-ci-frame eco-ci-netlist
+eco-ci-function: eco-signoff-function eco-four-state
+
+eco-ci-rules:
+	$(MAKE) eco-check-rules || echo "the rule check failed; the route gate decides"
+	$(MAKE) eco-check-route
+
+eco-ci-frame: eco-check-frame eco-check-floorplan
+
+eco-ci-netlist: eco-scan-shift eco-equiv
+
+eco-ci: eco-ci-function
 	$(MAKE) eco-place eco-signoff-early
 	$(MAKE) eco-route
-	$(MAKE) eco-check-rules || echo "the rule check failed; the route gate decides"
-	$(MAKE) eco-check-route eco-check-frame eco-check-floorplan
-	$(MAKE) eco-four-state eco-scan-shift eco-equiv
+	$(MAKE) eco-ci-rules
+	$(MAKE) eco-ci-frame
+	$(MAKE) eco-ci-netlist
 
 # NETLIST CHANGE
 # Cells added, removed and changed against the frozen netlist, by module

@@ -23,8 +23,8 @@ R12_INPUTS = $(R12_BASE_DB) flow/release_1_2.tcl flow/spare_settings.tcl flow/ec
   $(CONSTRAINTS) $(FLOW_COMMON)
 $(R12_FLOW_DIR)/release_1_2.inputs: $(R12_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(R12_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(R12_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The views and checks of the flow read the final database under the final
 # stage's name, and the clock tree measurement the stage's extraction.
@@ -134,13 +134,26 @@ r12-signoff-judge:
 # CONTINUOUS INTEGRATION
 # The function checks, the layout through detailed routing with the rule
 # check and the route gate, the early sign-off and the project's checks of
-# the last netlist, on 1.1's final database as eco-ci leaves it
-r12-ci: r12-signoff-function
+# the last netlist, on 1.1's final database as eco-ci leaves it. r12-ci
+# runs them one after the other, ci beside the layouts.
+.PHONY: r12-ci-function r12-ci-rules r12-ci-frame r12-ci-netlist
+r12-ci-function: r12-signoff-function r12-four-state
+
+r12-ci-rules:
+	$(MAKE) r12-check-rules || echo "the rule check failed; the route gate decides"
+	$(MAKE) r12-check-route
+
+r12-ci-frame: r12-check-frame r12-check-floorplan r12-check-spares r12-check-field-route
+
+r12-ci-netlist: r12-scan-shift r12-equiv
+
+r12-ci: r12-ci-function
 	$(MAKE) r12-synth r12-check-field-synth
 	$(MAKE) r12-route
-	$(MAKE) r12-check-rules || echo "the rule check failed; the route gate decides"
-	$(MAKE) r12-check-route r12-signoff-early r12-check-frame r12-check-floorplan r12-check-spares
-	$(MAKE) r12-check-field-route r12-four-state r12-scan-shift r12-equiv
+	$(MAKE) r12-ci-rules
+	$(MAKE) r12-signoff-early
+	$(MAKE) r12-ci-frame
+	$(MAKE) r12-ci-netlist
 
 # CLOCK TREE MEASUREMENT ON A BAD INPUT
 # A spare flop whose clock pin is on a floating net instead of its tie

@@ -27,8 +27,8 @@ r12-source: $(R12_SRC_DIR)/design.json
 
 $(R12_DIR)/src.inputs: $(R12_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(R12_SOURCE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(R12_SOURCE_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(R12_SRC_DIR)/design.json: $(R12_DIR)/src.inputs
 	python3 scripts/eco_source.py $(R12_SRC_DIR) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(R12_RTL_PATCH) $(R12_TB_PATCH)
@@ -58,7 +58,7 @@ r12-four-state: r12-source
 
 # SIGN-OFF
 r12-signoff-function: r12-source
-	signoff run $(R12_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(R12_DIR)/signoff_function
+	signoff run $(R12_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES) --out $(R12_DIR)/signoff_function
 
 # NETLIST CHANGE
 # Cells added, removed and changed against release 1.1's netlist, by module
@@ -81,8 +81,8 @@ next-source: $(NEXT_SRC_DIR)/design.json
 
 $(NEXT_DIR)/src.inputs: $(NEXT_SOURCE_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(NEXT_SOURCE_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(NEXT_SOURCE_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(NEXT_SRC_DIR)/design.json: $(NEXT_DIR)/src.inputs
 	python3 scripts/eco_source.py $(NEXT_SRC_DIR) $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(R12_RTL_PATCH) $(R12_TB_PATCH) \

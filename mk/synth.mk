@@ -38,8 +38,8 @@ $(SYNTH_DIR)/vcs2/router.v: SYNTH_DEFINES := ROUTER_VCS_PER_CLASS=2
 SYNTH_INPUTS := $(ROUTER_RTL) $(CONSTRAINTS) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF)
 $(SYNTH_DIR)/router.inputs $(SYNTH_DIR)/vcs2/router.inputs: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(SYNTH_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(SYNTH_INPUTS) > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(SYNTH_DIR)/router.v: $(SYNTH_DIR)/router.inputs
 $(SYNTH_DIR)/vcs2/router.v: $(SYNTH_DIR)/vcs2/router.inputs
