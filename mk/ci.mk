@@ -9,8 +9,12 @@
 # the database it reads. Both makes run to their end, and ci fails if
 # either failed.
 CI_DIR := build/ci
-CI_JOBS ?= 3
+CI_JOBS ?= 4
 CI_CORES ?= 4
+
+# The checks run at a lower priority, since the layouts are the longest
+# path: at equal priority they slowed the layouts from 11.3 to 14.4 min.
+CI_NICE ?= 10
 
 # A make of its own for each step: it stays on one job slot, and it reads
 # the makefiles again, so that the netlists it names are the ones on disk
@@ -30,7 +34,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	status=0; \
 	$(MAKE) ci-layouts & layouts=$$!; \
-	$(MAKE) -k -j $(CI_JOBS) -Orecurse ci-side || status=1; \
+	nice -n $(CI_NICE) $(MAKE) -k -j $(CI_JOBS) -Orecurse ci-side || status=1; \
 	wait $$layouts || status=1; \
 	exit $$status
 

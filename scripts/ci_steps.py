@@ -31,7 +31,9 @@ def release_of(row, parents):
 
 
 def kind_of(command):
-    if re.match(r"(sha256sum|if cmp|mkdir|cp|ln|touch|test|rm|mv|grep|sed|while \[ ! -e) ", command):
+    if command.startswith("while [ ! -e "):
+        return "waits for a layout"
+    if re.match(r"(sha256sum|if cmp|mkdir|cp|ln|touch|test|rm|mv|grep|sed) ", command):
         return "stamps and file steps"
     if re.search(r"signoff run \S+ --only", command):
         return "function checks"
@@ -116,8 +118,8 @@ def main():
     groups = [("%s %s" % (release, kind), [row for row in leaves
                                             if release_of(row, parents) == release and kind_of(row[6]) == kind])
               for release in ("1.0", "1.1", "1.2") for kind in ("function checks", "layout", "project checks")]
-    groups.append(("stamps and file steps, all releases",
-                   [row for row in leaves if kind_of(row[6]) == "stamps and file steps"]))
+    for kind in ("stamps and file steps", "waits for a layout"):
+        groups.append(("%s, all releases" % kind, [row for row in leaves if kind_of(row[6]) == kind]))
     for name, group in groups:
         if not group:
             continue
@@ -137,7 +139,7 @@ def main():
     print("     - Time (min)")
     print("     - Largest process (GB)")
     for row in leaves:
-        if row[3] < LONG_STEP:
+        if row[3] < LONG_STEP or kind_of(row[6]) == "waits for a layout":
             continue
         print("   * - %s%s" % (label_of(row[6]), "" if row[5] == 0 else " (exit %d)" % row[5]))
         print("     - %s" % release_of(row, parents))
