@@ -13,5 +13,8 @@ EQUIVALENCE = tools/eqcheck.sh
 # FOUR-STATE RESET CHECK
 FOUR_STATE = tools/four_state.sh
 
+# SHARED-INPUT PROBE
+SHARED_INPUT = tools/shared_input.sh
+
 # SCAN SHIFT CHECK
 SCAN_SHIFT = tools/scan_shift.sh
