@@ -418,7 +418,12 @@ Rows T1 to T3 name the testbench checks that changed with the interface
 document's promise, and rows W1 to W6 weaknesses that the patched
 testbench, its review and the models showed and that stay open. Every run named here is a run of the
 patched testbench (``eco/tb.patch``) on the patched RTL, and passes with
-one and with two VCs per class.
+one and with two VCs per class. A later review of a planned fix for row
+W1, an input whose queues hold a backlog that moves one flit per cycle
+whatever the mix of lengths, worked row W1 again against section Head
+entries of the specification and added row W7. Row W7 is the exception
+to the runs above: two probes outside CI cover it, one on a model and one
+on release 1.2's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -529,12 +534,23 @@ one and with two VCs per class.
    * - W1
      - A backlog of alternating one-flit and two-flit packets sends 0.342
        flits per cycle, below the 0.504 of release 1.0 (1, 1, 1, 2: 0.459;
-       1, 3: 0.582).
+       1, 3: 0.582). A head's body count is known only when its refill
+       lands, two cycles after the read, so the SRAM alone locates one next
+       head in every two cycles at best. The write port is busy meanwhile
+       with the flits that follow as the credits return.
      - open
      - No rate is promised for mixed lengths. A wrong guess could be
        caught one cycle earlier by checking the refill behind a landing,
        but that check would sit on the path to the SRAM's read address.
-     - ``back_to_back`` reports the idle cycles
+       An exact scheme must know the packet boundaries before the reads,
+       which takes at least 44 bits per queue, or 4,608 flip-flops as a
+       mark per slot. The marks would take the core to 63.27% synthesized
+       and 71.24% placed, against 62% and 70%, and the chains to 1,569
+       flops against 1,400, with no scan pins to add (section Mixed
+       lengths of the specification).
+     - ``back_to_back`` reports the idle cycles. The cost of an exact
+       scheme is worked from the release 1.2 netlists and reports, not
+       built.
    * - W2
      - After a backed-up one-flit queue has shared the local output with
        other inputs, the output can idle one or two cycles (one VC per
@@ -581,6 +597,28 @@ one and with two VCs per class.
      - The case tries six return cycles, including the failing one; eight
        other runs of the testbench also fail on that wrong rule.
      - ``blocked_output``
+   * - W7
+     - Two queues of one input both own a channel with a credit, A with
+       two-flit packets and B with one-flit packets, both backed up with
+       three valid entries. Both read ahead to five while the picks
+       alternate, so A's refill issued in cycle 2 lands in cycle 4 on three
+       valid entries and is dropped, and so are those issued in cycles 10
+       and 18, although every guess is right. B's entries pay for the three
+       lost read port cycles. Its tail releases its channel in cycle 14,
+       and from cycle 19 the grants go to A twice and to B once in turn.
+     - open
+     - None. Judged per input over all its outputs, the input is granted
+       in every cycle (293 flits in 293 cycles), and each queue then sends
+       one packet in every three cycles. The first worked bound of 0.875
+       flits per cycle for the input assumed that each dropped refill
+       costs the input a cycle. The RTL probe shows the input granted in
+       every cycle instead, and the lost read port cycles come out of B's
+       entries. No rate is promised for a queue that shares its input
+       (section Shared inputs of the specification).
+     - The model probe ``make model-probes``, whose shared-input probe
+       must fail after eight cycles, and the RTL probe ``make
+       shared-input-probe``, which runs the case on release 1.2's sources
+       and gives the cycle figures. Both run outside CI.
 
 
 A sixth round worked through release 1.2: the ``RELEASE`` field and the

@@ -360,14 +360,26 @@ A queue streams packets at one flit per cycle while it streams alone at
 its input to an output that has credits and no other requester. This holds
 for packets of every length that arrive at one flit per cycle, and for a
 backed-up queue whose packets all have one length. The rate is taken over
-the flits of the output from the first to the last. A backed-up queue of
-packets of mixed lengths can be slower, and no rate is promised for it. Release 1.0 promised less for short
-packets: one flit in every three cycles for one-flit packets, and two
-flits in every three cycles for two-flit packets from a backed-up queue.
+the flits of the output from the first to the last. Release 1.0 promised
+less for short packets: one flit in every three cycles for one-flit
+packets, and two flits in every three cycles for two-flit packets from a
+backed-up queue.
 
 Nine inputs streaming one-flit packets to nine distinct outputs, each
 stream held in one queue and one of them ejecting, deliver at least 30.0
 Gb/s.
+
+No rate is promised in the following cases:
+
+* a backed-up queue whose packets have mixed lengths, which can be slower
+  than one flit per cycle
+* two or more queues of one input that hold flits at the same time. They
+  share the input's read port, so their rate is taken per input over all
+  its outputs, and none is promised for one queue or for the input
+* a queue whose output port or output virtual channel has another
+  requester
+* a credit round trip through the neighbour of ``QUEUE_DEPTH`` cycles or
+  more
 
 A packet that loses its output port to other inputs does not hold back the
 read-back of the next head of its queue. Take three one-flit packets that

@@ -414,6 +414,138 @@ slot costs idle cycles: a backlog of alternating one-flit and two-flit
 packets sends about one flit in every three cycles. The interface document
 gives the rates that are promised.
 
+Mixed lengths
+~~~~~~~~~~~~~
+
+A backlog of mixed lengths stays below one flit per cycle in this outline.
+The fetch pointer guesses where the next head starts from the body count of
+the last loaded head, and the true count is known only when a refill lands,
+two cycles after its read. From the SRAM alone a queue can therefore locate
+one next head in every two cycles at best, where a backlog of one-flit
+packets needs one in every cycle. The write port cannot serve as a second
+read port, because while a backlog drains the sender writes the freed slots
+again as their credits return. The mixed-length cases of ``back_to_back``
+are such backlogs. Each fills its queue with ``QUEUE_DEPTH`` flits while
+``ROUTE_ENABLE`` is clear and sends about 2 x ``QUEUE_DEPTH`` more as the
+credits come back.
+
+An exact scheme must know the packet boundaries ahead of the reads. A queue
+of 64 slots that holds one-flit and two-flit packets can be divided into
+packets in F(65) = 17,167,680,177,565 ways, about 2^44, so the boundaries
+take at least 44 bits per queue, 3,168 flip-flops for the 72 queues. The
+simple form is a mark per slot, set when a head is written, which takes
+9 x 512 = 4,608 flip-flops. The SRAM word has no spare bit for it, since the
+flit fills all 32. Neither form fits release 1.2, even before the logic that
+sets and reads the bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Limit
+     - Release 1.2
+     - With 3,168 bits
+     - With a mark per slot
+   * - synthesized cells and SRAMs, stop at 62% of the core
+     - 61.63%, 0.021 mm² left
+     - 62.76% (0.063 mm²)
+     - 63.27% (0.092 mm²)
+   * - placed cells and SRAMs, limit 70%
+     - 69.09%, 0.051 mm² left
+     - 70.57% (0.083 mm²)
+     - 71.24% (0.121 mm²)
+   * - flops per ``clk`` chain, limit 1,400
+     - 1,281, room for 1,914 more in the 16 chains
+     - 1,479
+     - 1,569
+
+The core holds 5.631 mm². The synthesized netlist counts a plain register
+as ``dfxtp_1`` (20.02 um²), and scan insertion replaces it with
+``sdfxtp_1`` (26.28 um²), the cell of most of the design's scan flops. The
+chain count cannot grow, because the scan ports are pins of the released
+abstract. An exact scheme therefore needs a new outline and pin plan, and
+review row W1 stays open.
+
+Shared inputs
+~~~~~~~~~~~~~
+
+Two queues of one input share its read port and its picks, and each reads
+ahead to the bound of five while its front head can leave in the next
+cycle. When the picks alternate between them, each queue is granted at
+most in every second cycle, so a refill read ahead can land on three valid
+entries and be dropped although its guess was right. ``make
+shared-input-probe`` runs the case on the sources of release 1.2 in a
+directed testbench of its own, outside CI. Queue A (class 1) holds
+two-flit packets and queue B (class 4) one-flit packets, both on input 3
+and backed up with three valid entries, and more flits arrive as the
+credits return. Their outputs have credits and no other requester. Cycle 0
+is the cycle in which both front heads ask for VC allocation. The table
+below follows the cycle table that the probe prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Events
+   * - 0
+     - both heads ask for VC allocation, and A issues a refill of its fourth
+       head (slot 6)
+   * - 1
+     - A's head is granted, and B issues a refill
+   * - 2
+     - B is granted, A's refill loads the entry that A's head freed, and A
+       issues a refill of slot 8
+   * - 3
+     - A's body flit is granted and takes the read port, and B's refill
+       loads
+   * - 4
+     - B is granted, and A's refill of slot 8 lands on three valid entries
+       and is dropped
+   * - 5 to 11
+     - A reads slot 8 again, the picks still alternate, and B's valid
+       entries fall to two and then to one
+   * - 12
+     - A's refill of slot 12, issued in cycle 10, is dropped in the same way
+   * - 14
+     - B's tail finds no next head in its entries and releases its channel,
+       so B asks for VC allocation again before its next packet
+   * - 19
+     - B has no valid entry, and A is granted in two cycles in a row
+   * - 20
+     - A's refill of slot 16, issued in cycle 18, is dropped
+   * - 21 on
+     - the grants go to B, A and A in turn, with no further drop
+
+Each drop costs one read port cycle, and B's entries pay for it. The input
+is still granted in every cycle: 293 flits in 293 cycles while both queues
+held flits, and 773 in 773 with 512 flits in each queue. From cycle 17 on
+each queue sends one packet in every three cycles, two flits of A and one
+of B. The first worked bound of 0.875 flits per cycle for the input
+assumed that each dropped refill costs the input a cycle. The probe
+shows the input granted in every cycle instead, and the lost read port
+cycles come out of B's entries.
+
+The probe runs three more cases, each with a grant in every cycle while
+both queues hold flits:
+
+* with the two classes swapped, A's refills are dropped in cycles 5, 13
+  and 21, and 294 flits leave in 294 cycles
+* with the two lengths swapped, B's refills are dropped in cycles 5, 13
+  and 21, and 294 flits leave in 294 cycles
+* with three-flit packets in A, A's refills are dropped in cycles 4, 10 and
+  16 and B's in cycle 263, and 264 flits leave in 264 cycles
+
+It must also fail on two inputs. With B's stream left out, no cycle has
+flits in both queues, although A's refill issued in cycle 1 is dropped in
+cycle 3 on three valid entries. With one-flit packets in both queues, the
+input is granted in all 383 cycles and no refill is dropped.
+
+We therefore take the rate of a shared input per input, over all its
+outputs. The interface document promises none, for one of its queues or
+for the input. Review row W7 keeps the case, and the model probe of
+section Model checking reproduces the drop.
+
 
 Allocation
 ----------
@@ -1926,6 +2058,39 @@ Eight fault patches make their model fail.
      - ``credit_protocol``
      - credits, flits and slots add up
 
+A probe patch sets up one case on a copy of a model, and the model must
+then fail in the check that the patch's first line names. ``make
+model-probes`` applies each probe in ``tests/cases/`` and passes only on
+that counterexample. The shared-input probe (section Shared inputs) gives
+``head_pipeline`` two queues of one input, each on its own link with its
+credits back in the cycle after each grant. Queue 0 carries two-flit
+packets and queue 1 one-flit packets, and the sender writes a flit in every
+cycle in which a queue has a free slot. The probe adds the invariant that a
+refill of a queue that owns a channel with a credit is never dropped, and
+the model fails it after eight cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Events
+   * - 1 to 5
+     - with ``ROUTE_ENABLE`` clear, queue 0 captures the head of one packet
+       and queue 1 fills its three entries
+   * - 6
+     - queue 1's fourth head waits in the SRAM, and ``ROUTE_ENABLE`` is set
+   * - 7
+     - both heads win their links, and queue 1, now served, issues a refill
+       of its fourth head
+   * - 8
+     - the input picks queue 0's head, so queue 1 still has three valid
+       entries when its refill reaches the refill register
+
+This is the drop of section Shared inputs at its shortest, in the first
+cycles after both queues win their channels. With the invariant taken out,
+the probed model passes over its 5,571 states and the target fails.
+
 Model results
 ~~~~~~~~~~~~~
 
@@ -1949,7 +2114,12 @@ Model results
      - 386,368
      - 18 to 19 s
      - no error
+   * - ``head_pipeline`` with the shared-input probe
+     - 2,689
+     - under 1 s
+     - the required counterexample
 
 The figures come from ``make model`` at commit ``992458e``, on four
 threads with the machine's load average between 5 and 12. The times vary
-with the load by 10% or more.
+with the load by 10% or more. The probe's row comes from ``make
+model-probes`` on one thread.

@@ -115,7 +115,14 @@ Known limitations
 
 * A backlog of packets of mixed lengths runs below one flit per cycle,
   and alternating one-flit and two-flit packets send 0.342 flits per cycle,
-  below 1.0's 0.504 (review row W1). No rate is promised for it.
+  below 1.0's 0.504 (review row W1). No rate is promised for it. A
+  head's length is known only two cycles after its read, and an exact
+  scheme fits neither the frozen core nor the released scan chains
+  (specification, section Head entries).
+* Two backed-up queues of one input drop a few refills at first although
+  every guess is right (review row W7). In the probe the input is still
+  granted in every cycle, and no rate is promised for a queue that shares
+  its input.
 * After a backed-up one-flit queue has shared the local output, the output
   can idle one or two cycles (review row W2).
 * The plan's clock budgets are missed as figures (skew 0.522 ns against
