@@ -13,7 +13,8 @@ CI_JOBS ?= 4
 CI_CORES ?= 4
 
 # The checks run at a lower priority, since the layouts are the longest
-# path: at equal priority they slowed the layouts from 11.3 to 14.4 min.
+# path. Note that on the 15-core machine the layouts still took 14.6 min
+# beside them, as at equal priority, against 11.3 min alone.
 CI_NICE ?= 10
 
 # A make of its own for each step: it stays on one job slot, and it reads
