@@ -193,3 +193,228 @@ else in CI is on their path: the function checks read only the sources
 The sign-off command's function checks of a release run bench, coverage
 and mutants side by side, so they are the longest steps, and the mutants
 of 1.1 and 1.2 take most of their time.
+
+After: the checks beside the layouts
+------------------------------------
+
+``make ci`` (``mk/ci.mk``) now starts two makes. The first builds the
+layouts in order at ``NUM_CORES`` (8) threads, as before, and leaves a
+mark in ``build/ci`` after the three netlists, after each placed database
+and after each routed one. The second runs the function checks of the
+three releases and each release's checks of a finished database,
+``CI_JOBS`` steps at a time on ``CI_CORES`` threads each; a step waits for
+the mark of the database that it reads. The steps are the ones that CI ran
+before, with none left out, and the layouts' thread count is unchanged, so
+their databases are the same. A stage's hash list is now written under a
+name of its own make, since several makes compare the same list at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Arrangement
+     - CI (min)
+     - Layouts done (min)
+     - Memory at most (GB)
+   * - ``6a510d5``
+     - one step after the other
+     - 42.8
+     - 42.4
+     - 11.0
+   * - ``94c9fc7``
+     - three steps beside the layouts, 4 threads each, equal priority
+     - 17.6
+     - 14.4
+     - 11.9
+   * - ``2233474``
+     - four steps, 4 threads each, niced
+     - 17.6
+     - 14.6
+     - 12.0
+   * - ``80834be``
+     - as ``2233474``
+     - 17.6
+     - 14.0
+     - 13.3
+
+All four runs passed. A model check and a simulation build of one thread
+each shared the machine during the run of ``6a510d5``, and short model and
+simulation runs of up to four threads during those of ``94c9fc7`` and
+``2233474``. The run of ``80834be`` had the machine to itself.
+
+In the first arrangement the three function checks took all three steps
+for 8.6 to 11.7 min, so the early sign-off of 1.0's placement started at
+8.8 min, 6.5 min after its database. With four steps it starts at 2.2 min.
+The layouts took 14.0 to 14.6 min beside the checks, against 11.3 min
+alone. The lower priority of the checks did not change that, so the cause
+is not the scheduler's priority; it was not found. The function checks run
+at 4 threads each and end within the layouts' time (12.3 min), so the
+longest path is now the layouts followed by 1.2's early sign-off on its
+final DEF (3.7 min), which can only start when 1.2's stage has finished.
+
+The run of ``80834be`` (``scripts/ci_steps.py``, steps of 20 s or more):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Sum of step times (min)
+     - First start (min)
+     - Last end (min)
+   * - 1.0 function checks
+     - 9.2
+     - 0.0
+     - 9.2
+   * - 1.0 layout
+     - 4.5
+     - 0.5
+     - 5.0
+   * - 1.0 project checks
+     - 4.4
+     - 2.2
+     - 9.2
+   * - 1.1 function checks
+     - 12.2
+     - 0.0
+     - 12.3
+   * - 1.1 layout
+     - 7.5
+     - 0.0
+     - 12.3
+   * - 1.1 project checks
+     - 4.0
+     - 8.8
+     - 13.1
+   * - 1.2 function checks
+     - 12.3
+     - 0.0
+     - 12.4
+   * - 1.2 layout
+     - 2.2
+     - 0.0
+     - 14.0
+   * - 1.2 project checks
+     - 5.1
+     - 12.4
+     - 17.7
+   * - stamps and file steps
+     - 0.9
+     - 0.0
+     - 14.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Release
+     - Start (min)
+     - Time (min)
+     - Largest process (GB)
+   * - synthesis of the three netlists, side by side
+     - all
+     - 0.0
+     - 0.5
+     - 0.9
+   * - placement stage
+     - 1.0
+     - 0.7
+     - 1.3
+     - 1.1
+   * - clock tree stage
+     - 1.0
+     - 2.1
+     - 0.5
+     - 1.3
+   * - early sign-off on the placed DEF
+     - 1.0
+     - 2.3
+     - 3.7
+     - 0.9
+   * - routing stage
+     - 1.0
+     - 2.6
+     - 1.6
+     - 2.1
+   * - timing ECO stage
+     - 1.0
+     - 4.2
+     - 0.6
+     - 2.0
+   * - placement stage in 1.0's frame
+     - 1.1
+     - 5.2
+     - 3.5
+     - 1.3
+   * - equivalence
+     - 1.0
+     - 6.3
+     - 0.4
+     - 1.7
+   * - sign-off function checks
+     - 1.0
+     - 0.0
+     - 9.2
+     - 0.9
+   * - early sign-off on the placed DEF
+     - 1.1
+     - 8.8
+     - 3.0
+     - 0.9
+   * - clock tree stage
+     - 1.1
+     - 8.9
+     - 0.6
+     - 1.7
+   * - routing stage
+     - 1.1
+     - 9.5
+     - 2.0
+     - 2.5
+   * - timing ECO stage
+     - 1.1
+     - 11.6
+     - 0.7
+     - 2.4
+   * - sign-off function checks
+     - 1.1
+     - 0.0
+     - 12.2
+     - 1.2
+   * - sign-off function checks
+     - 1.2
+     - 0.0
+     - 12.3
+     - 1.2
+   * - equivalence
+     - 1.1
+     - 12.4
+     - 0.7
+     - 1.8
+   * - release 1.2 stage on 1.1's final database
+     - 1.2
+     - 12.6
+     - 1.3
+     - 2.7
+   * - early sign-off on the final DEF
+     - 1.2
+     - 13.9
+     - 3.7
+     - 1.8
+   * - equivalence
+     - 1.2
+     - 14.1
+     - 0.5
+     - 1.0
+
+The waits for a layout add up to 12.7 min over 12 steps, time in which a
+step holds its place but no core.
+
+Open
+----
+
+- The CI service's time for this arrangement is not known yet. Its runs of
+  the old arrangement took 37 and 48.7 min where this machine took 49 and
+  42.8 min, so it is not always faster or slower than this machine, and
+  its core count is not known. The layouts alone take 11.3 min here.
+- The layouts' slowdown beside the checks (14.0 against 11.3 min) is not
+  explained.
