@@ -409,6 +409,13 @@ The run of ``80834be`` (``scripts/ci_steps.py``, steps of 20 s or more):
 The waits for a layout add up to 12.7 min over 12 steps, time in which a
 step holds its place but no core.
 
+``.ci/run`` itself, on a fresh clone of ``ff5cccd`` (this record's commit
+before this paragraph), passed in 18 min 40 s with the machine to itself.
+A step that waits for a layout was run once with the mark of a failed
+layout make in place: it stopped with ``the layouts stopped before
+route-1.2`` and exit 1. A whole ``make ci`` with a failing step was not
+run; ``ci`` fails when either make exits non-zero.
+
 Open
 ----
 
