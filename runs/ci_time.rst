@@ -416,6 +416,11 @@ layout make in place: it stopped with ``the layouts stopped before
 route-1.2`` and exit 1. A whole ``make ci`` with a failing step was not
 run; ``ci`` fails when either make exits non-zero.
 
+The final DEFs of 1.0, 1.1 and 1.2 from that run are byte for byte those of
+the signed-off run of ``258f0dd`` (``sha256sum``), and 1.2's stage report
+gives the recorded figures (slow setup 0.056 ns, fast hold 0.141 ns, 3,322
+cells added, 4,909 fill cells taken out).
+
 Open
 ----
 
