@@ -22,3 +22,14 @@ proc route_nets_on {layers nets} {
 # option laypnr's repair_antennas may bridge them, and later detailed routes
 # move the trunk below met4.
 set antenna_hold_options {-spare_given}
+
+# Setup repair on global routes sizes cells and swaps pins only. In release
+# 1.4's first layout laypnr's buffering step put in 3,920 buffers and took
+# out 1,074 for the last 0.1 ns on the SRAM address paths, which took the
+# placed utilization over 70%; sizing alone reached +0.126 ns.
+set route_setup_options {-sequence size,swap}
+
+# Hold repair on detailed routes mends only the ends under the margin.
+# Without -hold_missed_only laypnr padded ends that already met it as well:
+# 2,726 buffers for 28 ends in the same layout, most on scan paths.
+set eco_hold_options {-hold_missed_only}
