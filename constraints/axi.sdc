@@ -1,8 +1,29 @@
 # AXI4-LITE SLAVE
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready}]
-set_input_delay {*}$axi_outside -max $axi_budget $axi_inputs
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
+
+# CHIP'S AXI CLOCK
+# The chip balances both clock pins to the mean arrival of clk at our registers, so its AXI side is clocked later than
+# the mean arrival of s_axi_aclk by their difference, the lag. Input data then arrives that much later for setup, and
+# outputs must hold that much longer. Input hold and output setup keep s_axi_aclk's own mean, which is stricter.
+# Sign-off reads this file on extracted parasitics, one corner at a time, and measures the lag. The layout flow reads
+# it before extraction, when the arrivals are not yet known, and takes 1.2 ns, above the 0.944 ns that sign-off
+# measured at the slow corner of release 1.3's layout.
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set clk_mean [mean_clock_arrival clk]
+  set axi_mean [mean_clock_arrival s_axi_aclk]
+  puts [format "mean arrival at the registers: clk %.3f ns, s_axi_aclk %.3f ns" $clk_mean $axi_mean]
+  set axi_lag [expr {$clk_mean - $axi_mean}]
+} else {
+  set axi_lag 1.2
+}
+if {$axi_lag < 0.0} {
+  error "s_axi_aclk reaches its registers [expr {-$axi_lag}] ns after clk, so the AXI budgets must move the other way"
+}
+puts [format "AXI budgets count from clk's mean arrival, %.3f ns after s_axi_aclk's" $axi_lag]
+
+set_input_delay {*}$axi_outside -max [expr {$axi_budget + $axi_lag}] $axi_inputs
 set_input_delay {*}$axi_outside -min 0.0 $axi_inputs
 
-set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid}]
 set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
-set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
+set_output_delay {*}$axi_outside -min [expr {-$axi_lag}] $axi_outputs
