@@ -16,7 +16,7 @@ PICTURE ?= openroad
 export FLOW_DIR NETLIST SDC SRAM_VIEWS
 
 .PHONY: all floorplan scan pins tapcell pdn place picture check-floorplan signoff-early clean-flow signoff-function four-state signoff signoff-router handoff FORCE
-all: place picture check-floorplan
+all: r14-layout
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
@@ -128,16 +128,14 @@ signoff-router-judge:
 	$(MAKE) four-state scan-shift equiv || status=1; \
 	exit $$status
 
-# Every release. The layouts are built one after the other, since each
-# ECO starts from the final database of the release before it. The
-# sign-off runs and project checks of the releases then run side by side,
-# SIGNOFF_JOBS at a time, each on SIGNOFF_CORES cores. On the 47 GB
-# machine, three runs side by side at -j 4, and two at -j 6, ran out of
-# memory and the kernel killed a run; two at -j 3 is the setting that
-# make signoff runs with.
+# The current release, 1.4: its layout, then its sign-off run and project
+# checks. The releases before it are built and signed off at the commit
+# that the README names. On the 47 GB machine, three sign-off runs side by
+# side at -j 4, and two at -j 6, ran out of memory; one run at -j 3 leaves
+# room for the project's checks beside it.
 SIGNOFF_JOBS ?= 2
-SIGNOFF_LAYOUTS ?= signoff-router-layout eco-signoff-layout r12-signoff-layout r13-signoff-layout
-SIGNOFF_JUDGES ?= signoff-router-judge eco-signoff-judge r12-signoff-judge r13-signoff-judge
+SIGNOFF_LAYOUTS ?= r14-signoff-layout
+SIGNOFF_JUDGES ?= r14-signoff-judge
 signoff:
 	status=0; \
 	for target in $(SIGNOFF_LAYOUTS); do $(MAKE) $$target || status=1; done; \
@@ -151,9 +149,14 @@ clean-flow:
 -include mk/route.mk
 -include mk/eco.mk
 -include mk/handoff.mk
-include mk/functional_eco.mk
+# RELEASES
+# Each release's sources are the one before with a patch of its own, and
+# 1.4 is laid out afresh from its netlist. The layouts and ECO stages of
+# releases 1.1 to 1.3 (mk/functional_eco.mk, mk/release_1_2.mk and
+# mk/release_1_3.mk) are no longer part of the build.
+include mk/release_1_1_source.mk
 include mk/release_1_2_source.mk
-include mk/release_1_2.mk
 include mk/release_1_3_source.mk
-include mk/release_1_3.mk
+include mk/release_1_4_source.mk
+include mk/release_1_4.mk
 include mk/ci.mk

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
 set start [clock seconds]
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.10
+repair_timing -hold -hold_margin 0.10 {*}$eco_hold_options
 detailed_placement
 check_placement -verbose
 set changed_nets {}

@@ -112,7 +112,7 @@ estimate_parasitics -global_routing
 set start [clock seconds]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 {*}$route_setup_options
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion \

@@ -1,44 +1,15 @@
 # FUNCTIONAL ECO
-# Release 1.1 is built beside the frozen release 1.0: a patched copy of the
-# sources, its own netlist, and a layout in the frame of 1.0's final
-# database. Each target reruns the project's own make targets with the
-# ECO's folders, so that both releases share every stage script and check.
-ECO_DIR := build/eco
-ECO_SRC_DIR := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_RTL_PATCH ?= eco/rtl.patch
-ECO_TB_PATCH ?= eco/tb.patch
+# Release 1.1's layout in the frame of 1.0's final database. It reads the
+# sources and netlist of mk/release_1_1_source.mk, and each target reruns
+# the project's own make targets with the ECO's folders, so that both
+# releases share every stage script and check.
 ECO_BASE_DIR := build/flow
 ECO_BASE_DB := $(ECO_BASE_DIR)/9_final.odb
 ECO_CONFIG := signoff/router_eco.toml
 
-ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) NETLIST=$(ECO_SYNTH_DIR)/router.v SYNTH_DIR=$(ECO_SYNTH_DIR) \
-  RTL_DIR=$(ECO_SRC_DIR)/rtl
-
-.PHONY: eco-source eco-synth eco-place eco-route eco-layout eco-views eco-handoff eco-check-frame eco-check-floorplan \
+.PHONY: eco-place eco-route eco-layout eco-views eco-handoff eco-check-frame eco-check-floorplan \
   eco-check-rules eco-check-route eco-four-state eco-scan-shift eco-equiv eco-clock-tree eco-signoff-function eco-signoff-early \
   eco-signoff eco-signoff-layout eco-signoff-judge eco-ci eco-netlist-change
-
-# SOURCES
-# Copies of rtl/, tb/ and design.json with the patches applied, remade when
-# the content of any of them changes
-ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/* tb/*)) design.json $(wildcard $(ECO_RTL_PATCH) $(ECO_TB_PATCH)) \
-  scripts/eco_source.py
-eco-source: $(ECO_SRC_DIR)/design.json
-
-$(ECO_DIR)/src.inputs: $(ECO_SOURCE_INPUTS) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_SOURCE_INPUTS) > $@.$$$$.new; \
-	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
-
-$(ECO_SRC_DIR)/design.json: $(ECO_DIR)/src.inputs
-	python3 scripts/eco_source.py $(ECO_SRC_DIR) $(ECO_RTL_PATCH) $(ECO_TB_PATCH)
-
-# NETLIST
-# The same synthesis script and settings as the frozen netlist
-eco-synth: eco-source
-	$(ECO_MAKE) synth
 
 # LAYOUT
 # Floorplan and scan swap are drawn again by their stage scripts. The frame
