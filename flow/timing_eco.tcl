@@ -90,12 +90,18 @@ global_route -start_incremental
 # path more than the slack it has, so the net's driver is sized up instead,
 # to the next drive of its kind at twice the strength or more. The SRAM
 # pins keep the SDC's limit in place of their own, as sign-off holds them.
-# An SRAM output, which cannot be sized, gets a buffer after it, and a pin
-# whose driver is the strongest of its kind a buffer before it.
+# An SRAM output, which cannot be sized, gets a buffer after it. Where the
+# driver is the strongest of its kind, the net is long: one buf_16 halfway
+# between the driver and the loads over the limit drives those loads. In
+# 1.4's first layout a buf_4 at each such load left the same 1 mm of wire
+# on the inverter, and a buf_4 halfway still gave 0.91 ns on the 850 um
+# that it drove.
 set slew_buffer sky130_fd_sc_hd__buf_4
+set long_net_buffer sky130_fd_sc_hd__buf_16
 set slew_report $reports_dir/timing_eco_slew_before.rpt
 report_check_types -max_slew -violators -digits 3 > $slew_report
 set sized {}
+set far_loads {}
 set handle [open $slew_report]
 foreach line [split [read $handle] "\n"] {
   if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin_name limit slew slack]} {
@@ -133,15 +139,31 @@ foreach line [split [read $handle] "\n"] {
     }
   }
   if {$stronger eq ""} {
-    set index [dict size $sized]
-    insert_buffer -buffer_cell $slew_buffer -load_pins $pin -buffer_name slew_buffer_$index -net_name slew_buffer_$index
-    dict set sized $pin_name "buffered by $slew_buffer at the load, as $master_name is the strongest of its kind, at $slew ns"
+    dict lappend far_loads [get_full_name $net] $pin_name
+    dict set sized $pin_name "buffered by $long_net_buffer halfway from its driver, as $master_name is the strongest of its kind, at $slew ns"
     continue
   }
   replace_cell [$inst getName] $stronger
   dict set sized [$inst getName] "$master_name -> $stronger for $pin_name at $slew ns"
 }
 close $handle
+dict for {net_name pin_names} $far_loads {
+  set driver_pin [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+  lassign [[[sta::sta_to_db_pin $driver_pin] getInst] getLocation] driver_x driver_y
+  set load_x 0
+  set load_y 0
+  foreach pin_name $pin_names {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getLocation] x y
+    set load_x [expr {$load_x + double($x) / [llength $pin_names]}]
+    set load_y [expr {$load_y + double($y) / [llength $pin_names]}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round(($driver_x + $load_x) / 2)}]] \
+    [ord::dbu_to_microns [expr {round(($driver_y + $load_y) / 2)}]]]
+  set index [dict size $sized]
+  insert_buffer -buffer_cell $long_net_buffer -load_pins [get_pins $pin_names] -location $location \
+    -buffer_name slew_buffer_$index -net_name slew_buffer_$index
+  dict set sized $net_name "one $long_net_buffer at $location um for [llength $pin_names] loads"
+}
 puts "drivers sized up for slew: [dict size $sized]"
 foreach inst [sram_instances] {
   set name [$inst getName]
