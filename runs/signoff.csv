@@ -67,6 +67,29 @@ router_1_3,setup_slack_ns,0.141275
 router_1_3,synth_cells,95253
 router_1_3,timed_endpoints,86812
 router_1_3,wire_length_um,8.03722e+06
+router_1_4,bench_back_to_back_1flit_backlog_flits_per_cycle,1
+router_1_4,bench_back_to_back_1flit_stream_flits_per_cycle,1
+router_1_4,bench_back_to_back_2flit_backlog_flits_per_cycle,1
+router_1_4,bench_back_to_back_2flit_stream_flits_per_cycle,1
+router_1_4,bench_cycles,10660
+router_1_4,bench_head_latency_cycles,6
+router_1_4,bench_throughput_1flit_gbps,30.24
+router_1_4,bench_throughput_gbps,30.24
+router_1_4,bench_throughput_shared_class_3flit_gbps,30.24
+router_1_4,bench_throughput_shared_class_6flit_gbps,30.24
+router_1_4,bench_throughput_shared_class_gbps,30.24
+router_1_4,cell_area_um2,1.32846e+06
+router_1_4,core_area_um2,5.63109e+06
+router_1_4,die_area_um2,5.77735e+06
+router_1_4,excepted_endpoints,0
+router_1_4,exceptions,2
+router_1_4,hold_slack_ns,0.045393
+router_1_4,period_ns,9.523
+router_1_4,power_mw,263.554
+router_1_4,setup_slack_ns,0.245429
+router_1_4,synth_cells,95231
+router_1_4,timed_endpoints,86812
+router_1_4,wire_length_um,7.86676e+06
 router_eco,bench_back_to_back_1flit_backlog_flits_per_cycle,1
 router_eco,bench_back_to_back_1flit_stream_flits_per_cycle,1
 router_eco,bench_back_to_back_2flit_backlog_flits_per_cycle,1
