@@ -184,11 +184,15 @@ the table names.
        enables. A packet that waits while the bit is clear is routed with
        the node ID and enables in force when it is set: each input forms
        the mask and ejection bit of every waiting head again before it
-       routes (specification, section ECO of release 1.3).
-     - ``local_tags`` and ``config_change``, and from release 1.3 the
+       routes (specification, section ECO of release 1.3). A head read
+       back in the cycle after the bit is cleared holds off captures and
+       refills in that cycle (section Release 1.4).
+     - ``local_tags`` and ``config_change``, from release 1.3 the
        bring-up cases of ``core_reset`` (a packet for this node and a
        class 7 packet for it, each sent before the node ID is written) and
-       ``config_change`` (a dimension disabled before the bit is set)
+       ``config_change`` (a dimension disabled before the bit is set), and
+       from release 1.4 the cases of ``config_change`` that clear the bit
+       while an input reads its heads back
    * - A1
      - Links 0 to 6 stream 4-flit packets from their class 0 queues to
        links 1 to 7, link 7 ejects and the local input sends to link 0.

@@ -44,7 +44,7 @@ Pins and edges
      -
 
 The pin order file ``flow/pin_order.tcl`` is the source of the positions,
-and ``make handoff`` writes the pin list (name, direction, edge, layer,
+and ``make r14-handoff`` writes the pin list (name, direction, edge, layer,
 position) from the final database beside a copy of it. Link D connects to
 the neighbour across dimension D through the link pads at the die edge.
 Our ``linkD_tx_*`` drives the neighbour's receive side, and the neighbour's
@@ -59,7 +59,14 @@ Port budgets
 The block is timed with the input and output delays of the specification,
 counted from the mean clock arrival at the block's registers, so the chip
 sees each budget at the pins when its clock edge reaches the block's
-registers at that mean.
+registers at that mean. The chip balances both clock pins to the mean
+arrival of ``clk`` (section Clocks), so its AXI side is clocked later than
+``s_axi_aclk`` reaches our registers, by the lag between the two means.
+Sign-off measures that lag at each corner and times the AXI ports from
+the chip's edge: an AXI input may arrive 8.6 ns after that edge, and an
+AXI output holds until that edge. AXI input hold and output setup are
+timed from ``s_axi_aclk``'s own mean, which is earlier and so stricter
+than the chip needs.
 
 .. list-table::
    :header-rows: 1
@@ -74,9 +81,12 @@ registers at that mean.
    * - local port, ``rst_n``, ``scan_en``
      - 3.8 ns
      - 5.42 ns
-   * - AXI4-Lite, against ``s_axi_aclk``
+   * - AXI4-Lite inputs, against ``s_axi_aclk`` from ``clk``'s mean
      - 8.6 ns
-     - 19.046 - 8.6 - 0.3 = 10.15 ns
+     - 19.046 - 8.6 - 0.3 - 0.830 = 9.32 ns in 1.4
+   * - AXI4-Lite outputs, against ``s_axi_aclk``
+     - 8.6 ns, held 0.830 ns in 1.4
+     - 10.15 ns
    * - every port in shift mode
      - 10 ns
      - 29.7 ns
@@ -118,8 +128,9 @@ block can be timed with it.
 Each clock pin drives a root buffer and a trunk on met4 and met5 to four
 quadrant taps (specification, section Clock tree). The chip must drive both
 clock pins with coincident edges and balance them together to the mean
-insertion delay of ``clk`` from the pin to the registers and SRAM clock
-pins, not each pin to its own mean.
+arrival of ``clk`` at the block's registers, the arrival from which every
+port budget counts, not each pin to its own mean. Clock gates and SRAM
+clock pins are left out of that mean.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +226,7 @@ Shift runs at 25 MHz (40 ns) on both clocks, so a full load of 990 flops
 takes 39.6 us. ``scan_en`` is timed as an input with 3.8 ns outside the
 block in functional mode, where it must stay at 0, and 10 ns in shift
 mode. It also opens every clock gate in shift mode. The flow's stitching report lists every chain with its clock
-and length, and ``make scan-shift`` shifts a pattern through every chain of
+and length, and ``make r14-scan-shift`` shifts a pattern through every chain of
 the routed netlist.
 
 
@@ -279,7 +290,7 @@ of every SRAM:
 The other tracks over the center run from the north edge to the local
 SRAM, over the band from one SRAM row to the other, or from the south edge
 to the south row. The LEF abstract leaves every reserved track open
-outside the SRAMs, and its own check (``make check-lef``) reads the LEF
+outside the SRAMs, and its own check (``check-lef``, run by the hand-off target) reads the LEF
 back and fails where one is obstructed.
 
 The three technology rules are applied by ``flow/rules.tcl``, which the
@@ -292,9 +303,10 @@ own layout, so that its router keeps to the same tracks.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final database into
-``build/flow/handoff``, each at the sign-off's corners and modes, and reads
-each back with the tool that uses it. None is committed.
+``make r14-handoff`` builds every view of release 1.4 from its final
+database into ``build/r14/flow/handoff``, each at the sign-off's corners
+and modes, and reads each back with the tool that uses it. None is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -562,7 +574,85 @@ What the chip takes over:
   263.1 mW at the typical corner (1.2: 259.4 mW), and the static drop
   stays at 0.67% on VGND and 0.59% on VPWR.
 
-A later fix in metal alone starts from 1.3's final database (``make
-r13-route``), with 1.3's spare list and a sign-off configuration whose
-``[frozen]`` start is 1.3's final DEF, and follows the steps of section A
+
+
+Release 1.4
+-----------
+
+Release 1.4 holds off captures in a cycle in which a route refresh read
+lands, so that clearing ``ROUTE_ENABLE`` while an input takes up its
+waiting heads again no longer corrupts a queue (specification, section
+Release 1.4). Its layout is made afresh by the flow's stages, which draw
+1.0's frame, and the frame check finds all 116,227 frame facts equal to
+1.3's. In 1.4's sign-off (record *Release 1.4: refresh against a clearing
+write, AXI budgets from clk's mean, new layout*) the AXI ports are timed
+from the chip's edge at the mean arrival of ``clk``, as section Port
+budgets gives, at every mode and corner.
+
+What the chip takes over:
+
+* Nothing changes at the pins: their places, order, the outline and the
+  supply pins on met5 are 1.3's. The LEF's met4 obstructions and the pins'
+  antenna figures come from the new routing.
+* The function at the pins is 1.3's, with the Routing section of the
+  interface document, which now lets software clear ``ROUTE_ENABLE`` at
+  any edge. ``PARAMS[31:24]`` reads 0x14.
+* New views, built by ``make r14-handoff`` into ``build/r14/flow/handoff``
+  with the names of 1.0's, and the spare list ``spares.csv`` beside them
+  (534 unclocked spare flops). Every timing model, the SPEF and
+  the netlist are new. The hand-off SDC is written outside sign-off, so it
+  carries the flow's fixed lag of 1.2 ns in the AXI budgets, which is
+  stricter than the lag that sign-off measured.
+* A new clock tree. ``make r14-clock-tree`` measured, on the final
+  database of ``d7ad79f``, over 20,657 sinks of ``clk`` and 104 of
+  ``s_axi_aclk``, with the flow's extraction:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 17 17 18 18
+
+     * - Clock, corner
+       - Earliest sink
+       - Mean
+       - Latest sink
+       - Skew
+     * - ``clk``, slow
+       - 4.377 ns
+       - 4.719 ns
+       - 4.990 ns
+       - 0.613 ns
+     * - ``clk``, fast
+       - 1.526 ns
+       - 1.643 ns
+       - 1.735 ns
+       - 0.209 ns
+     * - ``s_axi_aclk``, slow
+       - 4.066 ns
+       - 4.075 ns
+       - 4.093 ns
+       - 0.028 ns
+     * - ``s_axi_aclk``, fast
+       - 1.506 ns
+       - 1.510 ns
+       - 1.517 ns
+       - 0.011 ns
+
+  Sign-off, on its own extraction, measured the mean arrival at the
+  registers (clock gates and SRAM pins left out) as 4.876 ns for ``clk``
+  and 4.046 ns for ``s_axi_aclk`` at the slow corner, 1.768 and 1.505 ns
+  at the fast corner, and 2.682 and 2.248 ns at the typical one. Those are
+  the arrivals to which the chip balances both clock pins, and the AXI
+  budgets count from ``clk``'s. The smallest hold margin in 1.4's sign-off
+  is +0.045 ns at the fast corner, inside ``clk``, from a head entry's
+  body count to a queue's occupancy. No path between the two clocks is
+  below +0.127 ns, so any skew that the chip adds between the two clock
+  pins must stay below that.
+* The 16 scan chains on ``clk`` hold 1,289 or 1,290 flops each and the
+  chain on ``s_axi_aclk`` 104. The scan ports are unchanged. The power at
+  the workload's activity is 263.6 mW at the typical corner (1.3: 263.1 mW),
+  and the static drop is 0.67% on VGND, 0.59% on VPWR.
+
+A later fix in metal alone starts from 1.4's final database (``make
+r14-route``), with 1.4's spare list and a sign-off configuration whose
+``[frozen]`` start is 1.4's final DEF, and follows the steps of section A
 metal-only ECO on 1.2.

@@ -332,6 +332,9 @@ flit, and new heads wait in their queues. An input routes again 4 cycles
 after the edge at which the write takes effect when no queue of the input
 holds a packet, and at most 5 + 3q cycles after it when q queues do (29
 cycles, or 53 with two virtual channels per class, when every queue does).
+Software may clear the bit again at any edge, also before the input routes
+again. The input then stops taking up its heads, and takes all of them up
+again the next time the bit is set.
 
 A dropped packet leaves nothing on any output. All its flits are removed
 from the queue at up to one flit per cycle, body flits that arrive later
@@ -558,6 +561,9 @@ and no write changes it.
    * - 1.3
      - 0x13
      - 0x13004001
+   * - 1.4
+     - 0x14
+     - 0x14004001
 
 The counters are 32 bits and wrap. A flit sampled on the receive pins at
 edge k is counted in ``RX_FLITS`` or ``ERRORS`` at edge k + 2, and a flit on

@@ -1351,6 +1351,91 @@ with the locked limits, 1.1's goals, and a ``[frozen]`` table against
 1.2's final DEF that keeps pins, pin order, outline and the met5 and via4
 shapes, as 1.1's configuration does against 1.0.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 mends the route refresh of 1.3 where ``ROUTE_ENABLE`` is
+cleared while an input reads its entries back, and times the AXI ports
+from the clock arrival at which the chip clocks its AXI side.
+
+A refresh read lands two cycles after its issue, and the refresh
+registers clear at the first edge at which the bit reads 0. A read issued
+two cycles before the bit falls therefore lands in the first cycle with
+the bit clear, when the input no longer counts as refreshing. In 1.3 a
+head that arrived in that cycle was captured into a free entry of the
+landing queue, took the landing read's mask, ejection bit and body count,
+and moved the queue's scan pointer by that count, so later heads that
+waited in the SRAM were read from the wrong slot or never. In 1.4 an
+input also counts as refreshing in any cycle in which a refresh read
+lands, with the bit set or not:
+
+* Captures and refill reads wait in that cycle, as they do during the
+  refresh, and the head goes to the SRAM. The landing loads its own entry,
+  and the next time the bit is set every entry is read again.
+* A refill read lands two cycles after its issue, as a refresh read does,
+  and no refill read is issued while the input refreshes, so no refill
+  landing meets a refresh landing.
+* A core reset clears ``ROUTE_ENABLE``, the refresh registers and the
+  entries at one edge. A reset of the AXI side leaves the bit as it is.
+* With the bit set a refresh read lands only while the input refreshes,
+  so the function and every figure of 1.3 stand: head latency 6 cycles,
+  the streaming rates, 30.24 Gb/s for nine streams, and the bring-up
+  bound of 5 + 3q cycles.
+
+The patch is ``eco/release_1_4/rtl.patch`` on 1.3's copy of the sources,
+and it sets ``RELEASE`` to 0x14. The testbench patch adds two cases to
+``config_change``, at one and two VCs per class:
+
+* Every queue of link 4 holds a head, ``CONTROL`` is written 1 and then 0
+  at the first write's response edge, a 4-flit head arrives on tag 0 at
+  the edge after, and once the bit is set again 40 two-flit packets on
+  tag 0 build a backlog behind a link that returns credits 300 cycles
+  late.
+* Six seeded rounds of the same kind on a random input, with 6 to 14
+  edges between the two writes and heads of 2 to 5 flits on every tag
+  around the clear. Half of them meet the landing at the exact edge.
+
+Synthesis gives 95,233 cells (1.3: 95,255).
+
+The chip balances both clock pins to the mean arrival of ``clk`` at our
+registers, so its AXI side is clocked later than ``s_axi_aclk`` reaches
+our registers, by the lag between the two means. The constraints move the
+AXI budgets by that lag where it tightens them: an input's data arrives
+the lag later for setup, and an output holds the lag longer. Input hold
+and output setup stay against ``s_axi_aclk``'s own mean, which is the
+stricter reference. Sign-off measures the lag at each corner on the
+extracted layout: 0.830 ns slow, 0.263 ns fast and 0.434 ns typical on
+1.4's. The layout flow reads the constraints before extraction, and so do
+sign-off's runs that read no parasitics, so they take a fixed 1.2 ns,
+above the 0.944 ns that sign-off measured on 1.3's layout at the slow
+corner. Timed this way, 1.3's AXI outputs miss hold by 0.129 ns slow and
+0.067 ns fast.
+
+Release 1.4 is laid out afresh by the flow's own stages, from the
+floorplan to the final stage, as 1.0 was. The floorplan, pin, tap and
+power grid stages draw 1.0's frame, which 1.1 to 1.3 kept, and the frame
+check compares the final database's 116,227 frame facts with a digest of
+1.3's (``flow/frame.digest``). Two repairs are narrower than in 1.3, since
+the first layout came to 70.24% placed utilization:
+
+* Setup repair on the global routes sizes cells and swaps pins only. Its
+  buffering step had put in 3,920 buffers and taken out 1,074 for the
+  last 0.1 ns on the SRAM address paths.
+* Hold repair after detailed routing mends only the ends under its
+  margin. It had padded ends that met the margin too, with 2,726 buffers
+  for 28 ends, most of them on scan paths.
+
+The final layout has 69.88%. ``flow/timing_eco.tcl`` then runs on the
+final database. It delays no SRAM read clock in 1.4, and it drives the
+four far loads of one 1 mm net, whose ``inv_16`` cannot be sized up, from
+a ``buf_16`` halfway along. The spare stage of 1.2 places the spare
+groups.
+Neither the frame stage of 1.1 (``flow/eco_base.tcl``,
+``flow/eco_frame.tcl``, ``flow/eco_place.tcl``) nor the layouts of 1.0 to
+1.3 are needed any more. Sign-off of 1.4 has its own configuration,
+``signoff/router_1_4.toml``, with the locked limits and 1.1's goals, and
+no ``[frozen]`` table, since the layout starts from no earlier database.
+
 Technology rules
 ----------------
 
@@ -1506,8 +1591,12 @@ Path budgets
    * - local pin to register and back
      - 9.523 - 3.8 - 0.3 = 5.42 ns
      -
-   * - AXI pin to register and back, against ``s_axi_aclk``
-     - 19.046 - 8.6 - 0.3 = 10.15 ns
+   * - AXI pin to register, against ``s_axi_aclk``, from the chip's
+       edge at the mean arrival of ``clk`` (section Release 1.4)
+     - 19.046 - 8.6 - 0.3 - lag = 9.32 ns at 1.4's lag of 0.830 ns
+     -
+   * - register to AXI pin, against ``s_axi_aclk``
+     - 19.046 - 8.6 - 0.3 = 10.15 ns, and the output holds for the lag
      -
    * - other functional pins (``rst_n``, ``scan_en``)
      - 9.523 - 3.8 - 0.3 = 5.42 ns

@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 mends a fault of 1.3's route refresh. When software cleared
+``ROUTE_ENABLE`` while an input took up its waiting heads again, a head
+that arrived in the first cycle with the bit clear could take the route
+and body count of an entry being read back, and its queue then hung or
+lost its framing (specification, section Release 1.4). An input now holds
+off captures and refills in any cycle in which a refresh read lands. With
+the bit set the function is 1.3's, and ``PARAMS`` reads 0x14 in bits
+31:24. The AXI ports are now timed from the chip's edge at the mean
+arrival of ``clk`` (integration notes, section Port budgets). The layout
+is made afresh by the flow's own stages in 1.0's frame, with 1.3's timing
+ECO stage and 1.2's spare stage after them. The layouts and ECO stages of
+1.0 to 1.3 are no longer part of the build, and run at commit
+``c0e9588``.
+
+Verdict
+~~~~~~~
+
+Release 1.4 is commit ``8095a87``. In the work tree at ``d7ad79f``, whose
+inputs equal ``8095a87``'s but for 1.4's rows of ``runs/signoff.csv``,
+``make r14-signoff`` built the layout's GDS and views, ran the whole
+sign-off and every project check of 1.4 (record *Release 1.4: refresh
+against a clearing write, AXI budgets from clk's mean, new layout*)::
+
+    SIGNOFF PASS router_1_4: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+with its goals met (every short-packet figure 1.000, 30.24 Gb/s for nine
+streams and for one-flit packets, 6 cycles of head latency), setup slack
++0.245 ns and hold slack +0.045 ns (1.3: +0.141 and +0.086), 263.6 mW and
+95,231 cells. The project's checks passed: rule check, route gate (0
+open nets), frame against 1.3's digest, floorplan and scan targets, spare
+check, release field check on the synthesized and routed netlists
+(0x14), four-state, scan shift through all 17 chains, equivalence of the
+routed netlist to 1.4's RTL, and the clock tree measurement. The new
+``config_change`` cases fail with 1.3's queue control and pass on 1.4 at
+one and two VCs per class.
+
+The release run at ``8095a87``, ``signoff run signoff/router_1_4.toml
+--release``, which runs every check of the whole sign-off and the release
+bars, ended in::
+
+    SIGNOFF PASS router_1_4: 31 passed; not applicable: frozen, rebuilt, levels
+
+with its figures equal to the recorded ones. ``make r14-handoff`` built
+and read back every view, with the list of the 3,471 spare and tie cells
+(267 groups).
+
+Changes at the pins and in timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No pin, pin position, outline, power grid shape or SRAM place changed:
+  the frame check finds the final database's frame facts equal to the
+  digest of 1.3's.
+* The AXI ports are timed from ``clk``'s mean arrival, 0.830, 0.263 and
+  0.434 ns after ``s_axi_aclk``'s at the slow, fast and typical corners.
+  The worst AXI slack is +2.143 ns for setup (an output, slow corner) and
+  +0.130 ns for hold (an input, fast corner). Timed the same way, 1.3's
+  layout misses the output hold of ``s_axi_rvalid`` by 0.129 ns slow and
+  0.067 ns fast.
+* Setup slack at the slow corner is +0.245 ns, and hold slack at the fast
+  corner +0.045 ns. The placed utilization is 69.88% (1.3: 69.74%).
+* The mean arrival of ``clk`` over all its sinks is 4.719 ns slow and
+  1.643 ns fast with the flow's extraction (1.3: 4.837 and 1.684 ns), and
+  its skew 0.613 ns slow and 0.209 ns fast; no SRAM read clock is
+  delayed. Sign-off measures the mean arrival at the registers as
+  4.876 ns for ``clk`` and 4.046 ns for ``s_axi_aclk`` at the slow
+  corner. The scan chains hold up to 1,290 flops. Power at the workload's
+  activity is 263.6 mW (1.3: 263.1 mW), and the static drop stays at
+  0.67% on VGND and 0.59% on VPWR.
+* The interface document's Routing section lets software clear
+  ``ROUTE_ENABLE`` at any edge. The integration notes (section Release
+  1.4) list what the chip takes over.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. The limits listed for 1.3 (below) stand,
+but for the AXI budgets, with these notes:
+
+* The new ``config_change`` cases fail on 1.3 by broken framing and
+  traffic that does not drain, not by the five packets kept in one queue
+  that the fault showed first. Their six random rounds aim at the hazard
+  through the order of the read-back, and meet the landing at the exact
+  edge in three rounds at each setting. A clear late in the longest
+  read-back (up to 53 cycles) is not tried.
+* The hand-off SDC carries the flow's fixed AXI lag of 1.2 ns, above the
+  lag that sign-off measures.
+* The hold margin is smaller than in 1.3 (+0.045 ns against +0.086 ns), since
+  hold repair after detailed routing no longer pads ends that meet its
+  margin.
+
 Release 1.3
 -----------
 
@@ -91,10 +184,6 @@ with these changes:
 * The plan's clock budgets are missed by more than in 1.2: skew 0.617 ns
   against 0.50 ns at the slow corner (0.560 ns over the flops), and
   ``s_axi_aclk`` 0.773 ns early against 0.3 ns.
-* The port budgets of the AXI pins count from the mean insertion delay
-  of ``s_axi_aclk``, while the integration notes have the chip balance
-  both clock pins to that of ``clk``, 0.773 ns later at the slow corner;
-  the budgets are not yet restated for that.
 * The refill fix of review row W5 is not in 1.3, which mends the
   bring-up routing alone.
 

@@ -196,6 +196,26 @@ the slack is on the global route estimate, and hold is not timed.
      - 0
      - 0 (0 by sign-off)
      - 5.777
+   * - Release 1.4: refresh against a clearing write, AXI budgets from
+       clk's mean, new layout, first layout
+     - 1.4, ``VCS_PER_CLASS`` 1, 95,233 cells
+     - spare stage; placed utilization 70.24%, over 70%
+     - +0.291 (sign-off)
+     - 0
+     - +0.121 (sign-off)
+     - 0
+     - 0
+     - 5.777
+   * - Release 1.4: refresh against a clearing write, AXI budgets from
+       clk's mean, new layout (``d7ad79f``, release commit ``8095a87``)
+     - 1.4, ``VCS_PER_CLASS`` 1, 95,231 cells
+     - GDS, sign-off, SIGNOFF PASS; release run; hand-off views
+     - +0.245
+     - 0
+     - +0.045
+     - 0
+     - 0 (0 by sign-off)
+     - 5.777
 
 The records are ``first_placement.rst``, ``placement_one_vc.rst``,
 ``route_first.rst``, ``signoff_first.rst``, ``route_allocator_fix.rst``,
@@ -203,7 +223,8 @@ The records are ``first_placement.rst``, ``placement_one_vc.rst``,
 ``turned_srams.rst``, ``clock_tree.rst``, ``signoff_turned.rst``,
 ``release.rst``, ``eco_1_1_layout.rst``, ``release_1_1.rst``,
 ``release_1_2_eco.rst``, ``release_1_2_signoff.rst``,
-``release_1_2.rst``, ``open_nets.rst`` and ``release_1_3.rst``.
+``release_1_2.rst``, ``open_nets.rst``, ``release_1_3.rst`` and
+``release_1_4.rst``.
 The scan shift simulation has its own record, ``scan_shift.rst``, and so has
 CI's time, ``ci_time.rst``. The overflow of the two
 placement runs is that of the estimate inside the placement stage, with the
@@ -213,5 +234,6 @@ sign-off's own, on its extraction. Release 1.0's layout is signed off
 (SIGNOFF PASS at ``1d3530a``, at the release commit ``f2fb7d5`` and again
 at ``b14fdcc``), and so are the ECO's layout of release 1.1 (SIGNOFF
 PASS at ``b14fdcc`` and ``258f0dd``), the layout of release 1.2 (SIGNOFF
-PASS at ``258f0dd``) and that of release 1.3 (SIGNOFF PASS at
-``a3b1adc``); no other layout is.
+PASS at ``258f0dd``), that of release 1.3 (SIGNOFF PASS at
+``a3b1adc``) and that of release 1.4 (SIGNOFF PASS at ``d7ad79f``); no
+other layout is.
