@@ -223,7 +223,7 @@ ends that meet its margin. The AXI paths between the two clocks keep
 +0.127 ns of hold at the fast corner.
 
 Release run and hand-off views
-----------------------------
+------------------------------
 
 ``signoff run signoff/router_1_4.toml --release -j 8``, started at
 ``8095a87`` at 10:59, ran every check of the whole sign-off and the
